@@ -12,7 +12,7 @@ export CORE_PERIOD_NS := 7.5
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth units floorplan place check-floorplan ci-place clean FORCE
+.PHONY: synth units floorplan place cts global-route route views signoff check-floorplan ci-place clean FORCE
 
 # CONTENT STAMPS
 # A stage depends on a checksum of its scripts and sources, rewritten only when their content changes, so a
@@ -37,6 +37,12 @@ $(eval $(call stamp,global,flow/global_place.tcl flow/timing.tcl flow/liberty.tc
 $(eval $(call stamp,stitched,flow/scan_stitch.tcl,))
 $(eval $(call stamp,placed,flow/place.tcl flow/timing.tcl flow/liberty.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,report,flow/report_place.tcl flow/liberty.tcl,))
+$(eval $(call stamp,cts,flow/cts.tcl flow/timing.tcl flow/liberty.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,global_route,flow/global_route.tcl,))
+$(eval $(call stamp,route,flow/route.tcl,))
+$(eval $(call stamp,eco,flow/eco.tcl,))
+$(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl,))
+$(eval $(call stamp,gds,flow/stream_gds.sh,))
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -83,6 +89,47 @@ $(BUILD)/placed.odb: $(BUILD)/stitched.odb $(STAMPS)/placed.sum
 
 $(BUILD)/place.rpt: $(BUILD)/placed.odb $(STAMPS)/report.sum
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/report_place.log flow/report_place.tcl
+
+# CLOCK TREE
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sum
+	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+# ROUTING
+global-route: $(BUILD)/global_route.odb
+route: $(BUILD)/final.odb
+
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sum
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/global_route.log flow/global_route.tcl
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
+	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+# The closing repairs run on the routed database with extracted parasitics.
+$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
+	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
+# HAND-OFF VIEWS
+views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds
+
+$(BUILD)/views/mstx.spef: $(BUILD)/final.odb $(STAMPS)/views.sum
+	$(OPENROAD) -log $(BUILD)/views.log flow/views.tcl
+	cp constraints/mstx.func.sdc constraints/mstx.shift.sdc constraints/mstx.scan.sdc $(BUILD)/views/
+
+$(BUILD)/views/mstx_slow.lib: $(BUILD)/views/mstx.spef
+	CORNER=slow $(OPENROAD) -log $(BUILD)/views_slow.log flow/timing_model.tcl
+
+$(BUILD)/views/mstx_fast.lib: $(BUILD)/views/mstx_slow.lib
+	CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/timing_model.tcl
+
+$(BUILD)/final.gds: $(BUILD)/views/mstx.spef $(STAMPS)/gds.sum
+	sh flow/stream_gds.sh $(BUILD)/views/mstx.def $@
+
+# SIGN-OFF
+# Rebuilds what changed, up to the hand-off views, then runs signoff and the project's own checks.
+signoff: views
+	sh scripts/signoff.sh
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb

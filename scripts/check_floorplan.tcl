@@ -370,6 +370,47 @@ verdict [expr {$longest > 0 && ($longest - $shortest) <= 0.10 * $longest}] \
   [format "core chains within 10%% (%d to %d flops)" $shortest $longest]
 verdict [expr {$chained == $scan_flops}] "every scan flop is on a chain ($chained of $scan_flops)"
 
+# CLOCK LEAVES AT THE SUSPEND DECISION
+# Once the tree is built, every clock buffer within 50 um of a cell that reads the suspend decision must
+# drive six sinks or fewer, so that the minimum-fragment change can join two flops to existing leaves.
+set decision {}
+foreach net [$block getNets] {
+  if {![regexp {^u_sched\.(suspend_ok|suspended)\\?\[} [$net getName]]} continue
+  foreach iterm [$net getITerms] { lappend decision [$iterm getInst] }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} { lappend leaves $inst }
+}
+if {[llength $leaves]} {
+  verdict [expr {[llength $decision] > 0}] "the suspend decision is found ([llength $decision] cells)"
+  set near 0
+  set worst 0
+  foreach leaf $leaves {
+    lassign [box [$leaf getBBox]] lx0 ly0 lx1 ly1
+    set close 0
+    foreach cell $decision {
+      lassign [box [$cell getBBox]] cx0 cy0 cx1 cy1
+      set dx [expr {max(0, max($cx0 - $lx1, $lx0 - $cx1))}]
+      set dy [expr {max(0, max($cy0 - $ly1, $ly0 - $cy1))}]
+      if {hypot($dx, $dy) <= 50 * $dbu} { set close 1; break }
+    }
+    if {!$close} continue
+    incr near
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} { incr sinks }
+      }
+    }
+    set worst [expr {max($worst, $sinks)}]
+  }
+  verdict [expr {$worst <= 6}] "clock buffers within 50 um of the suspend decision drive at most 6 sinks ($near buffers, largest $worst)"
+} else {
+  puts "     no clock tree in this database, so the leaves at the suspend decision are not measured"
+}
+
 if {$failures} {
   puts "floorplan check: $failures failed"
   exit 1

@@ -1,5 +1,6 @@
 #!/bin/sh
-# The checks of every landing: model against published vectors, sign-off of the sources and bench,
+# The checks of every landing: model against published vectors, sign-off of the sources, bench and coverage,
+# the four-state reset simulation,
 # the flow through global placement with its own checks, the early sign-off and the floorplan check.
 set -u
 passed=0
@@ -29,7 +30,8 @@ floorplan_check() {
 }
 
 step "reference model against published vectors" python3 tests/check_model.py
-step "signoff lock, design, bench, mutants" signoff run signoff/mstx.toml --only lock,design,bench,mutants --out build/signoff-ci
+step "signoff lock, design, bench, coverage, mutants" signoff run signoff/mstx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step "four-state simulation after reset" bash scripts/xcheck.sh
 step "flow through global placement, stitching and legal placement" placed
 step "signoff early on the placed database" signoff run signoff/mstx.toml --early $build/placed.odb --out build/signoff-early
 step "floorplan and scan targets" floorplan_check

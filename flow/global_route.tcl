@@ -1,0 +1,49 @@
+set build $::env(BUILD)
+read_db $build/cts.odb
+source $::env(FLOW)/liberty.tcl
+source $::env(PLATFORM)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(FLOW)/timing.tcl
+
+# SETUP AFTER HOLD
+# Hold buffers and the legalizer after them cost some setup paths up to 1.4 ns (the frame counters'
+# carry chains), and the reset tree misses recovery. One more setup pass before routing mends both.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_utilization 80
+detailed_placement
+
+# ROUTING RESOURCES
+# Metal1 carries only the rails and cell pins. North to south traffic passes the SA store only through
+# the corridors beside it, so the vertical layers keep most of their tracks (Metal4 nearly all), while
+# Metal2 and Metal3 stay emptier around the cell pins for the detailed router.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.15
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 60 -congestion_report_file $build/global_route_congestion.rpt -verbose
+
+# REPAIR ON ROUTED LENGTHS
+# Nets that detour around the SA store come out far longer than placement estimated, so slew and
+# capacitance are repaired on the router's lengths, then setup. Only the changed nets are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.0 -max_utilization 80
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_incremental.rpt
+
+# ANTENNAS
+# Diodes go in while the guides are still open, so that detailed routing sees them.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $build/global_route.odb

@@ -1,0 +1,30 @@
+set build $::env(BUILD)
+read_db $build/global_route.odb
+source $::env(FLOW)/liberty.tcl
+source $::env(PLATFORM)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(FLOW)/timing.tcl
+
+# FILL
+# Filler only, no decoupling cells. Placed ahead of detailed routing, they route clean.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# DETAILED ROUTE
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+
+# ANTENNAS
+# The router can leave long wires on a gate that the guides did not foresee. One more round of diodes and
+# an incremental route clears them.
+check_antennas -report_file $build/route_antenna.rpt
+if {[ant::antenna_violation_count] > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  check_antennas -report_file $build/route_antenna.rpt
+}
+
+global_connect
+write_db $build/route.odb
