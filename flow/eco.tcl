@@ -14,46 +14,91 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, $electrical electrical misses"
 
 # REPAIR ROUND
-# Only cells that the repair adds or resizes may move. Fill comes out around them and goes back after,
-# and the touched nets are routed again from fresh guides.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Only cells that the repair adds or resizes may move, and every net whose pins changed or moved is routed
+# again from fresh guides. Fill comes out around them and goes back after.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [lsort $pins]
+}
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   set block [ord::get_db_block]
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.35
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4 0.05
+  set_global_routing_layer_adjustment Metal5 0.15
   remove_fillers
+  set masters {}
+  set places {}
+  set connections {}
   foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
-  set before {}
-  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
+  }
 
   global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 0.02 -max_utilization 80
   repair_timing -hold -hold_margin 0.02 -max_utilization 80
-
-  set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-      }
     }
   }
-  puts "eco: [dict size $touched] nets touched"
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      incr touched
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
   }
+  puts "eco: $touched nets to route again"
   global_route -end_incremental
+
+  # Rerouted long nets can break the antenna rules again, so diodes go in before detailed routing, and
+  # the nets that get one are routed again too.
+  set before_diodes [dict create]
+  foreach inst [$block getInsts] { dict set before_diodes [$inst getName] 1 }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_diodes [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
   check_antennas -report_file $build/eco_antenna.rpt
 }
 

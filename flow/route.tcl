@@ -12,7 +12,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # ANTENNAS
 # The router can leave long wires on a gate that the guides did not foresee. One more round of diodes and
@@ -22,7 +22,7 @@ if {[ant::antenna_violation_count] > 0} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $build/route_drc.rpt -verbose 1
   check_antennas -report_file $build/route_antenna.rpt
 }
 

@@ -40,25 +40,38 @@ set channels [dict create \
   FIFO    [list [$core xMin] [[macro u_fifo0] yMax] [$core xMax] [[macro u_fifo4] yMin]]]
 
 # DEMAND
-# Each guide of a net takes one track in every gcell that it covers on its layer.
+# A guide that runs along its layer's direction uses one track across every gcell boundary that it passes.
+# Guides inside one gcell (pin access and vias) cross no boundary and use no track of a cut.
 set layers {Metal2 Metal3 Metal4 Metal5}
-array set demand {}
+array set crossing {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  array unset seen
   foreach guide [$net getGuides] {
-    set layer [[$guide getLayer] getName]
-    if {$layer ni $layers} continue
+    set layer [$guide getLayer]
+    set layer_name [$layer getName]
+    if {$layer_name ni $layers} continue
     set box [$guide getBox]
     set column0 [find_index $xs [$box xMin]]
     set column1 [find_index $xs [expr {[$box xMax] - 1}]]
     set row0 [find_index $ys [$box yMin]]
     set row1 [find_index $ys [expr {[$box yMax] - 1}]]
-    for {set column $column0} {$column <= $column1} {incr column} {
-      for {set row $row0} {$row <= $row1} {incr row} {
-        if {[info exists demand($layer,$column,$row)]} {
-          incr demand($layer,$column,$row)
-        } else {
-          set demand($layer,$column,$row) 1
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      for {set column $column0} {$column < $column1} {incr column} {
+        for {set row $row0} {$row <= $row1} {incr row} {
+          set key $layer_name,$column,$row
+          if {[info exists seen($key)]} continue
+          set seen($key) 1
+          if {[info exists crossing($key)]} { incr crossing($key) } else { set crossing($key) 1 }
+        }
+      }
+    } else {
+      for {set row $row0} {$row < $row1} {incr row} {
+        for {set column $column0} {$column <= $column1} {incr column} {
+          set key $layer_name,$column,$row
+          if {[info exists seen($key)]} continue
+          set seen($key) 1
+          if {[info exists crossing($key)]} { incr crossing($key) } else { set crossing($key) 1 }
         }
       }
     }
@@ -66,17 +79,8 @@ foreach net [$block getNets] {
 }
 
 # SUPPLY
-# Tracks of the layer that cross the gcell, less those under a supply wire of the same layer.
-proc tracks {layer low high} {
-  set track_grid [[ord::get_db_block] findTrackGrid $layer]
-  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-  set positions [expr {$horizontal ? [$track_grid getGridY] : [$track_grid getGridX]}]
-  set count 0
-  foreach position $positions {
-    if {$position >= $low && $position < $high} { incr count }
-  }
-  return $count
-}
+# Tracks of the layer across the cut, less those that a supply wire of the same layer covers where it
+# crosses the cut.
 set supply_wires {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
@@ -86,58 +90,72 @@ foreach net [$block getNets] {
     }
   }
 }
-proc blocked {layer_name x0 y0 x1 y1 horizontal pitch} {
+proc free_tracks {layer low high cut} {
   global supply_wires
-  set lost 0
+  set track_grid [[ord::get_db_block] findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set positions [expr {$horizontal ? [$track_grid getGridY] : [$track_grid getGridX]}]
+  set covers {}
   foreach wire $supply_wires {
-    lassign $wire name wx0 wy0 wx1 wy1
-    if {$name ne $layer_name || $wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} continue
-    if {$horizontal} {
-      incr lost [expr {int(ceil(double(min($wy1, $y1) - max($wy0, $y0)) / $pitch))}]
-    } else {
-      incr lost [expr {int(ceil(double(min($wx1, $x1) - max($wx0, $x0)) / $pitch))}]
-    }
+    lassign $wire name x0 y0 x1 y1
+    if {$name ne [$layer getName]} continue
+    if {$horizontal && $x0 <= $cut && $x1 >= $cut} { lappend covers [list $y0 $y1] }
+    if {!$horizontal && $y0 <= $cut && $y1 >= $cut} { lappend covers [list $x0 $x1] }
   }
-  return $lost
+  set count 0
+  foreach position $positions {
+    if {$position < $low || $position >= $high} continue
+    set free 1
+    foreach cover $covers {
+      if {$position >= [lindex $cover 0] && $position <= [lindex $cover 1]} { set free 0; break }
+    }
+    incr count $free
+  }
+  return $count
 }
 
 # USAGE ACROSS EACH CUT
-# A horizontal layer is judged at every gcell column across the channel's height, a vertical one at every
-# gcell row across its width.
+# A horizontal layer is judged at every gcell boundary along the channel, across its height, and a
+# vertical one at every boundary across its width.
 dict for {name box} $channels {
   lassign $box cx0 cy0 cx1 cy1
-  set columns [list [find_index $xs $cx0] [find_index $xs [expr {$cx1 - 1}]]]
-  set rows [list [find_index $ys $cy0] [find_index $ys [expr {$cy1 - 1}]]]
+  set column0 [find_index $xs $cx0]
+  set column1 [find_index $xs [expr {$cx1 - 1}]]
+  set row0 [find_index $ys $cy0]
+  set row1 [find_index $ys [expr {$cy1 - 1}]]
   foreach layer_name $layers {
     set layer [$tech findLayer $layer_name]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    set pitch [expr {$horizontal ? [$layer getPitchY] : [$layer getPitchX]}]
     set worst 0.0
     set worst_at ""
     if {$horizontal} {
-      set capacity [expr {[tracks $layer $cy0 $cy1] - [blocked $layer_name $cx0 $cy0 $cx1 $cy1 1 $pitch]}]
-      for {set column [lindex $columns 0]} {$column <= [lindex $columns 1]} {incr column} {
+      for {set column $column0} {$column < $column1} {incr column} {
+        set cut [lindex $xs [expr {$column + 1}]]
+        set capacity [free_tracks $layer $cy0 $cy1 $cut]
         set used 0
-        for {set row [lindex $rows 0]} {$row <= [lindex $rows 1]} {incr row} {
-          if {[info exists demand($layer_name,$column,$row)]} { incr used $demand($layer_name,$column,$row) }
+        for {set row $row0} {$row <= $row1} {incr row} {
+          if {[info exists crossing($layer_name,$column,$row)]} { incr used $crossing($layer_name,$column,$row) }
         }
-        set usage [expr {$capacity > 0 ? double($used) / $capacity : ($used > 0 ? 1e9 : 0.0)}]
+        if {$capacity <= 0} { error "no free $layer_name track across the $name channel at x [expr {$cut / double($dbu)}]" }
+        set usage [expr {double($used) / $capacity}]
         if {$usage > $worst} {
           set worst $usage
-          set worst_at [format "x %.0f um, %d of %d tracks" [expr {double([lindex $xs $column]) / $dbu}] $used $capacity]
+          set worst_at [format "x %.0f um, %d of %d tracks" [expr {$cut / double($dbu)}] $used $capacity]
         }
       }
     } else {
-      set capacity [expr {[tracks $layer $cx0 $cx1] - [blocked $layer_name $cx0 $cy0 $cx1 $cy1 0 $pitch]}]
-      for {set row [lindex $rows 0]} {$row <= [lindex $rows 1]} {incr row} {
+      for {set row $row0} {$row < $row1} {incr row} {
+        set cut [lindex $ys [expr {$row + 1}]]
+        set capacity [free_tracks $layer $cx0 $cx1 $cut]
         set used 0
-        for {set column [lindex $columns 0]} {$column <= [lindex $columns 1]} {incr column} {
-          if {[info exists demand($layer_name,$column,$row)]} { incr used $demand($layer_name,$column,$row) }
+        for {set column $column0} {$column <= $column1} {incr column} {
+          if {[info exists crossing($layer_name,$column,$row)]} { incr used $crossing($layer_name,$column,$row) }
         }
-        set usage [expr {$capacity > 0 ? double($used) / $capacity : ($used > 0 ? 1e9 : 0.0)}]
+        if {$capacity <= 0} { error "no free $layer_name track across the $name channel at y [expr {$cut / double($dbu)}]" }
+        set usage [expr {double($used) / $capacity}]
         if {$usage > $worst} {
           set worst $usage
-          set worst_at [format "y %.0f um, %d of %d tracks" [expr {double([lindex $ys $row]) / $dbu}] $used $capacity]
+          set worst_at [format "y %.0f um, %d of %d tracks" [expr {$cut / double($dbu)}] $used $capacity]
         }
       }
     }
