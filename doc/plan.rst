@@ -423,6 +423,28 @@ core chains without padding. The scan ports are declared in the RTL, outputs tie
 hand-off model has the same pins as the LEF; the flow swaps in scan flops and stitches the chains to them.
 No chain ends on the first stage of a synchronizer.
 
+Clock tree
+~~~~~~~~~~
+
+Both trees are built by TritonCTS from ``sg13g2_buf_4``, ``_8`` and ``_16``, 200 um apart, with leaves of
+six sinks at most and 50 um across. Liberty limits every pin of the kit to a fanout of 8, clock buffers
+too. Six rather than eight everywhere keeps the rule of DR-14 without a region of its own, so that the
+two flops of revision B join existing leaves beside the suspend decision. The floorplan check measures
+those leaves after the tree.
+
+The SRAM clock pins are balanced with the registers, not skewed early for the read paths. Both sides of
+an SRAM are tight at the slow corner: at global route the worst read path (FIFO read data into the output
+unit) had 0.74 ns of slack and the worst write-side input (a FIFO address) -0.20 ns, so an early SRAM
+clock would move the miss from one side to the other. The data pins' hold at the fast corner is met with
+delay cells, as planned in the timing budget. Measured arrivals at global route (run g4, slow corner):
+registers 3.61 to 4.75 ns, SRAM clock pins 4.03 to 4.76 ns.
+
+The core tree is about 4 ns deep, because the builder delays the free-running registers to match the
+branches behind clock gates, the output unit's nested gates the deepest of them. The gates themselves see
+the clock up to 2.8 ns before the registers that drive their enables. Setup closes with that, and the
+port budgets count from the mean register arrival, so the depth costs power and hold buffers rather than
+function. The records of the clock tree runs give the figures.
+
 Timing budget
 -------------
 

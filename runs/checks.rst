@@ -30,5 +30,26 @@ checks are not tested here.
      - a copy in which an abort forgets the in-flight count
      - ``invariant "an operation in the lane matches its queue entry" failed``
 
-Not yet written: the scan shift simulation, the four-state simulation, the clock-tree slew check, the
-TopMetal2 check on the final layout and the hand-off LEF pin check; they belong to the routed flow.
+   * - ``scripts/check_floorplan.tcl``, clock leaves at the suspend decision (DR-14)
+     - the tree's database, with a name pattern that missed the escaped bus brackets of the suspend nets
+     - ``FAIL the suspend decision is found (0 cells)``, exit 1; with the pattern mended, 90 buffers
+       within 50 um, largest 6 sinks
+   * - ``scripts/check_channels.tcl`` (macro-channel tracks after global route)
+     - run g4's database with the limit at 60% (``TRACK_LIMIT=0.60``)
+     - ``channel track usage: 3 cuts over 60.0%``, exit 1
+   * - ``scripts/xcheck.sh`` (four-state simulation after reset)
+     - ``--selftest``: a copy of the RTL without the reset of ``ahb_hreadyout``
+     - ``XCHECK ERROR 60.00 ns: ahb_hreadyout = x`` and ``XCHECK FAIL 155 errors``, exit 1
+   * - ``scripts/check_topmetal2.py``
+     - ``--selftest``: a GDS with one TopMetal2 box, at the top and one level down
+     - ``TopMetal2 134/0: 1`` and ``check_topmetal2: FAIL, 1 shapes on TopMetal2``, exit 1
+   * - ``scripts/check_lef_pins.py`` (hand-off LEF against the RTL ports)
+     - a LEF with ``key_ready`` renamed, and one with ``irq`` turned into an input
+     - ``in RTL, not in LEF: key_ready``, ``irq: LEF INPUT, RTL OUTPUT`` and ``check_lef_pins: FAIL``
+
+Weakness found while writing the four-state check: removing the reset of ``output_valid`` (the MAC
+``valid`` flops) is not caught, because the FIFO clock gate is enabled during reset and the flop loads 0
+on the first gated edge. The check cannot see a missing reset on any flop that is reloaded every cycle.
+
+The SDC sets no transition limit on clock paths, so there is no clock-tree slew check of our own; the
+clock-pin slew at typical (150 ps) is judged by the sign-off's clocks check.

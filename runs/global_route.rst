@@ -1,0 +1,94 @@
+Global route
+============
+
+All runs start from the clock-tree database of run c2 and route Metal2 to Metal5 with FastRoute. Runs g1
+to g3 were trials at four threads, each stopped after global routing. Run g4 is ``make global-route`` at
+eight threads, the stage in use.
+
+Runs g1 to g3
+-------------
+
+The first trial (g1) took the adjustments that had served another large IHP design, 0.65 on Metal2,
+0.50 on Metal3 and 0.15 above. Overflow stayed after 15 extra iterations at about 30 s each, and we
+stopped it. Run g2 gave Metal2 and Metal3 more room (0.35 and 0.30) and stopped after 10 iterations with
+the congestion report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          489077        279118           57.07%             0 /  1 / 349
+    Metal3          655124        371531           56.71%             4 /  0 / 26
+    Metal4          656163        178374           27.18%             0 /  5 / 431
+    Metal5          769516        164411           21.37%             3 /  0 / 11
+    Total          2569880        993434           38.66%             7 /  6 / 817
+
+Total usage was under 40%, so the overflow was local. Of the 817, 780 were vertical and most sat in
+gcells with no capacity at all, over ``u_sa_lo`` between y = 1339 and 1454 um: about 45 nets stacked
+across the macro. They are the cipher lane's key registers (``u_aes.first_key``, ``last_key`` and
+``round_key``), which the placer put in the SA channel next to the SRAM read pins, as the floorplan
+intends, while the lane itself sits below the SA store. Their nets must pass the SA store by the
+corridors at its ends. The east corridor, 115 um between the macro and the notch, also holds the key
+expansion unit and carried the rest of the overflow. No vertical layer crosses an SRAM (Metal2 to Metal4
+are blocked, Metal5 runs east to west and TopMetal1 holds only the grid).
+
+Run g3 kept nearly all of Metal4 (adjustment 0.05) for that north to south traffic and allowed 60
+iterations. Overflow was gone after 14 iterations (5 minutes)::
+
+    Metal2          489077        281364           57.53%             0 /  0 /  0
+    Metal3          655124        365018           55.72%             0 /  0 /  0
+    Metal4          760915        182688           24.01%             0 /  0 /  0
+    Metal5          769516        169924           22.08%             0 /  0 /  0
+
+Setup on the router's lengths was -2.675 ns. The worst path ends at ``kw_data[4]``, where an
+``sg13g2_o21ai_1`` drives 0.27 pF of detour wire with a 4 ns slew.
+
+Run g4
+------
+
+``flow/global_route.tcl`` takes g3's adjustments and adds three steps: a setup pass on the tree's
+database before routing (for the frame counters and the reset tree, see the clock tree record), slew and
+capacitance repair on the router's lengths followed by setup repair with an incremental reroute, and
+antenna repair (203 diodes, 153 jumpers). No overflow before or after the incremental reroute.
+
+``global_route.rpt`` (``flow/report_stage.tcl`` with STAGE=global_route)::
+
+    cells                 90901, 1857069 um2 without fill
+      clock_buffers       5338
+      delay_buffers       347
+      hold_buffers        3193
+      diodes              203
+    setup, slow           worst slack  -1.253 ns  TNS    -6.452 ns
+    setup, fast           worst slack   1.915 ns  TNS     0.000 ns
+    hold, slow            worst slack  -0.213 ns  TNS    -3.411 ns
+    hold, fast            worst slack  -0.280 ns  TNS   -28.064 ns
+    core_clk              14832 registers, clock arrival 3.605 to 4.754 ns, mean 4.159 ns
+    fab_clk               203 registers, clock arrival 0.884 to 0.986 ns, mean 0.944 ns
+
+The setup repair itself had reached -0.487 ns on two endpoints. The antenna jumpers moved some long nets,
+and ``kw_data[4]`` came back at -1.253 ns (the same weak ``o21ai_1`` on a detour net, now 0.18 pF).
+Eleven endpoints miss, five of them by more than 0.1 ns. We started detailed routing on this database,
+and the routed database's ECO stage repairs slew, setup and hold with extracted parasitics.
+
+Macro channels
+--------------
+
+``scripts/check_channels.tcl`` counts, at every gcell boundary across each channel, the guides that
+cross it on each layer against the free tracks there (tracks under a supply strap excluded). Run on g4::
+
+    ok   SA      channel Metal2 worst cut  45.0% (y 1577 um, 736 of 1635 tracks)
+    ok   SA      channel Metal3 worst cut  63.1% (x 626 um, 304 of 482 tracks)
+    ok   SA      channel Metal4 worst cut  30.6% (y 1577 um, 500 of 1635 tracks)
+    ok   SA      channel Metal5 worst cut  74.8% (x 634 um, 345 of 461 tracks)
+    ok   context channel Metal2 worst cut  23.2% (y 922 um, 379 of 1635 tracks)
+    ok   context channel Metal3 worst cut  57.1% (x 1548 um, 164 of 287 tracks)
+    ok   context channel Metal4 worst cut   2.7% (y 914 um, 44 of 1635 tracks)
+    ok   context channel Metal5 worst cut  64.4% (x 1548 um, 177 of 275 tracks)
+    ok   FIFO    channel Metal2 worst cut  29.1% (y 230 um, 1398 of 4810 tracks)
+    ok   FIFO    channel Metal3 worst cut  44.4% (x 986 um, 170 of 383 tracks)
+    ok   FIFO    channel Metal4 worst cut   5.1% (y 288 um, 246 of 4810 tracks)
+    ok   FIFO    channel Metal5 worst cut  17.8% (x 1512 um, 62 of 349 tracks)
+    channel track usage: every channel within 90.0% of its tracks
+
+The busiest cut is the SA channel's west mouth, where the key registers' nets leave on Metal3 and Metal5.
+With the limit set to 60% (``TRACK_LIMIT=0.60``) the same database fails on three cuts and the script
+exits 1. A first version of the script counted every guide in a gcell as a used track and every piece of
+a supply strap again, and reported 138% on Metal2 and negative capacity on Metal5; the counting was
+corrected before this run was judged.
