@@ -46,6 +46,11 @@ checks are not tested here.
    * - ``scripts/check_lef_pins.py`` (hand-off LEF against the RTL ports)
      - a LEF with ``key_ready`` renamed, and one with ``irq`` turned into an input
      - ``in RTL, not in LEF: key_ready``, ``irq: LEF INPUT, RTL OUTPUT`` and ``check_lef_pins: FAIL``
+   * - ``scripts/scan_flush.sh`` (scan shift through all nine chains, Verilator)
+     - copies of the placed netlist made by ``scripts/scan_flush/break_chain.sh``: chain 3 with its first
+       flop bypassed, chain 8 with a scan input tied to 0
+     - ``3      core_clk      1854      1853  FAIL`` and ``8      fab_clk        203      none  FAIL``,
+       ``scan flush: 8 passed, 1 failed``, exit 1
 
 Weakness found while writing the four-state check: removing the reset of ``output_valid`` (the MAC
 ``valid`` flops) is not caught, because the FIFO clock gate is enabled during reset and the flop loads 0
