@@ -46,7 +46,7 @@
     {
       "port": "fab_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

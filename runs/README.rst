@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Slack is in ns at the placement stage with ideal clocks; setup at
-the slow corner, hold at the fast corner before clock tree and hold repair. Cells are placed instances
-(fill excluded).
+One row per run that decided something. Slack is in ns at the stage reached: with ideal clocks and
+placement parasitics for placement runs, propagated clocks and placement parasitics for clock tree runs,
+the router's lengths for global route runs, and extracted parasitics once routed. Setup is at the slow
+corner, hold at the fast corner. Cells are placed instances (fill excluded). Runs c1 onwards use the RTL
+of commit 8fbdd03.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +70,67 @@ the slow corner, hold at the fast corner before clock tree and hold repair. Cell
      - not run
      - 81,593
      - 1,540,988
+   * - c1
+     - clock tree, buffers 2/4/8 at 100 um, six-sink leaves
+     - clock tree
+     - +0.027 (repair's own figure)
+     - not read
+     - -0.038
+     - not routed
+     - not run
+     - not read
+     - not read
+   * - c2
+     - buffers 4/8/16 at 200 um, root buf_16 (in use)
+     - clock tree
+     - -1.400
+     - -34.871
+     - -0.026
+     - not routed
+     - not run
+     - 90,495
+     - 1,851,612
+   * - g1
+     - adjustments 0.65, 0.50, 0.15, 0.15 (trial)
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not converged after 15 iterations
+     - not run
+     - 90,495
+     - 1,851,612
+   * - g2
+     - adjustments 0.35, 0.30, 0.15, 0.15, 10 iterations (trial)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 817 (780 vertical, over ``u_sa_lo``)
+     - not run
+     - 90,495
+     - 1,851,612
+   * - g3
+     - Metal4 at 0.05, 60 iterations (trial)
+     - global route
+     - -2.675
+     - not read
+     - -0.311
+     - 0 after 14 iterations
+     - not run
+     - 90,495
+     - 1,851,612
+   * - g4
+     - g3 with setup pass, repair on routed lengths and antenna diodes (in use)
+     - global route
+     - -1.253
+     - -6.452
+     - -0.280
+     - 0
+     - not run
+     - 90,901
+     - 1,857,069
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
-``placement.rst`` (outline, placement timing, scan, floorplan check).
+``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),
+``global_route.rst`` (runs g1 to g4 and the macro-channel tracks).
