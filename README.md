@@ -16,41 +16,50 @@ how each was seen to fail.
 
 ## Status
 
-Figures below come from commit 8fbdd03 (RTL) with the flow and documents of this commit: placement run
-p5 (`runs/placement.rst`) and `signoff run signoff/mstx.toml --only lock,design,bench,mutants` on the same RTL.
+The RTL is frozen at commit 8fbdd03: from here on an RTL change needs a reason from a report, a review
+finding or a failing test. Measured outline at freeze: die bounding box 2,339.52 x 1,799.28 um
+(4,209,452 um2), L-shaped die 3,621,332 um2; core bounding box 2,308.80 x 1,769.04 um (4,084,360 um2),
+L-shaped core 3,496,240 um2.
+
+Figures below come from that RTL with the flow of this commit: clock tree run c2 and global route run g4
+(`runs/clock_tree.rst`, `runs/global_route.rst`), and `signoff run` on the sources (design, bench,
+coverage, mutants) and on the global-route netlist (crossings, structure, equiv, gatesim, size).
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts, and none has been made.
-The RTL is not frozen.
+Detailed routing was running when this was written, so there is no routed database, GDS or whole run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 7.5 ns at slow, 1.08 V, 125 C | placement: worst setup slack +0.096 ns (ideal clocks, placement parasitics, 5% derate) | runs/placement.rst |
-| hold | 50 ps uncertainty, slow and fast | placement: -0.218 ns at fast, before clock tree and hold repair (open) | runs/placement.rst |
+| core clock | 7.5 ns at slow, 1.08 V, 125 C | global route: worst setup slack -1.253 ns, TNS -6.45 ns (11 endpoints); repaired after routing by the ECO stage | runs/global_route.rst |
+| hold | 50 ps uncertainty, slow and fast | global route: -0.280 ns at fast, -0.213 ns at slow; repaired after routing by the ECO stage | runs/global_route.rst |
+| clock tree | fanout 8; six sinks near the suspend decision | leaves of six everywhere; 90 buffers within 50 um of the suspend decision, largest 6 sinks; core registers within 0.83 ns, tree about 4 ns deep | runs/clock_tree.rst |
+| macro channels after global route | at most 90% of tracks | worst cut 74.8% (SA channel, Metal5) | runs/global_route.rst |
 | throughput | at least 1,400 Mb/s | 1,691 Mb/s (`FIGURE mbps`) | bench, test=workload |
 | block cycles | at most 11 | 10 (`FIGURE block_cycles`) | bench, test=workload |
 | express latency | at most 32 cycles | 29 worst, 26 to 28 typical (`FIGURE express_latency`); two review cases outside the bench's sweep are open | bench, test=express; runs/express.rst |
-| size | about 31,000 placed cells (planned) | 66,712 synthesized, 81,593 placed: the plan is corrected, see the record | runs/synthesis.rst |
+| size | about 31,000 placed cells (planned) | 66,703 synthesized, 90,901 placed after the tree and repairs: the plan is corrected, see the record | runs/synthesis.rst |
 | utilization | 50% at the first floorplan | 49.8% of the L-shaped core at the floorplan, 59.4% placed | runs/placement.rst |
-| scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,854 core flops, a ninth of 203 fabric flops | runs/placement/scan_chains.rpt |
-| bench and mutants | every run passes; mutant bars | 15 of 15 bench items; 29 of 30 mutants and 20 of 20 control mutants caught | signoff --only bench,mutants |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches (not yet in CI, which adds it at RTL freeze) | signoff --only coverage |
-| static IR drop | 3% per rail | not run (needs a routed database) | |
-| macro channels after global route | at most 90% of tracks | not run | |
+| scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,854 core flops, a ninth of 203 fabric flops; all nine flushed in simulation | runs/placement/scan_chains.rpt, runs/checks.rst |
+| bench, gates and mutants | every run passes; mutant bars | 15 of 15 bench items; gatesim 22 of 22 on the global-route netlist; 29 of 30 mutants and 20 of 20 control mutants caught | signoff --only bench,gatesim,mutants |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches, in CI | signoff --only coverage |
+| static IR drop | 3% per rail | not run (needs the routed database) | |
 
 Open:
 
-- Clock tree, routing, GDS, the whole sign-off run, gate-level simulation, the scan shift
-  simulation and the four-state simulation are not done yet.
+- Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
   in the front end's single header buffer.
-- The locked limits give the scan ports no budget in functional mode, so the early sign-off's
-  `constrained` check fails on them (listed in `signoff/pending`).
+- The locked limits give the scan ports no budget in functional mode, so the `constrained` check fails
+  on them (listed in `signoff/pending`).
 - One mutant survives: the ICV closing port 1's preemptable frame in the output unit (`frame_open`). No
   port-visible behaviour was found to show it, because no ciphertext can reach that window between a frame's
-  ICV and the next frame's descriptor word; it is listed, not waived.
-- The design is about twice the planned size; the specification's size rule corrects the plan rather than
-  cutting function. GHASH_DIGIT is 16, because 12 starved port 0's express channel in the bench.
-- Revision B (the minimum-fragment ECO) is not built; its rules are in the specification and in the
+  ICV and the next frame's descriptor word. It is listed, not waived.
+- The four-state check cannot see a missing reset on a flop that is reloaded every cycle (found while
+  writing it, `runs/checks.rst`).
+- The core clock tree is about 4 ns deep, set by the balancing of gated branches (`runs/clock_tree.rst`).
+- The design is about three times the planned size. The specification's size rule corrects the plan
+  rather than cutting function. GHASH_DIGIT is 16, because 12 starved port 0's express channel.
+- Revision B (the minimum-fragment ECO) is not built. Its rules are in the specification and in the
   protocol model.
 
 ## Tools
@@ -63,8 +72,9 @@ Verilog, KLayout, Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`; `make model
 
 | command | does |
 |---|---|
-| `make ci` | the test command (about 20 minutes on 15 cores): reference model against published vectors, `signoff run --only lock,design,bench,mutants`, the flow through legal placement with its checks, `signoff run --early` and the floorplan check; it ends with `N passed, M failed` |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database in `build/mstx/` |
+| `make ci` | the test command (about 20 minutes on 15 cores): reference model against published vectors, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through legal placement with its checks, `signoff run --early` and the floorplan check; it ends with `N passed, M failed` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make views` | the flow stages, each saving its database in `build/mstx/`; `route` ends with the ECO stage (`final.odb`), `views` writes GDS, LEF, Liberty, netlist, SPEF and SDC to `build/mstx/views/` |
+| `make signoff` | rebuilds what changed up to the views, then runs `signoff run signoff/mstx.toml` and the project's own checks (scan flush, four-state simulation, floorplan and clock leaves, channel tracks, TopMetal2, LEF pins); outside CI |
 | `make units` | cell count of each unit |
 | `make model` | the Murphi models of the preemption protocol and of the scheduler pipeline |
 | `python3 tests/cases/gen_vectors.py` | regenerates the bench vectors from the reference model |
