@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $build/eco_before.spef
 read_spef -corner slow $build/eco_before.spef
 read_spef -corner fast $build/eco_before.spef

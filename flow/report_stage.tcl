@@ -15,7 +15,8 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   default {
-    extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
     write_spef $build/${stage}_report.spef
     read_spef -corner slow $build/${stage}_report.spef
     read_spef -corner fast $build/${stage}_report.spef

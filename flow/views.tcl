@@ -11,5 +11,6 @@ write_abstract_lef -bloat_occupied_layers $views/mstx.lef
 
 # PARASITICS
 # One extraction serves both corners, since the rules file holds the nominal model.
-extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $views/mstx.spef
