@@ -56,6 +56,14 @@ proc put {inst x y orientation {rounding floor}} {
   set x [expr {round(($core_left + floor(($x - $core_left) / 0.48 + 1e-6) * 0.48) * $dbu)}]
   set rows [expr {$rounding eq "floor" ? floor(($y - $core_bottom) / 3.78 + 1e-6) : ceil(($y - $core_bottom) / 3.78 - 1e-6)}]
   set y [expr {round(($core_bottom + $rows * 3.78) * $dbu)}]
+  # Mirrored, the pin edge is the top one, and the SRAM heights are no multiple of the 0.42 um track
+  # pitch. The macro moves up until that edge is on a horizontal track again, or the router finds no
+  # on-grid access to its pins (DRT-0418).
+  if {$orientation eq "MX"} {
+    set height [[$inst getMaster] getHeight]
+    set pitch [expr {round(0.42 * $dbu)}]
+    set y [expr {$y + (($pitch - ($y + $height) % $pitch) % $pitch)}]
+  }
   $inst setOrient $orientation
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

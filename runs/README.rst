@@ -130,7 +130,18 @@ of commit 8fbdd03.
      - not run
      - 90,901
      - 1,857,069
+   * - r1
+     - filler cells, TritonRoute on the g4 database
+     - detailed route, stopped unfinished
+     - not read
+     - not read
+     - not read
+     - 0
+     - router violations by iteration: 70,982, 34,302, 32,787, then 1,862 after the fifth pass (see the record)
+     - 90,901
+     - 1,857,069
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),
-``global_route.rst`` (runs g1 to g4 and the macro-channel tracks).
+``global_route.rst`` (runs g1 to g4 and the macro-channel tracks), ``route.rst`` (run r1, its pin access
+finding and the changes for run v2).

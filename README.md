@@ -21,11 +21,14 @@ finding or a failing test. Measured outline at freeze: die bounding box 2,339.52
 (4,209,452 um2), L-shaped die 3,621,332 um2; core bounding box 2,308.80 x 1,769.04 um (4,084,360 um2),
 L-shaped core 3,496,240 um2.
 
-Figures below come from that RTL with the flow of this commit: clock tree run c2 and global route run g4
-(`runs/clock_tree.rst`, `runs/global_route.rst`), and `signoff run` on the sources (design, bench,
-coverage, mutants) and on the global-route netlist (crossings, structure, equiv, gatesim, size).
+Figures below come from that RTL: clock tree run c2 and global route run g4 (`runs/clock_tree.rst`,
+`runs/global_route.rst`), detailed route run r1 (`runs/route.rst`), and `signoff run` on the sources
+(design, bench, coverage, mutants) and on the global-route netlist (crossings, structure, equiv, rtl,
+gatesim, size). Runs c2, g4 and r1 used the flow of commit 6ec62ae; this commit changes the macro
+placement and the global route adjustments for the next run (run v2, `runs/route.rst`).
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts, and none has been made.
-Detailed routing was running when this was written, so there is no routed database, GDS or whole run.
+Detailed routing (run r1) did not finish in the session's time, so there is no routed database, GDS,
+hand-off view or whole sign-off run yet.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -45,7 +48,10 @@ Detailed routing was running when this was written, so there is no routed databa
 
 Open:
 
-- Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes.
+- Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes
+  (`make signoff`). Run r1 went from 70,982 router violations to a few hundred in eight iterations and was
+  stopped unfinished; 415 SRAM pins of the mirrored macros had no on-grid access, which the macro
+  placement of this commit corrects.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
   in the front end's single header buffer.
