@@ -63,3 +63,9 @@ Open
   flattening the output unit's nested gates would take the balancing buffers away. Neither was tried.
 - DR-14 (leaves within 50 um of the suspend decision at six sinks or fewer) holds by construction, as
   every leaf was built for six, but the floorplan check does not yet measure it after the tree.
+
+Files
+-----
+
+``clock_tree/cts.rpt`` and ``clock_tree/worst_setup.txt`` are copied from the reports that
+``flow/report_stage.tcl`` (STAGE=cts) wrote for run c2; the second is the frame counter path.

@@ -92,3 +92,10 @@ With the limit set to 60% (``TRACK_LIMIT=0.60``) the same database fails on thre
 exits 1. A first version of the script counted every guide in a gcell as a used track and every piece of
 a supply strap again, and reported 138% on Metal2 and negative capacity on Metal5; the counting was
 corrected before this run was judged.
+
+Files
+-----
+
+``global_route/global_route.rpt``, ``worst_setup.txt`` and ``worst_hold.txt`` are copied from the reports
+that ``flow/report_stage.tcl`` (STAGE=global_route) wrote for run g4, and ``channels.txt`` is the output of
+``scripts/check_channels.tcl`` on it.
