@@ -43,6 +43,8 @@ hand-off view or whole sign-off run yet.
 | utilization | 50% at the first floorplan | 49.8% of the L-shaped core at the floorplan, 59.4% placed | runs/placement.rst |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,854 core flops, a ninth of 203 fabric flops; all nine flushed in simulation | runs/placement/scan_chains.rpt, runs/checks.rst |
 | bench, gates and mutants | every run passes; mutant bars | 15 of 15 bench items; gatesim 22 of 22 on the global-route netlist; 29 of 30 mutants and 20 of 20 control mutants caught | signoff --only bench,gatesim,mutants |
+| equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the global-route netlist (rtl first failed on design.json's fabric reset flag, which was wrong) | signoff --only equiv,rtl |
+| clock crossings | every crossing listed and of its scheme | 7 of 7 on the global-route netlist | signoff --only crossings |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches, in CI | signoff --only coverage |
 | static IR drop | 3% per rail | not run (needs the routed database) | |
 
