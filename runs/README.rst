@@ -137,9 +137,19 @@ of commit 8fbdd03.
      - not read
      - not read
      - 0
-     - router violations by iteration: 70,982, 34,302, 32,787, then 1,862 after the fifth pass (see the record)
+     - router violations 70,982 after the first pass, 544 after the tenth (see the record)
      - 90,901
      - 1,857,069
+   * - v2
+     - mirrored SRAMs moved onto the track grid, flow otherwise as g4 (commit 4d5d515)
+     - global route
+     - -0.735
+     - -6.025
+     - -0.666
+     - 0
+     - pin access: no off-grid SRAM pin (415 in r1)
+     - 91,288
+     - 1,854,585
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),

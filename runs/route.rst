@@ -3,19 +3,22 @@ Detailed route
 
 Run r1 is ``make route`` at eight threads on the database of run g4: filler cells (no decap), then
 TritonRoute on Metal2 to Metal5. It was stopped unfinished when the session had to end, so there is no
-routed database, DRC report, extracted timing or GDS from it.
+routed database, DRC report, extracted timing or GDS from it. ``v2/`` holds the report excerpts of run v2,
+copied from ``flow/report_stage.tcl`` and ``scripts/check_channels.tcl``.
 
 Progress
 --------
 
-The router's own lines, one iteration each::
+The router's own lines for the first three passes::
 
     [INFO DRT-0199]   Number of violations = 70982.      iteration 0, 36 min
     [INFO DRT-0199]   Number of violations = 34302.      iteration 1, 37 min
     [INFO DRT-0199]   Number of violations = 32787.      iteration 2, 36 min
 
-Iteration 3 ran at about 30 minutes and stood at 25,649 violations at 30%. At that rate the router
-would not have finished with time left for the ECO stage and a sign-off run.
+The later passes route only around the markers and took 5 to 25 minutes each. The counts after
+iterations 3 to 9 were 4,527, 1,862, 1,107, 821, 652, 558 and 544. The last ones fell by a few percent a
+pass, so the run would not have ended with time left for the ECO stage and a sign-off run, and it was
+stopped when the session ended.
 
 What we found
 -------------
@@ -46,3 +49,30 @@ Run v2 starts from the floorplan with that change. A first v2 global route also 
 more room (adjustments 0.50 and 0.40, for the router's crowding on Metal2); it still had overflow after 18
 extra iterations, against 14 for run g3's 0.35 and 0.30, and was stopped. The flow keeps 0.35 and 0.30, so
 the macro move is the only change from r1 to v2.
+
+Run v2 to global route
+----------------------
+
+``make global-route BUILD=build/mstx-v2 THREADS=6`` from the synthesized netlist of run p5. Global route
+ended without overflow (usage 57.5% on Metal2, 57.7% on Metal3, 24.8% on Metal4). A detailed route started
+on its database and stopped after pin access reported no DRT-0418 warning, against 415 in run r1. The
+router's violations were not measured further.
+
+``v2/global_route.rpt`` (``flow/report_stage.tcl`` with STAGE=global_route)::
+
+    cells                 91288, 1854585 um2 without fill
+      clock_buffers       5198
+      delay_buffers       346
+      hold_buffers        3147
+      diodes              265
+    setup, slow           worst slack  -0.735 ns  TNS    -6.025 ns
+    setup, fast           worst slack   1.978 ns  TNS     0.000 ns
+    hold, slow            worst slack  -0.398 ns  TNS   -31.454 ns
+    hold, fast            worst slack  -0.666 ns  TNS   -81.295 ns
+    core_clk              14832 registers, clock arrival 3.766 to 5.475 ns, mean 4.290 ns
+    fab_clk               203 registers, clock arrival 0.860 to 0.973 ns, mean 0.921 ns
+
+Setup is 0.5 ns better than g4 and hold at fast 0.39 ns worse, and the core registers now spread over
+1.71 ns (0.83 ns in c2): the same scripts build a different tree on a placement that moved a little. Both
+misses are for the ECO stage on the routed database. The busiest macro-channel cut is 77.0% (SA channel,
+Metal5, ``v2/channels.txt``).

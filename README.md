@@ -24,8 +24,10 @@ L-shaped core 3,496,240 um2.
 Figures below come from that RTL: clock tree run c2 and global route run g4 (`runs/clock_tree.rst`,
 `runs/global_route.rst`), detailed route run r1 (`runs/route.rst`), and `signoff run` on the sources
 (design, bench, coverage, mutants) and on the global-route netlist (crossings, structure, equiv, rtl,
-gatesim, size). Runs c2, g4 and r1 used the flow of commit 6ec62ae; this commit changes the macro
-placement and the global route adjustments for the next run (run v2, `runs/route.rst`).
+gatesim, size). Runs c2, g4 and r1 used the flow of commit 6ec62ae. Commit 4d5d515 moved the mirrored SRAMs
+onto the track grid, and run v2 took that flow to global route: setup -0.735 ns and hold -0.666 ns at
+fast on the router's lengths, no overflow, worst channel cut 77.0%, and no SRAM pin off the routing grid
+(`runs/route.rst`). The next run routes v2.
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts, and none has been made.
 Detailed routing (run r1) did not finish in the session's time, so there is no routed database, GDS,
 hand-off view or whole sign-off run yet.
@@ -53,7 +55,7 @@ Open:
 - Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes
   (`make signoff`). Run r1 went from 70,982 router violations to a few hundred in eight iterations and was
   stopped unfinished; 415 SRAM pins of the mirrored macros had no on-grid access, which the macro
-  placement of this commit corrects.
+  placement of run v2 corrects.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
   in the front end's single header buffer.
