@@ -43,7 +43,7 @@ hand-off view or whole sign-off run yet.
 | express latency | at most 32 cycles | 29 worst, 26 to 28 typical (`FIGURE express_latency`); two review cases outside the bench's sweep are open | bench, test=express; runs/express.rst |
 | size | about 31,000 placed cells (planned) | 66,703 synthesized, 90,901 placed after the tree and repairs: the plan is corrected, see the record | runs/synthesis.rst |
 | utilization | 50% at the first floorplan | 49.8% of the L-shaped core at the floorplan, 59.4% placed | runs/placement.rst |
-| scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,854 core flops, a ninth of 203 fabric flops; all nine flushed in simulation | runs/placement/scan_chains.rpt, runs/checks.rst |
+| scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,854 core flops, a ninth of 203 fabric flops; all nine flushed in simulation on the placed netlist | runs/placement/scan_chains.rpt, runs/checks.rst |
 | bench, gates and mutants | every run passes; mutant bars | 15 of 15 bench items; gatesim 22 of 22 on the global-route netlist; 29 of 30 mutants and 20 of 20 control mutants caught | signoff --only bench,gatesim,mutants |
 | equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the global-route netlist (rtl first failed on design.json's fabric reset flag, which was wrong) | signoff --only equiv,rtl |
 | clock crossings | every crossing listed and of its scheme | 7 of 7 on the global-route netlist | signoff --only crossings |
@@ -53,8 +53,8 @@ hand-off view or whole sign-off run yet.
 Open:
 
 - Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes
-  (`make signoff`). Run r1 went from 70,982 router violations to a few hundred in eight iterations and was
-  stopped unfinished; 415 SRAM pins of the mirrored macros had no on-grid access, which the macro
+  (`make signoff`). Run r1 went from 70,982 router violations to 544 in ten iterations and was stopped
+  unfinished; 415 SRAM pins of the mirrored macros had no on-grid access, which the macro
   placement of run v2 corrects.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
