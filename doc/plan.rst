@@ -515,6 +515,15 @@ below include the 40 um halos.
    * - between the context channel and the FIFO channel
      - scheduler, with the suspend gate
 
+Macro origins sit on the 0.48 um site grid and on row edges, which are on the 0.42 um horizontal track
+grid. A mirrored macro has its pins on its top edge, and the SRAM heights (118.78 and 64.36 um) are no
+multiple of 0.42 um, so each mirrored macro is raised by 0.08 or 0.32 um to put that edge back on a track.
+Without it the router found no on-grid access to 415 pins of the mirrored 256-word macros.
+
+The key registers of the lane sit in the SA channel beside the SRAM read pins, and their nets pass the SA
+store to the lane through the corridors at its ends. Global routing therefore leaves Metal4 nearly whole
+(adjustment 0.05) for that traffic, with 0.35 on Metal2, 0.30 on Metal3 and 0.15 on Metal5.
+
 The west half between the FIFO channel and the SA store stays free of macros, so that the lane, the hash
 unit and the FIFO write paths can meet. After global routing no macro channel may use more than 90% of its
 tracks. The context channel's cell density stays below 60%, and the clock leaves within about 50 um of the
