@@ -1,4 +1,5 @@
-set build $::env(BUILD)
+set ::build $::env(BUILD)
+set build $::build
 read_db $build/route.odb
 source $::env(FLOW)/liberty.tcl
 source $::env(PLATFORM)/setRC.tcl
@@ -15,7 +16,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+# Electrical misses are counted from the report, since the fanout counter of this OpenSTA crashes.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_drv_before.rpt
+set f [open $build/eco_drv_before.rpt]
+set electrical [regexp -all {\(VIOLATED\)} [read $f]]
+close $f
 puts "eco: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, $electrical electrical misses"
 
 # REPAIR ROUND
@@ -26,6 +31,50 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
   return [lsort $pins]
 }
+# HOLD MENDING
+# repair_timing -hold leaves removal misses on the reset tree (RSZ-0064): the reset synchronizer's flop is
+# clocked early and the tree's buffers are fast. Each load pin still short of the margin gets a delay cell
+# between it and its net, at most eight pins a cell (the Liberty fanout limit), and only where the pin's
+# setup or recovery slack is larger than four times the shortfall. Rounds repeat while misses fall.
+proc hold_misses {margin} {
+  set file [file join $::build eco_hold_ends.rpt]
+  report_checks -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+    -format end -digits 4 > $file
+  set f [open $file]
+  set misses {}
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack] && $slack < $margin} {
+      lappend misses $pin $slack
+    }
+  }
+  close $f
+  return $misses
+}
+proc mend_hold {margin} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set misses [hold_misses $margin]
+    if {[llength $misses] == 0} break
+    set groups [dict create]
+    set skipped 0
+    foreach {name slack} $misses {
+      set pin [get_pins $name]
+      set max_slack [get_property $pin slack_max]
+      if {$max_slack < 4 * ($margin - $slack)} { incr skipped; continue }
+      dict lappend groups [get_nets -of_objects $pin] $pin
+    }
+    set cells 0
+    dict for {net pins} $groups {
+      for {set i 0} {$i < [llength $pins]} {incr i 8} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [lrange $pins $i [expr {$i + 7}]] \
+          -buffer_name hold_mend_${round}_$cells -net_name hold_mend_${round}_$cells
+        incr cells
+      }
+    }
+    puts "eco: hold mending round $round, [expr {[llength $misses] / 2}] pins short, $cells delay cells, $skipped pins without setup room"
+    if {$cells == 0} break
+  }
+}
+
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -50,6 +99,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 0.02 -max_utilization 80
   repair_timing -hold -hold_margin 0.02 -max_utilization 80
+  mend_hold 0.02
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {

@@ -78,4 +78,10 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $buil
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_drv.rpt
 
 # PICTURE
-save_image -resolution 5 $build/$stage.png
+# Once routed, the rails on Metal1 and the grid on TopMetal1 are left out, so that the signal routing shows.
+if {$stage in {cts global_route}} {
+  save_image -resolution 5 $build/$stage.png
+} else {
+  save_image -resolution 2 -display_option {Layers/Metal1 false} -display_option {Layers/Via1 false} \
+    -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} $build/$stage.png
+}
