@@ -151,6 +151,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
   check_antennas -report_file $build/eco_antenna.rpt
+  if {[ant::antenna_violation_count] > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    check_antennas -report_file $build/eco_antenna.rpt
+  }
 }
 
 global_connect
