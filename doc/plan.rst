@@ -445,6 +445,14 @@ the clock up to 2.8 ns before the registers that drive their enables. Setup clos
 port budgets count from the mean register arrival, so the depth costs power and hold buffers rather than
 function. The records of the clock tree runs give the figures.
 
+The core reset leaves the second flop of its synchronizer, which the tree clocks early: at global route
+of run v2, 1.75 ns at the fast corner against about 2.99 ns at the key registers of the cipher unit. The
+reset tree's buffers are fast, so removal at those registers missed by up to 0.67 ns, while recovery had
+more than 6 ns to spare. ``repair_timing -hold`` leaves these misses (RSZ-0064), so the ECO stage puts a
+delay cell between each short reset pin and its net, up to eight pins a cell, in rounds until the margin
+of 20 ps is met, and only where the pin's setup or recovery slack is at least four times the shortfall.
+A trial on the global-route database needed three rounds and 75 cells.
+
 Timing budget
 -------------
 

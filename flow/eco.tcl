@@ -106,6 +106,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
       $inst setPlacementStatus PLACED
     }
   }
+  set_placement_padding -global -right 1
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

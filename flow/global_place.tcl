@@ -65,7 +65,8 @@ puts [format "placement: %.0f um2 of cells in %.0f um2 of rows, target density %
 
 # Timing-driven only: at this size the routability mode kept reverting to its snapshot and doubled the run
 # time without lowering the overflow.
-global_placement -density $density -timing_driven
+# Every cell keeps one free site on its right (see place.tcl).
+global_placement -density $density -timing_driven -pad_right 1
 
 # Buffers that timing-driven placement kept need their supply pins joined.
 global_connect

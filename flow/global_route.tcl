@@ -10,6 +10,7 @@ source $::env(FLOW)/timing.tcl
 # carry chains), and the reset tree misses recovery. One more setup pass before routing mends both.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_utilization 80
+set_placement_padding -global -right 1
 detailed_placement
 
 # ROUTING RESOURCES

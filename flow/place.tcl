@@ -30,6 +30,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # LEGAL PLACEMENT
+# One free site to the right of every cell: the detailed routes of runs r1 and v2 kept nine in ten of
+# their markers on Metal2, where the cells' pins are reached, and one site is one more Metal2 track.
+set_placement_padding -global -right 1
 detailed_placement
 
 # SETUP REPAIR
