@@ -65,8 +65,7 @@ puts [format "placement: %.0f um2 of cells in %.0f um2 of rows, target density %
 
 # Timing-driven only: at this size the routability mode kept reverting to its snapshot and doubled the run
 # time without lowering the overflow.
-# Every cell keeps one free site on its right (see place.tcl).
-global_placement -density $density -timing_driven -pad_right 1
+global_placement -density $density -timing_driven
 
 # Buffers that timing-driven placement kept need their supply pins joined.
 global_connect
