@@ -19,7 +19,6 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 estimate_parasitics -placement
-set_placement_padding -global -right 1
 detailed_placement
 
 # PROPAGATED CLOCKS

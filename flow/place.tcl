@@ -30,11 +30,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # LEGAL PLACEMENT
-# One free site to the right of every cell: the detailed routes of runs r1 and v2 kept nine in ten of
-# their markers on Metal2, where the cells' pins are reached, and one site is one more Metal2 track.
-# Global placement is not padded: with -pad_right 1 there (run x1) the wire length after legalization
-# grew from 5.1 to 6.7 m and setup after placement from -0.40 to -4.10 ns.
-set_placement_padding -global -right 1
 detailed_placement
 
 # SETUP REPAIR
