@@ -78,8 +78,8 @@ proc mend_hold {margin} {
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal2 0.35
+  set_global_routing_layer_adjustment Metal3 0.30
   set_global_routing_layer_adjustment Metal4 0.05
   set_global_routing_layer_adjustment Metal5 0.15
   remove_fillers

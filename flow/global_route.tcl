@@ -14,12 +14,11 @@ detailed_placement
 
 # ROUTING RESOURCES
 # Metal1 carries only the rails and cell pins. North to south traffic passes the SA store only through
-# the corridors beside it, so Metal4 keeps nearly all its tracks. Metal2 keeps only a third of its tracks
-# for global routes: the detailed router reaches the cells' pins on it, and with 0.35 there nine in ten of
-# its markers were on Metal2 and the last few hundred fell by a few percent a pass (runs r1 and v2).
+# the corridors beside it, so the vertical layers keep most of their tracks (Metal4 nearly all), while
+# Metal2 and Metal3 stay emptier around the cell pins for the detailed router.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
 

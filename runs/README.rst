@@ -150,8 +150,38 @@ of commit 8fbdd03.
      - pin access: no off-grid SRAM pin (415 in r1)
      - 91,288
      - 1,854,585
+   * - v2 route
+     - TritonRoute on the v2 database, as r1
+     - detailed route, running at this writing
+     - not read
+     - not read
+     - not read
+     - 0
+     - router markers 71,367 after the first pass, 430 after pass 12, running after 5.3 hours (see the record)
+     - 91,288
+     - 1,854,585
+   * - x1
+     - one site of padding right of every cell in detailed placement (commit 94f6196); v2's global placement
+     - global route, stopped with overflow after 48 extra iterations (v2: none after 14)
+     - not read
+     - not read
+     - not read
+     - not removed
+     - not run
+     - not read
+     - not read
+   * - x2
+     - v2's tree; global route keeps a third of Metal2 (adjustment 0.65) and 60% of Metal3 (0.40), commit 115f778
+     - global route, overflow not removed after 40 extra iterations at this writing
+     - not read
+     - not read
+     - not read
+     - not removed
+     - not run
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),
-``global_route.rst`` (runs g1 to g4 and the macro-channel tracks), ``route.rst`` (run r1, its pin access
-finding and the changes for run v2).
+``global_route.rst`` (runs g1 to g4 and the macro-channel tracks), ``route.rst`` (runs r1 and v2, the pin access
+finding, the ECO stage's trial and run x1).

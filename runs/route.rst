@@ -76,3 +76,90 @@ Setup is 0.5 ns better than g4 and hold at fast 0.39 ns worse, and the core regi
 1.71 ns (0.83 ns in c2): the same scripts build a different tree on a placement that moved a little. Both
 misses are for the ECO stage on the routed database. The busiest macro-channel cut is 77.0% (SA channel,
 Metal5, ``v2/channels.txt``).
+
+Run v2, detailed route
+----------------------
+
+``make route BUILD=build/mstx-v2 THREADS=8`` on the global-route database above: filler cells (no
+decap), then TritonRoute on Metal2 to Metal5. Markers after each pass, from the router's DRT-0199 lines,
+with the pass's elapsed time::
+
+    pass   markers   minutes        pass   markers   minutes
+       0    71,367      38.7           6       817       7.7
+       1    33,654      38.6           7       704       7.9
+       2    31,452      41.0           8       648      10.4
+       3     4,440      22.7           9       572      19.2
+       4     1,683      12.8          10       504      16.9
+       5     1,187      11.2          11       451      17.8
+                                      12       430      24.9
+
+The marker types after pass 2 (router's table)::
+
+    Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5
+    Metal Spacing    10908      0    424    363     20
+    Short            16259      2   1731   1416    329
+
+and after pass 7::
+
+    Viol/Layer      Metal2 Metal3 Metal4
+    Metal Spacing      394     29      1
+    Short              252     25      3
+
+Nine in ten markers are on Metal2, the layer on which the router reaches the cells' pins, and that share
+held from the third pass to the eighth. The counts follow run r1's within a few percent (572 after the
+tenth pass against r1's 544), so the 415 off-grid SRAM pins of r1 were not what kept its count up. The
+later passes take longer than the middle ones (17 to 19 minutes from pass 9, against 8 to 10), because
+fewer markers leave fewer parallel windows; the machine also ran runs x1 and x2 beside it from pass 9
+on. The run was still going after pass 12, 5.3 hours in, when these records were written; it has no
+database, marker report or timing yet. At 5% fewer markers a pass and about 20 minutes a pass, it would
+not reach zero within the router's 64 passes in any useful time.
+
+ECO stage, trial on the global-route database
+---------------------------------------------
+
+``flow/eco.tcl`` had not run before. A copy of it that reads the v2 global-route database, times with the
+router's estimates in place of extraction, and stops after ``global_route -end_incremental`` ran at four
+threads:
+
+- ``sta::max_fanout_violation_count`` crashed OpenSTA (signal 11 in ``CheckFanouts::check``). The stage
+  now counts the electrical misses from ``report_check_types -violators``.
+- ``repair_design`` then ``repair_timing -setup`` (margin 20 ps) took setup from -0.736 ns to +0.019 ns.
+  ``repair_timing -hold`` took the fast-corner TNS from -81.8 ns to -14.6 ns but left the worst endpoint
+  at -0.666 ns (RSZ-0064): removal at ``u_aes.round_key[66]``'s reset pin, launched by the reset
+  synchronizer's second flop, which the tree clocks 1.25 ns before the cipher's key registers at fast.
+  Recovery at the same pins had 6.1 ns to spare.
+- The stage now puts a ``sg13g2_dlygate4sd3_1`` between each load pin still short of 20 ps and its net,
+  up to eight pins a cell, where the pin's setup or recovery slack is at least four times the shortfall.
+  Rounds: 54 pins and 50 cells, 21 pins and 20 cells, 5 pins and 5 cells. After them hold was +0.020 ns
+  and setup +0.019 ns on the router's estimates.
+- 1,460 nets had their wires marked for rerouting; the trial took 302 s to that point. Detailed routing,
+  extraction and the final timing of the stage have not run.
+
+Run x1
+------
+
+Cells padded by one site on their right in every detailed placement (place, clock tree, global route and
+ECO stages), for one more Metal2 track beside each cell's pins. It starts from v2's global placement.
+A first x1 also padded global placement (``-pad_right 1``): its wire length after legalization was
+6.67 m against v2's 5.12 m and setup after placement -4.10 ns against -0.40 ns, so it was stopped.
+
+With global placement unpadded, legalization at placement cost 0.8% of wire length (5.16 m, setup
++0.05 ns). Each later legalization costs more, since the clock and hold buffers find no free site
+nearby in the dense regions: 5.69 to 6.39 m after the tree, 6.43 to 7.25 m after hold repair, and 7.34 m
+before global route, against 6.29 m in v2.
+
+Global route then needed more than 48 of its 60 extra iterations and had not removed the overflow
+(run v2: 14), and the run was stopped. More wire and busier gcells outweigh the free sites at this
+density, so the flow dropped the padding (commit 115f778).
+
+Run x2
+------
+
+From v2's clock tree database, global route with Metal2 at an adjustment of 0.65 (a third of its tracks
+left to global routes, 0.35 before) and Metal3 at 0.40 (0.30 before); Metal4 and Metal5 unchanged. The
+aim is fewer global routes on the layer where nine in ten of the detailed router's markers were.
+
+Global route had not removed its overflow after 40 of its 60 extra iterations (run v2: 14) when these
+records were written, and is still running. An earlier v2 trial with 0.50 and 0.40 had not converged
+after 18. Taking tracks from Metal2, the only vertical layer below Metal4, leaves too little for the
+north to south traffic past the SA store. The committed flow keeps 0.35 and 0.30.

@@ -22,22 +22,27 @@ finding or a failing test. Measured outline at freeze: die bounding box 2,339.52
 L-shaped core 3,496,240 um2.
 
 Figures below come from that RTL: clock tree run c2 and global route run g4 (`runs/clock_tree.rst`,
-`runs/global_route.rst`), detailed route run r1 (`runs/route.rst`), and `signoff run` on the sources
-(design, bench, coverage, mutants) and on the global-route netlist (crossings, structure, equiv, rtl,
-gatesim, size). Runs c2, g4 and r1 used the flow of commit 6ec62ae. Commit 4d5d515 moved the mirrored SRAMs
-onto the track grid, and run v2 took that flow to global route: setup -0.735 ns and hold -0.666 ns at
-fast on the router's lengths, no overflow, worst channel cut 77.0%, and no SRAM pin off the routing grid
-(`runs/route.rst`). The next run routes v2.
+`runs/global_route.rst`), detailed route runs r1 and v2 (`runs/route.rst`), and `signoff run` on the
+sources (design, bench, coverage, mutants) and on the global-route netlist of run g4 (crossings,
+structure, equiv, rtl, gatesim, size). Runs c2, g4 and r1 used the flow of commit 6ec62ae; run v2 the flow
+of commit 5ef951f, which puts the mirrored SRAMs on the track grid (global route: setup -0.735 ns, hold
+-0.666 ns at fast, no overflow, worst channel cut 77.0%, no SRAM pin off the routing grid).
+
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts, and none has been made.
-Detailed routing (run r1) did not finish in the session's time, so there is no routed database, GDS,
-hand-off view or whole sign-off run yet.
+There is no routed database yet, so no GDS from the router, hand-off view or whole sign-off run. The
+detailed route of run v2 ran for 5.3 hours at eight threads and stood at 430 router markers after
+pass 12 when this was written, still running and falling by about 5% a pass; nine in ten markers are on
+Metal2. Its count follows run r1's, so the SRAM pin fix did not shorten the route. Two trials aimed at
+Metal2 did not pass global route: one site of padding beside every cell (run x1) lengthened the wires by
+a sixth and kept overflow after 48 extra iterations, and leaving global routes a third of Metal2 (run
+x2) kept overflow after 40 (v2: none after 14). The committed flow to global route is v2's (`runs/route.rst`).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 7.5 ns at slow, 1.08 V, 125 C | global route: worst setup slack -1.253 ns, TNS -6.45 ns (11 endpoints); repaired after routing by the ECO stage | runs/global_route.rst |
-| hold | 50 ps uncertainty, slow and fast | global route: -0.280 ns at fast, -0.213 ns at slow; repaired after routing by the ECO stage | runs/global_route.rst |
+| core clock | 7.5 ns at slow, 1.08 V, 125 C | global route of run v2: worst setup slack -0.735 ns, TNS -6.03 ns (g4: -1.253 ns); for the ECO stage on the routed database | runs/route.rst |
+| hold | 50 ps uncertainty, slow and fast | global route of run v2: -0.666 ns at fast, -0.398 ns at slow, removal on the reset tree; the ECO stage's trial on that database reached +0.020 ns | runs/route.rst |
 | clock tree | fanout 8; six sinks near the suspend decision | leaves of six everywhere; 90 buffers within 50 um of the suspend decision, largest 6 sinks; core registers within 0.83 ns, tree about 4 ns deep | runs/clock_tree.rst |
-| macro channels after global route | at most 90% of tracks | worst cut 74.8% (SA channel, Metal5) | runs/global_route.rst |
+| macro channels after global route | at most 90% of tracks | worst cut 77.0% in run v2 (SA channel, Metal5), 74.8% in g4 | runs/route.rst, runs/global_route.rst |
 | throughput | at least 1,400 Mb/s | 1,691 Mb/s (`FIGURE mbps`) | bench, test=workload |
 | block cycles | at most 11 | 10 (`FIGURE block_cycles`) | bench, test=workload |
 | express latency | at most 32 cycles | 29 worst, 26 to 28 typical (`FIGURE express_latency`); two review cases outside the bench's sweep are open | bench, test=express; runs/express.rst |
@@ -53,9 +58,16 @@ hand-off view or whole sign-off run yet.
 Open:
 
 - Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes
-  (`make signoff`). Run r1 went from 70,982 router violations to 544 in ten iterations and was stopped
-  unfinished; 415 SRAM pins of the mirrored macros had no on-grid access, which the macro
-  placement of run v2 corrects.
+  (`make signoff`). The detailed route converges too slowly on Metal2 to end in a session (runs r1 and
+  v2, `runs/route.rst`), and neither padding nor a Metal2 adjustment passed global route. The ECO stage
+  has run only as a trial up to its incremental reroute, on the global-route database.
+- A `signoff run --only drc` on a GDS streamed from the unrouted global-route database (no filler yet)
+  found only NW.b (7,608) and pSD.b (175) markers in one-site gaps between cells, which filler closes, and
+  took 64 minutes at six cores with the kit's extra rules.
+- At global route of run v2 (slow corner, router's lengths; the fast corner was not measured), eleven
+  clock gates whose enables come from ports are clocked 0.53 to 0.71 ns before the mean register
+  arrival; every flop on a port path is within 0.4 ns of it. If `clocks` counts a clock gate at a port
+  as a register, they break its 500 ps window.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
   in the front end's single header buffer.
