@@ -35,7 +35,8 @@ pass 12 when this was written, still running and falling by about 5% a pass; nin
 Metal2. Its count follows run r1's, so the SRAM pin fix did not shorten the route. Two trials aimed at
 Metal2 did not pass global route: one site of padding beside every cell (run x1) lengthened the wires by
 a sixth and kept overflow after 48 extra iterations, and leaving global routes a third of Metal2 (run
-x2) kept overflow after 40 (v2: none after 14). The committed flow to global route is v2's (`runs/route.rst`).
+x2) kept overflow after 40 (v2: none after 14). The committed flow to global route is v2's
+(`runs/route.rst`).
 
 | target | specification | measured | where |
 |---|---|---|---|
