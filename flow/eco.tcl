@@ -75,7 +75,25 @@ proc mend_hold {margin} {
   }
 }
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+# ROUTER MARKERS
+# Nets that the detailed router left with markers are routed again from fresh guides in the repair round.
+# A report with markers but no net named in it is not understood, and the stage stops.
+proc marker_nets {file} {
+  set f [open $file]
+  set text [read $f]
+  close $f
+  set markers [regexp -all {violation type:} $text]
+  if {$markers == 0 && [string trim $text] ne ""} { error "eco: no marker understood in $file" }
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set nets $name 1 }
+  if {$markers > 0 && [dict size $nets] == 0} { error "eco: no marker in $file names a net" }
+  return [list $markers [dict keys $nets]]
+}
+lassign [marker_nets $build/route_drc.rpt] markers marked_nets
+set marked_nets [lsort $marked_nets]
+puts "eco: $markers router markers on [llength $marked_nets] nets"
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.35
@@ -125,6 +143,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
         }
       }
     }
+    if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
     if {$changed} {
       incr touched
       set wire [$net getWire]
@@ -149,13 +168,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     }
   }
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 8 -verbose 1
   check_antennas -report_file $build/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 8 -verbose 1
     check_antennas -report_file $build/eco_antenna.rpt
   }
 }

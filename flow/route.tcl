@@ -11,8 +11,12 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 # DETAILED ROUTE
+# In runs r1 and v2 the last few hundred markers fell by about 5% a pass at 20 minutes a pass, nine in ten
+# of them on Metal2. The router stops after eight passes (about three hours), and the ECO stage routes the
+# nets that still carry markers again from fresh guides. A marker report after every pass shows where the
+# markers are even in a run that has to be stopped.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
 
 # ANTENNAS
 # The router can leave long wires on a gate that the guides did not foresee. One more round of diodes and
@@ -22,7 +26,7 @@ if {[ant::antenna_violation_count] > 0} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $build/route_drc.rpt -verbose 1
+  detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
   check_antennas -report_file $build/route_antenna.rpt
 }
 

@@ -152,12 +152,12 @@ of commit 8fbdd03.
      - 1,854,585
    * - v2 route
      - TritonRoute on the v2 database, as r1
-     - detailed route, running at this writing
+     - detailed route, stopped in pass 13 as not converging
      - not read
      - not read
      - not read
      - 0
-     - router markers 71,367 after the first pass, 430 after pass 12, running after 5.3 hours (see the record)
+     - router markers 71,367 after the first pass, 430 after pass 12; stopped after 5.3 hours (see the record)
      - 91,288
      - 1,854,585
    * - x1
@@ -172,7 +172,7 @@ of commit 8fbdd03.
      - not read
    * - x2
      - v2's tree; global route keeps a third of Metal2 (adjustment 0.65) and 60% of Metal3 (0.40), commit 115f778
-     - global route, overflow not removed after 40 extra iterations at this writing
+     - global route, stopped with overflow after 40 extra iterations
      - not read
      - not read
      - not read

@@ -110,9 +110,9 @@ held from the third pass to the eighth. The counts follow run r1's within a few 
 tenth pass against r1's 544), so the 415 off-grid SRAM pins of r1 were not what kept its count up. The
 later passes take longer than the middle ones (17 to 19 minutes from pass 9, against 8 to 10), because
 fewer markers leave fewer parallel windows; the machine also ran runs x1 and x2 beside it from pass 9
-on. The run was still going after pass 12, 5.3 hours in, when these records were written; it has no
-database, marker report or timing yet. At 5% fewer markers a pass and about 20 minutes a pass, it would
-not reach zero within the router's 64 passes in any useful time.
+on. At 5% fewer markers a pass and 20 to 25 minutes a pass, it would not have reached zero within the
+router's 64 passes in any useful time, so it was stopped 34 minutes into pass 13 (424 markers at 90% of
+that pass), 5.3 hours after it started. It left no database, marker report or timing.
 
 ECO stage, trial on the global-route database
 ---------------------------------------------
@@ -159,7 +159,16 @@ From v2's clock tree database, global route with Metal2 at an adjustment of 0.65
 left to global routes, 0.35 before) and Metal3 at 0.40 (0.30 before); Metal4 and Metal5 unchanged. The
 aim is fewer global routes on the layer where nine in ten of the detailed router's markers were.
 
-Global route had not removed its overflow after 40 of its 60 extra iterations (run v2: 14) when these
-records were written, and is still running. An earlier v2 trial with 0.50 and 0.40 had not converged
+Global route had not removed its overflow after 40 of its 60 extra iterations (run v2: 14), and the
+run was stopped. An earlier v2 trial with 0.50 and 0.40 had not converged
 after 18. Taking tracks from Metal2, the only vertical layer below Metal4, leaves too little for the
 north to south traffic past the SA store. The committed flow keeps 0.35 and 0.30.
+
+Changes for the next run
+------------------------
+
+``flow/route.tcl`` now stops the router after eight passes (``-droute_end_iter 8``; in run v2 that was
+about three hours and 704 markers) and writes the marker report after every pass
+(``-drc_report_iter_step 1``), so that even a stopped run shows where its markers are. The ECO stage
+reads that report and routes every net that it names again from fresh guides, with its timing repairs,
+also bounded at eight passes. Neither change has run yet.

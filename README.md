@@ -30,12 +30,12 @@ of commit 5ef951f, which puts the mirrored SRAMs on the track grid (global route
 
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts, and none has been made.
 There is no routed database yet, so no GDS from the router, hand-off view or whole sign-off run. The
-detailed route of run v2 ran for 5.3 hours at eight threads and stood at 430 router markers after
-pass 12 when this was written, still running and falling by about 5% a pass; nine in ten markers are on
+detailed route of run v2 ran for 5.3 hours at eight threads, reached 430 router markers after pass 12,
+falling by about 5% a pass, and was stopped in pass 13 as not converging; nine in ten markers are on
 Metal2. Its count follows run r1's, so the SRAM pin fix did not shorten the route. Two trials aimed at
 Metal2 did not pass global route: one site of padding beside every cell (run x1) lengthened the wires by
 a sixth and kept overflow after 48 extra iterations, and leaving global routes a third of Metal2 (run
-x2) kept overflow after 40 (v2: none after 14). The committed flow to global route is v2's
+x2) kept overflow after 40 (v2: none after 14); both were stopped. The committed flow to global route is v2's
 (`runs/route.rst`).
 
 | target | specification | measured | where |
@@ -60,8 +60,9 @@ Open:
 
 - Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes
   (`make signoff`). The detailed route converges too slowly on Metal2 to end in a session (runs r1 and
-  v2, `runs/route.rst`), and neither padding nor a Metal2 adjustment passed global route. The ECO stage
-  has run only as a trial up to its incremental reroute, on the global-route database.
+  v2, `runs/route.rst`), and neither padding nor a Metal2 adjustment passed global route. The router now
+  stops after eight passes and the ECO stage routes the nets with markers again; neither has run. The ECO
+  stage has run only as a trial up to its incremental reroute, on the global-route database.
 - A `signoff run --only drc` on a GDS streamed from the unrouted global-route database (no filler yet)
   found only NW.b (7,608) and pSD.b (175) markers in one-site gaps between cells, which filler closes, and
   took 64 minutes at six cores with the kit's extra rules.
