@@ -181,6 +181,17 @@ of commit 8fbdd03.
      - not read
      - not read
 
+   * - r2
+     - route stage of commit 7588703 (eight passes, a marker report after each) on the v2 database, twelve threads
+     - detailed route, started at the end of the session
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 91,288
+     - 1,854,585
+
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),
 ``global_route.rst`` (runs g1 to g4 and the macro-channel tracks), ``route.rst`` (runs r1 and v2, the pin access

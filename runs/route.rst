@@ -171,4 +171,6 @@ Changes for the next run
 about three hours and 704 markers) and writes the marker report after every pass
 (``-drc_report_iter_step 1``), so that even a stopped run shows where its markers are. The ECO stage
 reads that report and routes every net that it names again from fresh guides, with its timing repairs,
-also bounded at eight passes. Neither change has run yet.
+also bounded at eight passes. Neither change has run to its end yet: run r2 (``make route
+BUILD=build/mstx-v2 THREADS=12``, on v2's global-route database) was started as these records were
+written.

@@ -61,8 +61,9 @@ Open:
 - Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes
   (`make signoff`). The detailed route converges too slowly on Metal2 to end in a session (runs r1 and
   v2, `runs/route.rst`), and neither padding nor a Metal2 adjustment passed global route. The router now
-  stops after eight passes and the ECO stage routes the nets with markers again; neither has run. The ECO
-  stage has run only as a trial up to its incremental reroute, on the global-route database.
+  stops after eight passes and the ECO stage routes the nets with markers again; run r2 applies them to
+  v2's global-route database and was started at the end of the session, so neither has a result. The
+  ECO stage has run only as a trial up to its incremental reroute, on the global-route database.
 - A `signoff run --only drc` on a GDS streamed from the unrouted global-route database (no filler yet)
   found only NW.b (7,608) and pSD.b (175) markers in one-site gaps between cells, which filler closes, and
   took 64 minutes at six cores with the kit's extra rules.
