@@ -183,12 +183,13 @@ against eight). Its marker report after pass 1 holds 20,012 markers (the router'
 larger; the difference was not traced). ``scripts/route_markers.py`` sums it up
 (``v2/route_markers_pass1.txt``):
 
-- 17,839 markers on Metal2, 1,210 on Metal4 and 956 on Metal3, spacing and shorts.
+- 17,842 markers on Metal2, 1,050 on Metal4, 959 on Metal3 and 158 on Metal5, nearly all spacing and
+  shorts.
 - 3,261 markers name a clock net (``clknet_*``), 1,217 a supply net: a signal on Metal2 against a supply
   shape, such as ``u_regs.u_core.frames[233]`` against VSS at (29.7, 597.1).
-- The busiest 100 um tiles lie west and south-west of the SA store, x 100 to 600 um and y 1,200 to
-  1,500 um (2,973 markers in the ten busiest tiles of that area and its neighbours), where the north to
-  south traffic passes the store, and at (700, 700).
+- The ten busiest 100 um tiles hold 3,591 markers. Nine of them lie west and south-west of the SA store,
+  x 100 to 600 um and y 1,200 to 1,500 um, where the north to south traffic passes the store; the tenth
+  is at (700, 700).
 
 This is an early pass; the markers that the router cannot clear are in the later reports, which this
 session did not reach.
