@@ -62,7 +62,9 @@ Open:
   (`make signoff`). The detailed route converges too slowly on Metal2 to end in a session (runs r1 and
   v2, `runs/route.rst`), and neither padding nor a Metal2 adjustment passed global route. The router now
   stops after eight passes and the ECO stage routes the nets with markers again; run r2 applies them to
-  v2's global-route database and was started at the end of the session, so neither has a result. The
+  v2's global-route database and was started at the end of the session, so neither has a result. Its
+  first marker report (pass 1) has nine in ten markers on Metal2, a sixth on clock nets, and its busiest
+  areas west and south-west of the SA store, where the north to south traffic passes it. The
   ECO stage has run only as a trial up to its incremental reroute, on the global-route database.
 - A `signoff run --only drc` on a GDS streamed from the unrouted global-route database (no filler yet)
   found only NW.b (7,608) and pSD.b (175) markers in one-site gaps between cells, which filler closes, and
