@@ -193,3 +193,23 @@ larger; the difference was not traced). ``scripts/route_markers.py`` sums it up
 
 This is an early pass; the markers that the router cannot clear are in the later reports, which this
 session did not reach.
+
+Run r2, marker report after pass 5
+----------------------------------
+
+The report after pass 5 holds the router's own count, 1,187 markers (``v2/route_markers_pass5.txt``):
+
+- 1,072 on Metal2, 70 on Metal3, 28 on Metal4, 17 on Metal5.
+- 726 of them in three 100 um tiles at the west edge, x 100 to 200 um and y 1,200 to 1,500 um, and 408
+  in the tile at (100, 1400) alone.
+- 649 name a clock net, most of them the root nets of gated clocks' trees (``clknet_0__0503NN_``); 20
+  name a supply net.
+
+The database of run v2 shows the cause. 715 clock nets carry the non-default rules that the tree builder
+gives its root nets (``CTS_NDR_*``). ``clknet_0__050311_``, the net with the most markers, joins nine
+``sg13g2_buf_16`` cells between x 87 and 181 um and y 1,187 and 1,482 um: the upper levels of several
+gated clocks' trees stand together in that corner, each net with its wider spacing, on top of the logic.
+
+For the next run: take the rules off the clock nets before global routing (``$net setNonDefaultRule
+NULL``), which keeps the clock tree database, and judge that at global route and in the first marker
+reports. Not done in this session.

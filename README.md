@@ -63,8 +63,9 @@ Open:
   v2, `runs/route.rst`), and neither padding nor a Metal2 adjustment passed global route. The router now
   stops after eight passes and the ECO stage routes the nets with markers again; run r2 applies them to
   v2's global-route database and was started at the end of the session, so neither has a result. Its
-  first marker report (pass 1) has nine in ten markers on Metal2, a sixth on clock nets, and its busiest
-  areas west and south-west of the SA store, where the north to south traffic passes it. The
+  marker report after pass 5 (1,187 markers) puts 726 in three 100 um tiles at the west edge and 649 on
+  clock nets, mostly root nets of gated clocks' trees, which carry the tree builder's non-default rules
+  (715 nets). Taking those rules off before global routing is the next step; it is not done. The
   ECO stage has run only as a trial up to its incremental reroute, on the global-route database.
 - A `signoff run --only drc` on a GDS streamed from the unrouted global-route database (no filler yet)
   found only NW.b (7,608) and pSD.b (175) markers in one-site gaps between cells, which filler closes, and
