@@ -167,8 +167,8 @@ north to south traffic past the SA store. The committed flow keeps 0.35 and 0.30
 Changes for the next run
 ------------------------
 
-``flow/route.tcl`` now stops the router after eight passes (``-droute_end_iter 8``; in run v2 that was
-about three hours and 704 markers) and writes the marker report after every pass
+``flow/route.tcl`` now stops the router after pass 8 (``-droute_end_iter 8``, nine passes; in run v2
+that was about three and a half hours and 648 markers) and writes the marker report after every pass
 (``-drc_report_iter_step 1``), so that even a stopped run shows where its markers are. The ECO stage
 reads that report and routes every net that it names again from fresh guides, with its timing repairs,
 also bounded at eight passes. Neither change has run to its end yet: run r2 (``make route
@@ -213,3 +213,7 @@ gated clocks' trees stand together in that corner, each net with its wider spaci
 For the next run: take the rules off the clock nets before global routing (``$net setNonDefaultRule
 NULL``), which keeps the clock tree database, and judge that at global route and in the first marker
 reports. Not done in this session.
+
+Run r2 ended detailed routing after pass 8 with 648 markers, as v2 did at that pass, in 2 hours 8 minutes
+at twelve threads (DRT-0198). Its antenna check, any antenna round and the writing of ``route.odb`` were
+still to come when these records were written, close to the end of the session.
