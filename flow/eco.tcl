@@ -169,6 +169,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   }
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 8 -verbose 1
+  # Saved before the antenna round, so that a stop in that round keeps the rerouted database.
+  write_db $build/eco_drt.odb
   check_antennas -report_file $build/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     remove_fillers

@@ -12,11 +12,13 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # In runs r1 and v2 the last few hundred markers fell by about 5% a pass at 20 minutes a pass, nine in ten
-# of them on Metal2. The router stops after eight passes (about three hours), and the ECO stage routes the
-# nets that still carry markers again from fresh guides. A marker report after every pass shows where the
-# markers are even in a run that has to be stopped.
+# of them on Metal2. The router stops after pass 8, the ninth pass counting from 0 (2.1 hours at twelve
+# threads in run r2), and the ECO stage routes the nets that still carry markers again from fresh guides.
+# A marker report after every pass shows where the markers are even in a run that has to be stopped. The
+# routed database is saved before the antenna round as well, so that a stop in that round keeps the route.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
+write_db $build/route_drt.odb
 
 # ANTENNAS
 # The router can leave long wires on a gate that the guides did not foresee. One more round of diodes and

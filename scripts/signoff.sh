@@ -22,7 +22,8 @@ step() {
 }
 
 # SIGNOFF
-signoff run signoff/mstx.toml --out "$out" | tee "$own/signoff.log"
+# The whole run in both modes, its main figures written to runs/signoff.csv.
+signoff run signoff/mstx.toml -j "${SIGNOFF_CORES:-14}" --record --out "$out" | tee "$own/signoff.log"
 tail -1 "$own/signoff.log" | grep -q "^SIGNOFF PASS" && verdict=pass || verdict=open
 
 # OWN CHECKS
