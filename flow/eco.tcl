@@ -130,6 +130,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   }
 
   set touched 0
+  set default_rule 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -148,9 +149,16 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       incr touched
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      # Most markers left by the router sit on the root nets of gated clocks' trees, at the west edge,
+      # where several such nets with the tree builder's wider spacing rules cross the logic. A clock net
+      # that is routed again here takes the default rule.
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr default_rule
+      }
     }
   }
-  puts "eco: $touched nets to route again"
+  puts "eco: $touched nets to route again, $default_rule of them clock nets taken to the default rule"
   global_route -end_incremental
 
   # Rerouted long nets can break the antenna rules again, so diodes go in before detailed routing, and
