@@ -182,15 +182,25 @@ of commit 8fbdd03.
      - not read
 
    * - r2
-     - route stage of commit 7588703 (eight passes, a marker report after each) on the v2 database, twelve threads
-     - detailed route, started at the end of the session
+     - route stage of commit 7588703 (passes 0 to 8, a marker report after each) on the v2 database, twelve threads
+     - detailed route ended after pass 8 (2.1 hours); stopped by the end of the session in its antenna round, no database
      - not read
      - not read
      - not read
      - 0
-     - not read
+     - router markers 648 after pass 8
      - 91,288
      - 1,854,585
+   * - n1
+     - v2's tree with the tree builder's non-default rules taken off all 715 clock nets before global route
+     - global route: overflow removed after 47 extra iterations (v2: 14); the incremental route after repair stopped with GRT-0232
+     - -0.871 (after repair, router's lengths)
+     - not read
+     - not read
+     - 0, then congestion error
+     - not run
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),

@@ -217,3 +217,22 @@ reports. Not done in this session.
 Run r2 ended detailed routing after pass 8 with 648 markers, as v2 did at that pass, in 2 hours 8 minutes
 at twelve threads (DRT-0198). Its antenna check, any antenna round and the writing of ``route.odb`` were
 still to come when these records were written, close to the end of the session.
+
+Run n1
+------
+
+Trial of the step that the pass-5 report pointed at: from v2's clock tree database, the tree builder's
+non-default rules were taken off all 715 clock nets (``$net setNonDefaultRule NULL``) ahead of the
+global route stage of commit 7588703, run as a scratch copy of ``flow/global_route.tcl`` at two threads.
+
+- The first global route removed its overflow only after 47 of its 60 extra iterations (v2: 14), for a
+  wire length of 9.50 m against 9.53 m, in 17.6 minutes against 10.5.
+- Repair on the router's lengths left setup at -0.871 ns, at the clock gate of the key expansion
+  (``u_keyexp.u_cg_key.u_cell/GATE``); v2 reached -0.166 ns at that point.
+- The incremental route after the repair stopped the stage::
+
+      [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Taking the rules off before global routing made the global route worse, not better; the reason was not
+traced. The flow keeps the rules up to detailed routing. The ECO stage (commit 201a0c3) takes them off only the clock nets that it routes again, which in
+run r2 were the root nets with markers at the west edge.
