@@ -177,7 +177,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   }
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   # Passes 0 to 3 only: in run r3's antenna round the router took 3,280 markers to 1,263 in those four
-  # passes (about 15 minutes) and to 1,058 in the five after (about 25 minutes).
+  # passes (19 minutes) and to 1,058 in the five after (51 minutes).
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 3 -verbose 1
   # Saved before the antenna round, so that a stop in that round keeps the rerouted database.
   write_db $build/eco_drt.odb
