@@ -236,3 +236,37 @@ global route stage of commit 7588703, run as a scratch copy of ``flow/global_rou
 Taking the rules off before global routing made the global route worse, not better; the reason was not
 traced. The flow keeps the rules up to detailed routing. The ECO stage (commit 201a0c3) takes them off only the clock nets that it routes again, which in
 run r2 were the root nets with markers at the west edge.
+
+Run r3
+------
+
+``make route BUILD=build/mstx-v2 THREADS=12`` with the route stage of commit 0dbdf0a, which differs from
+r2's only in saving the routed database before its antenna round. It repeats r2 exactly: the marker
+reports after passes 1 and 8 are byte for byte r2's. Detailed routing took 2 hours 15 minutes
+(``DRT-0267 ... elapsed time = 02:14:54``) to 648 markers after pass 8.
+
+The antenna check then found 44 nets (``ANT-0002``); 52 diodes went in and the router ran passes 0 to 8
+again on the whole die in 70 minutes, from 3,280 markers after its pass 0 to 1,058 after pass 8, with no
+antenna violation left. Passes 0 to 3 took 19 minutes (to 1,263) and passes 4 to 8 took 51.
+
+The marker report of the routed database (``route/r3_route_markers.txt``, from ``scripts/route_markers.py``):
+973 of 1,058 markers on Metal2, 831 in the three 100 um tiles at the west edge (x 100 to 200 um, y 1,200
+to 1,500 um), and the most frequent sources are again the root nets of gated clocks' trees.
+
+The database shows what stands in that corner. Sixteen of the 251 clock gates are in the tile at
+(100, 1300), among them the gates of the scheduler's next-PN words (``u_sched.next_pn``): each gate clocks
+one 32-bit word, and the three words looked up lie at x 16 to 296 um and y 1,099 to 1,564 um. The next-PN
+store is placed in that corner, so its registers, their gates, the gated trees' root buffers and their
+wider-spaced root nets all share it. A cure would lower the placement density there ahead of global
+placement; it is not tried yet.
+
+Extracted timing of the routed database (``flow/report_stage.tcl`` with STAGE=route, ``route/r3_route.rpt``):
+setup -1.730 ns at slow (TNS -58.603 ns), hold -0.277 ns at fast (TNS -18.565 ns), against -0.735 and
+-0.666 ns at global route. The worst setup paths run through nets far longer than the router's estimate,
+for example a ``sg13g2_buf_1`` driving 0.355 pF with a slew of 2.25 ns on ``u_aes.state[81]`` to
+``u_aes.state[103]``; ``u_aes.round_key[37]``'s output net carries 0.945 pF and a slew of 5.87 ns. The
+ECO stage counted 259 electrical misses on this database. Recovery on the reset tree is -0.701 ns: after
+the reset synchronizer's bypass mux the path passes two ``sg13g2_buf_16``, a ``buf_4``, a ``buf_2`` and nine
+``sg13g2_buf_1`` in series, each of the nine with a fanout of 5 to 8.
+
+The routed picture is ``route/route_r3.png``.
