@@ -2,7 +2,8 @@
 # Sign-off of the built layout: the signoff command in every mode, then the project's own checks.
 set -u
 build=${BUILD:-build/mstx}
-out=build/signoff/mstx
+config=${CONFIG:-signoff/mstx.toml}
+out=${OUT:-build/signoff/mstx}
 own=$build/own_checks
 mkdir -p "$own"
 passed=0
@@ -23,7 +24,7 @@ step() {
 
 # SIGNOFF
 # The whole run in both modes, its main figures written to runs/signoff.csv.
-signoff run signoff/mstx.toml -j "${SIGNOFF_CORES:-14}" --record --out "$out" | tee "$own/signoff.log"
+signoff run "$config" -j "${SIGNOFF_CORES:-14}" --record --out "$out" | tee "$own/signoff.log"
 tail -1 "$own/signoff.log" | grep -q "^SIGNOFF PASS" && verdict=pass || verdict=open
 
 # OWN CHECKS
