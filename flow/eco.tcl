@@ -131,6 +131,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
 
   set touched 0
   set default_rule 0
+  set edge_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -145,6 +146,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
     if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
+    # The router cannot read back its own wires at off-grid pins: on nets to ports and SRAM pins it stopped
+    # with DRT-1010 (non-orthogonal wire) on wires that it had written itself. Those nets are routed again.
+    if {!$changed && [llength [$net getBTerms]] > 0} { set changed 1; incr edge_nets }
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set changed 1; incr edge_nets; break }
+      }
+    }
     if {$changed} {
       incr touched
       set wire [$net getWire]
@@ -158,7 +167,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
   }
-  puts "eco: $touched nets to route again, $default_rule of them clock nets taken to the default rule"
+  puts "eco: $touched nets to route again, $edge_nets of them only for a port or SRAM pin, $default_rule clock nets taken to the default rule"
   global_route -end_incremental
 
   # Rerouted long nets can break the antenna rules again, so diodes go in before detailed routing, and
