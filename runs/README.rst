@@ -202,7 +202,38 @@ of commit 8fbdd03.
      - not read
      - not read
 
+   * - r3
+     - r2 repeated with the route stage of commit 0dbdf0a (routed database saved before the antenna round), twelve threads
+     - detailed route and antenna round (route.odb)
+     - -1.730
+     - -58.603
+     - -0.277
+     - 0
+     - router markers 648 after pass 8, 1,058 after the antenna round; no antenna violation
+     - 91,340
+     - 1,854,868
+   * - r3 ECO 1
+     - ECO stage of commit 1bf79eb on r3's routed database, twelve threads
+     - stopped in the router's pass 0 with DRT-1010 on 47 untouched port and SRAM-pin nets
+     - -0.388 (after repair: extracted, estimates on changed nets)
+     - not read
+     - +0.020 (estimates after repair)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - s1
+     - whole signoff run, both modes, on r3's route-stage database (no ECO stage), views by the commands of make views
+     - sign-off: 7 checks fail (see signoff.rst)
+     - -2.561
+     - -244.7
+     - -0.243
+     - 0
+     - signoff router check 239 markers, 49 shorts; LVS 32 shorts
+     - 91,340
+     - 1,854,868
+
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),
-``global_route.rst`` (runs g1 to g4 and the macro-channel tracks), ``route.rst`` (runs r1 and v2, the pin access
-finding, the ECO stage's trial and run x1).
+``global_route.rst`` (runs g1 to g4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3 and the ECO stage),
+``signoff.rst`` (whole sign-off runs).

@@ -270,3 +270,34 @@ the reset synchronizer's bypass mux the path passes two ``sg13g2_buf_16``, a ``b
 ``sg13g2_buf_1`` in series, each of the nine with a fanout of 5 to 8.
 
 The routed picture is ``route/route_r3.png``.
+
+ECO stage on run r3
+-------------------
+
+The ECO stage of commit 1bf79eb (router passes 0 to 3) ran on r3's routed database at twelve threads.
+Its own lines before routing::
+
+    eco: setup -1.730 ns, hold -0.284 ns, 259 electrical misses
+    eco: 1058 router markers on 204 nets
+    eco: 1819 nets to route again, 36 of them clock nets taken to the default rule
+
+The repairs resized 32 cells and added 28 buffers for slew and capacitance, resized 149 cells for setup
+(-1.688 to -0.388 ns on the router's estimates for changed nets, the rest extracted; worst at the key
+expansion's clock gate), and added 569 hold buffers (to +0.020 ns); 120 diodes and 3 jumpers went in
+before routing. The router then stopped in its pass 0::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 815.22) end=(14.4, 815.64), layer Metal3 on net qm_ready[7]
+    [ERROR DRT-1231] Pin pfrag_out\[20\]$_DFF_PN0_/SCD does not have access point
+    Error: eco.tcl, 192 DRT-1010
+
+47 nets had DRT-1010, none of them touched by the stage: nets to output ports (from the port buffers),
+and nets to SRAM pins, the wire's end at the SRAM pin rows (y 133.85, 877.25, 1,460.63 and 1,663.33 um).
+Seven of them were looked up in the routed database and in a database written just before the ECO's
+routing (a scratch copy of the stage up to that point): same pins, wire kept, not touched. So the router,
+reading back in a new session wires that it wrote itself at off-grid pins, rejects them; in the route
+stage's antenna round, in the same session as the first routing, it did not. Five pins had no access point (DRT-1231), all scan inputs of flops and one
+clock buffer output near cells that the repairs added or moved; that error did not stop the router.
+
+Fix (commit after 1bf79eb): the stage routes again every net on a port or an SRAM pin, besides the nets
+it changed and the nets with markers. It is running as these records are written (run r3, ECO 2, six
+threads, beside the sign-off run below).

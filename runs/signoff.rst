@@ -1,0 +1,68 @@
+Sign-off runs
+=============
+
+Run s1
+------
+
+The first whole ``signoff run`` in both modes (``func``, ``shift``) on a routed layout: run r3's route
+stage database (1,058 router markers, no ECO stage), with hand-off views and GDS written by the commands
+of ``make views`` into a scratch build folder, and the project's configuration copied with its
+``[files]`` pointed there (so the run is named ``mstx_r3``). Started by ``scripts/signoff.sh`` with
+``CONFIG``, ``OUT`` and eleven cores beside the ECO stage at six threads; ``--record`` wrote its figures to
+``signoff.csv``. It is not ``make signoff``: that needs the ECO stage's ``final.odb``.
+
+The tool's summary lines (signoff 1.6d), in its order::
+
+    PASS  lock         1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   1 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    FAIL  slack        27 of 42 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    FAIL  clocks       14 of 16 items passed
+    FAIL  constrained  17 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    FAIL  lvs          11 of 12 items passed
+    FAIL  routing      4 of 11 items passed
+
+Misses, with the tool's figures:
+
+- slack: setup -2.561 ns at slow in ``func`` (917 of 30,970 endpoints, -244.7 ns in all), worst
+  ``u_aes.round_key[37]`` to ``u_aes.state[37]``; recovery -1.076 ns at slow (121 endpoints) from the
+  reset synchronizer; hold -0.243 ns at fast (416 endpoints), -0.217 ns at slow (39), -0.221 ns at typical
+  (121), on scan inputs such as ``kw_data[77]``'s; output hold -0.051 ns at fast on 35 ports; removal
+  -0.099 ns at fast and, in ``shift``, -0.071 ns from ``core_rst_n``.
+- electrical: 254 pins over the slew limit at slow (worst 7.678 ns on ``_083258_/A``, limit 2.507 ns),
+  150 over the capacitance limit (worst 1,059 fF on ``u_aes.round_key[37]``'s output, limit 300 fF),
+  and ``clkbuf_0__050271_`` with a fanout of 32 (limit 8), in both modes.
+- clocks: 5 clock pins over 150 ps at typical, worst 217.5 ps at ``pfrag_left[45]``; the registers on
+  port paths are within the window (the clock gates at ports noted at global route did not fail it).
+- constrained: the scan ports have no delay in ``func`` (the locked limits give them no budget; in
+  ``signoff/pending``).
+- routing: signoff's router check finds 114 spacing and 103 short markers on Metal2, 8 and 8 on Metal3,
+  2 shorts on Metal4 and 4 on Metal5 (239 in all against the router's 1,058; the tool notes that nets
+  with a non-default rule are held to the LEF's spacing, not the rule's), 206 of them in the three
+  100 um tiles at the west edge (x 100 to 200 um, y 1,200 to 1,500 um); and 49 shorts, the five that the
+  summary names at x 140 to 147 um, y 1,361 to 1,405 um.
+- lvs: 32 shorts, among them VDD and VSS with clock nets (``clknet_0__050299_``,
+  ``clknet_1_1_0__050150_``); the SRAMs are black boxes.
+
+Passes worth noting: ``ir`` 0.12% worst static drop on VDD and on VSS; gatesim 22 of 22 and equiv and rtl
+6 of 6 each on the routed netlist; crossings 7 of 7; one mutant survives (``mstx_out_fifo.v`` line 305,
+the ICV closing port 1's preemptable frame, listed in the README) within the mutant bar.

@@ -22,27 +22,26 @@ finding or a failing test. Measured outline at freeze: die bounding box 2,339.52
 L-shaped core 3,496,240 um2.
 
 Figures below come from that RTL: clock tree run c2 and global route run g4 (`runs/clock_tree.rst`,
-`runs/global_route.rst`), detailed route runs r1 and v2 (`runs/route.rst`), and `signoff run` on the
-sources (design, bench, coverage, mutants) and on the global-route netlist of run g4 (crossings,
-structure, equiv, rtl, gatesim, size). Runs c2, g4 and r1 used the flow of commit 6ec62ae; run v2 the flow
-of commit 5ef951f, which puts the mirrored SRAMs on the track grid (global route: setup -0.735 ns, hold
--0.666 ns at fast, no overflow, worst channel cut 77.0%, no SRAM pin off the routing grid).
+`runs/global_route.rst`), global route run v2 and detailed route run r3 (`runs/route.rst`), and the first
+whole `signoff run`, s1, on run r3's routed database (`runs/signoff.rst`). Runs c2, g4 and r1 used the
+flow of commit 6ec62ae; v2 the flow of commit 5ef951f (global route: setup -0.735 ns, hold -0.666 ns at
+fast, no overflow, worst channel cut 77.0%); r3 the route stage of commit 0dbdf0a on v2's global-route
+database. Run s1 used commit 201a0c3's sign-off configuration with its files pointed at r3's folder.
 
-Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts, and none has been made.
-There is no routed database yet, so no GDS from the router, hand-off view or whole sign-off run. The
-detailed route of run v2 ran for 5.3 hours at eight threads, reached 430 router markers after pass 12,
-falling by about 5% a pass, and was stopped in pass 13 as not converging; nine in ten markers are on
-Metal2. Its count follows run r1's, so the SRAM pin fix did not shorten the route. Two trials aimed at
-Metal2 did not pass global route: one site of padding beside every cell (run x1) lengthened the wires by
-a sixth and kept overflow after 48 extra iterations, and leaving global routes a third of Metal2 (run
-x2) kept overflow after 40 (v2: none after 14); both were stopped. The committed flow to global route is v2's
-(`runs/route.rst`).
+Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. Run r3 is the first
+routed database: nine router passes (2.2 hours at twelve threads) to 648 markers, then an antenna round
+to 1,058, 831 of them in three 100 um tiles at the west edge where the scheduler's next-PN store, its
+clock gates and the root nets of their gated trees stand together. The ECO stage on it stopped in the
+router (DRT-1010, the router rejecting its own wires at off-grid port and SRAM pins when it reads them
+back); the fixed stage (ECO 2) was still running at landing. Run s1 is therefore a whole sign-off run in
+both modes on the route stage's database without the ECO stage, streamed to GDS with its views by the
+commands of `make views`, not by `make signoff`. Its misses are in the table and the list below.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 7.5 ns at slow, 1.08 V, 125 C | global route of run v2: worst setup slack -0.735 ns, TNS -6.03 ns (g4: -1.253 ns); for the ECO stage on the routed database | runs/route.rst |
-| hold | 50 ps uncertainty, slow and fast | global route of run v2: -0.666 ns at fast, -0.398 ns at slow, removal on the reset tree; the ECO stage's trial on that database reached +0.020 ns | runs/route.rst |
-| clock tree | fanout 8; six sinks near the suspend decision | leaves of six everywhere; 90 buffers within 50 um of the suspend decision, largest 6 sinks; core registers within 0.83 ns, tree about 4 ns deep | runs/clock_tree.rst |
+| core clock | 7.5 ns at slow, 1.08 V, 125 C | s1 (r3 routed, no ECO): setup -2.561 ns at slow, 917 endpoints, TNS -244.7 ns, worst on nets far longer than at global route (up to 1,059 fF); recovery -1.076 ns on the reset tree | runs/signoff.rst |
+| hold | 50 ps uncertainty, slow and fast | s1: -0.243 ns at fast (416 endpoints), -0.217 ns at slow, output hold -0.051 ns at fast (35 ports), removal -0.099 ns; the ECO stage adds 569 hold buffers (+0.020 ns on estimates) but has not finished on r3 | runs/signoff.rst, runs/route.rst |
+| clock tree | fanout 8; six sinks near the suspend decision; clock-pin slew at typical at most 150 ps | leaves of six everywhere; 90 buffers within 50 um of the suspend decision, largest 6 sinks (c2); s1: one clock buffer drives 32 pins (`clkbuf_0__050271_`), 5 clock pins at 217.5 ps at typical; port-path registers within the window | runs/clock_tree.rst, runs/signoff.rst |
 | macro channels after global route | at most 90% of tracks | worst cut 77.0% in run v2 (SA channel, Metal5), 74.8% in g4 | runs/route.rst, runs/global_route.rst |
 | throughput | at least 1,400 Mb/s | 1,691 Mb/s (`FIGURE mbps`) | bench, test=workload |
 | block cycles | at most 11 | 10 (`FIGURE block_cycles`) | bench, test=workload |
@@ -50,30 +49,29 @@ x2) kept overflow after 40 (v2: none after 14); both were stopped. The committed
 | size | about 31,000 placed cells (planned) | 66,703 synthesized, 90,901 placed after the tree and repairs: the plan is corrected, see the record | runs/synthesis.rst |
 | utilization | 50% at the first floorplan | 49.8% of the L-shaped core at the floorplan, 59.4% placed | runs/placement.rst |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,854 core flops, a ninth of 203 fabric flops; all nine flushed in simulation on the placed netlist | runs/placement/scan_chains.rpt, runs/checks.rst |
-| bench, gates and mutants | every run passes; mutant bars | 15 of 15 bench items; gatesim 22 of 22 on the global-route netlist; 29 of 30 mutants and 20 of 20 control mutants caught | signoff --only bench,gatesim,mutants |
-| equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the global-route netlist (rtl first failed on design.json's fabric reset flag, which was wrong) | signoff --only equiv,rtl |
-| clock crossings | every crossing listed and of its scheme | 7 of 7 on the global-route netlist | signoff --only crossings |
+| bench, gates and mutants | every run passes; mutant bars | 15 of 15 bench items; gatesim 22 of 22 on the routed netlist (s1); mutants pass, one survivor listed below | signoff run (s1) |
+| equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the routed netlist (s1) | runs/signoff.rst |
+| clock crossings | every crossing listed and of its scheme | 7 of 7 on the routed netlist (s1) | runs/signoff.rst |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches, in CI | signoff --only coverage |
-| static IR drop | 3% per rail | not run (needs the routed database) | |
+| routing and layout | no router marker, short or open; DRC and LVS clean | s1: 239 rule markers of signoff's router check (217 on Metal2) and 49 shorts, LVS 32 shorts, among them VDD and VSS with clock nets; DRC: see runs/signoff.rst | runs/signoff.rst |
+| static IR drop | 3% per rail | s1: 0.12% on VDD and on VSS (static, ideal supplies at the TopMetal1 pins) | runs/signoff.rst |
 
 Open:
 
-- Detailed routing, the ECO stage, GDS, hand-off views and the whole sign-off run in both modes
-  (`make signoff`). The detailed route converges too slowly on Metal2 to end in a session (runs r1 and
-  v2, `runs/route.rst`), and neither padding nor a Metal2 adjustment passed global route. The router now
-  stops after eight passes and the ECO stage routes the nets with markers again; run r2 applies them to
-  v2's global-route database and was started at the end of the session, so neither has a result. Its
-  marker report after pass 5 (1,187 markers) puts 726 in three 100 um tiles at the west edge and 649 on
-  clock nets, mostly root nets of gated clocks' trees, which carry the tree builder's non-default rules
-  (715 nets). Taking those rules off before global routing is the next step; it is not done. The
-  ECO stage has run only as a trial up to its incremental reroute, on the global-route database.
-- A `signoff run --only drc` on a GDS streamed from the unrouted global-route database (no filler yet)
-  found only NW.b (7,608) and pSD.b (175) markers in one-site gaps between cells, which filler closes, and
-  took 64 minutes at six cores with the kit's extra rules.
-- At global route of run v2 (slow corner, router's lengths; the fast corner was not measured), eleven
-  clock gates whose enables come from ports are clocked 0.53 to 0.71 ns before the mean register
-  arrival; every flop on a port path is within 0.4 ns of it. If `clocks` counts a clock gate at a port
-  as a register, they break its 500 ps window.
+- The ECO stage on the routed database. Its first run on r3 stopped in the router with DRT-1010 on 47
+  nets to ports and SRAM pins that it had not touched: the router rejects wires that it wrote itself at
+  off-grid pins when a later session reads them back. The stage now routes every net on a port or SRAM
+  pin again (4,415 nets in all); that run (ECO 2, six threads) had not ended at landing. Five scan and
+  clock pins had no access point (DRT-1231), which did not stop the router.
+- `make signoff` as one command from a clean checkout has not run to its end: it needs the ECO stage's
+  `final.odb`. Run s1 is the whole sign-off run in both modes, on r3's route-stage database; its misses
+  (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
+  markers, shorts, LVS shorts and the scan ports' budgets) are listed in `runs/signoff.rst`. They are not
+  yet rows in `signoff/pending`, since they belong to a database that the ECO stage is replacing.
+- Router markers: 1,058 after the route stage, 831 of them at the west edge (x 100 to 200 um, y 1,200 to
+  1,500 um), where the scheduler's next-PN store and sixteen clock gates stand with the wide-spaced root
+  nets of their gated trees. Taking the tree builder's rules off every clock net before global routing
+  (trial n1) made global routing fail; lowering the placement density in that corner is the next trial.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
   in the front end's single header buffer.
