@@ -66,8 +66,8 @@ Open:
 - `make signoff` as one command from a clean checkout has not run to its end: it needs the ECO stage's
   `final.odb`. Run s1 is the whole sign-off run in both modes, on r3's route-stage database; its misses
   (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
-  markers, shorts, LVS shorts and the scan ports' budgets) are listed in `runs/signoff.rst`. They are not
-  yet rows in `signoff/pending`, since they belong to a database that the ECO stage is replacing.
+  markers, shorts, LVS shorts and the scan ports' budgets) are listed in `runs/signoff.rst` and stand in
+  `signoff/pending` with their figures, a row for each failing check.
 - Router markers: 1,058 after the route stage, 831 of them at the west edge (x 100 to 200 um, y 1,200 to
   1,500 um), where the scheduler's next-PN store and sixteen clock gates stand with the wide-spaced root
   nets of their gated trees. Taking the tree builder's rules off every clock net before global routing
