@@ -130,6 +130,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   }
 
   set touched 0
+  set reroute {}
   set default_rule 0
   set edge_nets 0
   foreach net [$block getNets] {
@@ -156,6 +157,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
     }
     if {$changed} {
       incr touched
+      lappend reroute $net
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
       # Most markers left by the router sit on the root nets of gated clocks' trees, at the west edge,
@@ -184,6 +186,15 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
   }
+  # The antenna repair leaves wires drawn from the global routes on the nets that had none (1,195 of the
+  # hold buffers' new nets in run r3), and the router then stopped with DRT-1231 (a pin without an access
+  # point) on such a net's pin. Those wires go again, so that the router routes these nets itself.
+  set drawn 0
+  foreach net $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr drawn }
+  }
+  puts "eco: $drawn wires drawn by the antenna repair taken off again"
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   # Passes 0 to 3 only: in run r3's antenna round the router took 3,280 markers to 1,263 in those four
   # passes (19 minutes) and to 1,058 in the five after (51 minutes).
