@@ -298,6 +298,21 @@ reading back in a new session wires that it wrote itself at off-grid pins, rejec
 stage's antenna round, in the same session as the first routing, it did not. Five pins had no access point (DRT-1231), all scan inputs of flops and one
 clock buffer output near cells that the repairs added or moved; that error did not stop the router.
 
-Fix (commit after 1bf79eb): the stage routes again every net on a port or an SRAM pin, besides the nets
-it changed and the nets with markers. It is running as these records are written (run r3, ECO 2, six
-threads, beside the sign-off run below).
+Fix (commit 4245803): the stage routes again every net on a port or an SRAM pin, besides the nets it
+changed and the nets with markers.
+
+ECO 2 (six threads, beside sign-off run s1) took 4,415 nets off (2,596 of them only for a port or SRAM
+pin, 38 clock nets to the default rule). No DRT-1010 came, but the same five pins had no access point,
+and this time the router stopped on it::
+
+    [ERROR DRT-1231] Pin ct_data\[60\]$_DFF_PN0_/SCD does not have access point
+    Error: eco.tcl, 201 DRT-1231
+
+Four of the five are scan inputs that a hold buffer now drives (``pfrag_out[20]``'s SCD from
+``hold44080``), so their nets are new. In the database written just before routing, 1,195 of the 1,204
+new nets carry a routed wire and guides, although the stage had taken the wires off every changed net
+before the incremental global route and the antenna repair. One of those two drew them, most likely the
+antenna repair, which needs wires to measure antenna ratios (not traced further); the router cannot match
+such wires to its access points. Fix (commit 8bfa744): after the antenna repair, the wires of every net to
+be routed again are taken off once more. ECO 3 (fourteen threads) was
+started with it at 19:23.

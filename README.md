@@ -61,8 +61,10 @@ Open:
 - The ECO stage on the routed database. Its first run on r3 stopped in the router with DRT-1010 on 47
   nets to ports and SRAM pins that it had not touched: the router rejects wires that it wrote itself at
   off-grid pins when a later session reads them back. The stage now routes every net on a port or SRAM
-  pin again (4,415 nets in all); that run (ECO 2, six threads) had not ended at landing. Five scan and
-  clock pins had no access point (DRT-1231), which did not stop the router.
+  pin again (4,415 nets in all). That run (ECO 2) stopped on DRT-1231 (five pins without an access
+  point) on new nets that carried wires drawn from global routes after the stage had removed theirs; the
+  stage now removes them again just before routing. ECO 3 was started with that fix late in the session
+  (`runs/route.rst`).
 - `make signoff` as one command from a clean checkout has not run to its end: it needs the ECO stage's
   `final.odb`. Run s1 is the whole sign-off run in both modes, on r3's route-stage database; its misses
   (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
