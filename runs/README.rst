@@ -237,3 +237,7 @@ Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),
 ``global_route.rst`` (runs g1 to g4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3 and the ECO stage),
 ``signoff.rst`` (whole sign-off runs).
+
+``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make
+signoff``) writes each recorded run's main figures to it, a row per figure, named by the run's
+configuration.

@@ -40,6 +40,16 @@ The tool's summary lines (signoff 1.6d), in its order::
     PASS  rtl          6 of 6 items passed
     FAIL  lvs          11 of 12 items passed
     FAIL  routing      4 of 11 items passed
+    FAIL  drc          3 of 6 items passed, 6359 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mstx_r3 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, constrained; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict is FAIL rather than OPEN because the run's name is ``mstx_r3`` (its configuration's file
+name), so the rows of ``signoff/pending``, which name ``mstx``, did not apply to it; ``constrained`` fails
+on the scan ports for the same reason.
 
 Misses, with the tool's figures:
 
@@ -60,9 +70,17 @@ Misses, with the tool's figures:
   with a non-default rule are held to the LEF's spacing, not the rule's), 206 of them in the three
   100 um tiles at the west edge (x 100 to 200 um, y 1,200 to 1,500 um); and 49 shorts, the five that the
   summary names at x 140 to 147 um, y 1,361 to 1,405 um.
+- drc (the kit's decks with the extra rules, 106 minutes beside the ECO stage): M2.a 4, M2.b 65 and
+  M3.b 10 markers, all named ones at x 129 to 157 um, y 1,253 to 1,423 um, the router's west-edge corner.
+  The NW.b and pSD.b markers of the unrouted probe are gone, as filler closes those gaps. Density was not
+  checked (the tool's note).
 - lvs: 32 shorts, among them VDD and VSS with clock nets (``clknet_0__050299_``,
   ``clknet_1_1_0__050150_``); the SRAMs are black boxes.
 
 Passes worth noting: ``ir`` 0.12% worst static drop on VDD and on VSS; gatesim 22 of 22 and equiv and rtl
 6 of 6 each on the routed netlist; crossings 7 of 7; one mutant survives (``mstx_out_fifo.v`` line 305,
 the ICV closing port 1's preemptable frame, listed in the README) within the mutant bar.
+
+The recorded figures (``signoff.csv``, written by ``signoff run --record``; rows named ``mstx_r3``)
+include setup slack -2.561 ns, hold slack -0.243 ns, cell area 1,854,870 um2, wire length 7.503 m and
+power 79.6 mW.

@@ -1,0 +1,19 @@
+name,figure,value
+mstx_r3,bench_block_cycles,10
+mstx_r3,bench_express_latency,29
+mstx_r3,bench_mbps,1691
+mstx_r3,bench_steady_end_ns,138825
+mstx_r3,bench_steady_start_ns,67200
+mstx_r3,cell_area_um2,1.85487e+06
+mstx_r3,core_area_um2,4.08436e+06
+mstx_r3,die_area_um2,4.20945e+06
+mstx_r3,excepted_endpoints,838
+mstx_r3,exceptions,14
+mstx_r3,hold_slack_ns,-0.243336
+mstx_r3,max_delays_ns,47.5
+mstx_r3,period_ns,7.5
+mstx_r3,power_mw,79.6021
+mstx_r3,setup_slack_ns,-2.56101
+mstx_r3,synth_cells,66703
+mstx_r3,timed_endpoints,92499
+mstx_r3,wire_length_um,7.50308e+06

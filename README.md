@@ -53,7 +53,7 @@ commands of `make views`, not by `make signoff`. Its misses are in the table and
 | equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the routed netlist (s1) | runs/signoff.rst |
 | clock crossings | every crossing listed and of its scheme | 7 of 7 on the routed netlist (s1) | runs/signoff.rst |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches, in CI | signoff --only coverage |
-| routing and layout | no router marker, short or open; DRC and LVS clean | s1: 239 rule markers of signoff's router check (217 on Metal2) and 49 shorts, LVS 32 shorts, among them VDD and VSS with clock nets; DRC: see runs/signoff.rst | runs/signoff.rst |
+| routing and layout | no router marker, short or open; DRC and LVS clean | s1: 239 rule markers of signoff's router check (217 on Metal2) and 49 shorts; LVS 32 shorts, among them VDD and VSS with clock nets; DRC 79 markers (M2.a, M2.b, M3.b), all in the west-edge corner | runs/signoff.rst |
 | static IR drop | 3% per rail | s1: 0.12% on VDD and on VSS (static, ideal supplies at the TopMetal1 pins) | runs/signoff.rst |
 
 Open:
@@ -68,7 +68,7 @@ Open:
 - `make signoff` as one command from a clean checkout has not run to its end: it needs the ECO stage's
   `final.odb`. Run s1 is the whole sign-off run in both modes, on r3's route-stage database; its misses
   (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
-  markers, shorts, LVS shorts and the scan ports' budgets) are listed in `runs/signoff.rst` and stand in
+  markers, shorts, DRC, LVS shorts and the scan ports' budgets; verdict SIGNOFF FAIL) are listed in `runs/signoff.rst` and stand in
   `signoff/pending` with their figures, a row for each failing check.
 - Router markers: 1,058 after the route stage, 831 of them at the west edge (x 100 to 200 um, y 1,200 to
   1,500 um), where the scheduler's next-PN store and sixteen clock gates stand with the wide-spaced root
