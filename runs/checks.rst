@@ -34,6 +34,10 @@ checks are not tested here.
      - the tree's database, with a name pattern that missed the escaped bus brackets of the suspend nets
      - ``FAIL the suspend decision is found (0 cells)``, exit 1; with the pattern mended, 90 buffers
        within 50 um, largest 6 sinks
+   * - ``scripts/check_floorplan.tcl``, channel density on a routed database
+     - run r3's routed database with filler, in sign-off run s1
+     - ``FAIL context channel cell density 100.0% under 60%``, exit 1: filler was counted as cells. Filler
+       (``CORE SPACER``) is no longer counted; on the same database the check then reads 53.4% and passes
    * - ``scripts/check_channels.tcl`` (macro-channel tracks after global route)
      - run g4's database with the limit at 60% (``TRACK_LIMIT=0.60``)
      - ``channel track usage: 3 cuts over 60.0%``, exit 1

@@ -316,3 +316,16 @@ antenna repair, which needs wires to measure antenna ratios (not traced further)
 such wires to its access points. Fix (commit 8bfa744): after the antenna repair, the wires of every net to
 be routed again are taken off once more. ECO 3 (fourteen threads) was
 started with it at 19:23.
+
+ECO 3 (commit 8bfa744, fourteen threads) took the wires of 4,329 of its 4,415 nets off again after the
+antenna repair, so nearly every net to be routed again had been given a wire between the stage's first
+removal and the router. The router then reported 448,404 markers at 30% of its pass 0 (the route stage's
+antenna round: 1,296 at that point) and stopped on one pin without an access point::
+
+    [ERROR DRT-1231] Pin kw_data\[106\]$_DFF_PN0_/SCD does not have access point
+    Error: eco.tcl, 212 DRT-1231
+
+The cause of the 448,404 markers was not traced. The ECO stage has not produced a database on run r3.
+Next step: the recipe that served elsewhere on this kit, every wire taken off with the guides kept, and
+a full detailed route from them (about 2.2 hours here), or an ECO tried first on a copy with only the
+hold buffers' nets.

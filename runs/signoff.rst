@@ -84,3 +84,9 @@ the ICV closing port 1's preemptable frame, listed in the README) within the mut
 The recorded figures (``signoff.csv``, written by ``signoff run --record``; rows named ``mstx_r3``)
 include setup slack -2.561 ns, hold slack -0.243 ns, cell area 1,854,870 um2, wire length 7.503 m and
 power 79.6 mW.
+
+The project's own checks, run by ``scripts/signoff.sh`` after it on the same folder: scan shift through
+every chain of the routed netlist, the four-state simulation, macro-channel tracks, TopMetal2 and the
+hand-off LEF pins passed; the floorplan check failed on the context channel's density (100.0%), because it
+counted filler. With filler left out (``runs/checks.rst``) it reads 53.4% on the same database and passes;
+the SA channel reads 88.5% and the FIFO channel 63.1% (not bounded).

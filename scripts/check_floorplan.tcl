@@ -228,7 +228,8 @@ verdict $legal "macros fixed inside the core, off the notch, on the grid and two
 
 # CHANNEL DENSITY
 # Standard-cell area over row area in each channel between macro halos. The context channel must stay under
-# 60% so that the late change lands without moving cells.
+# 60% so that the late change lands without moving cells. Filler is free room and is not counted, so that
+# the check reads the same on a routed database as on a placed one.
 proc density {region} {
   set rows 0.0
   foreach row [[ord::get_db_block] getRows] {
@@ -237,6 +238,7 @@ proc density {region} {
   set cells 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set cells [expr {$cells + [overlap [box [$inst getBBox]] $region]}]
   }
   return [expr {$rows > 0 ? $cells / $rows : 0.0}]
