@@ -63,13 +63,17 @@ Open:
   off-grid pins when a later session reads them back. The stage now routes every net on a port or SRAM
   pin again (4,415 nets in all). That run (ECO 2) stopped on DRT-1231 (five pins without an access
   point) on new nets that carried wires drawn from global routes after the stage had removed theirs; the
-  stage now removes them again just before routing. ECO 3 was started with that fix late in the session
-  (`runs/route.rst`).
+  stage now removes them again just before routing. With that (ECO 3) the router reported 448,404
+  markers early in its first pass and stopped on DRT-1231 at one pin; the cause is not traced. The ECO
+  stage has produced no database yet (`runs/route.rst`).
 - `make signoff` as one command from a clean checkout has not run to its end: it needs the ECO stage's
   `final.odb`. Run s1 is the whole sign-off run in both modes, on r3's route-stage database; its misses
   (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
-  markers, shorts, DRC, LVS shorts and the scan ports' budgets; verdict SIGNOFF FAIL) are listed in `runs/signoff.rst` and stand in
-  `signoff/pending` with their figures, a row for each failing check.
+  markers, shorts, DRC, LVS shorts and the scan ports' budgets; verdict SIGNOFF FAIL, since the run's
+  name did not match the pending rows) are in `runs/signoff.rst` and stand in `signoff/pending` with
+  their figures, a row for each failing check. The project's own checks after it: five of six passed;
+  the floorplan check failed by counting filler in a channel's density, was mended, and passes on the
+  same database (53.4%).
 - Router markers: 1,058 after the route stage, 831 of them at the west edge (x 100 to 200 um, y 1,200 to
   1,500 um), where the scheduler's next-PN store and sixteen clock gates stand with the wide-spaced root
   nets of their gated trees. Taking the tree builder's rules off every clock net before global routing
