@@ -329,3 +329,10 @@ The cause of the 448,404 markers was not traced. The ECO stage has not produced 
 Next step: the recipe that served elsewhere on this kit, every wire taken off with the guides kept, and
 a full detailed route from them (about 2.2 hours here), or an ECO tried first on a copy with only the
 hold buffers' nets.
+
+A scratch copy of ECO 3's stage up to the router, at fourteen threads, wrote the database that the
+router started from. In it 4,447 of 92,234 connected nets have no wire, and every net has guides. The
+pin of ECO 3's DRT-1231, ``kw_data[106]``'s SCD, is on ``u_aes.round_key[107]``, a net the stage did not
+touch: its wire is kept and the pin has one preferred access point in the database. So neither missing
+guides nor a missing access point in the database explains the stop; what the router computes in its own
+pin access for that cell was not looked at.
