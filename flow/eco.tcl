@@ -89,6 +89,32 @@ proc marker_nets {file} {
   if {$markers > 0 && [dict size $nets] == 0} { error "eco: no marker in $file names a net" }
   return [list $markers [dict keys $nets]]
 }
+# WIRE GUARD
+# Stops the stage if a net outside the reroute list lost or changed its wire, or a net on it has a wire.
+proc check_wires {kept reroute} {
+  set block [ord::get_db_block]
+  set again [dict create]
+  foreach net $reroute { dict set again [$net getName] 1 }
+  set changed {}
+  set drawn {}
+  set checked 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set wire [$net getWire]
+    if {[dict exists $again $name]} {
+      if {$wire ne "NULL"} { lappend drawn $name }
+    } elseif {[dict exists $kept $name]} {
+      incr checked
+      if {$wire eq "NULL" || [$wire count] != [dict get $kept $name]} { lappend changed $name }
+    }
+  }
+  if {[llength $changed] > 0 || [llength $drawn] > 0} {
+    error "eco: [llength $changed] kept nets with a changed wire (first: [lrange $changed 0 4]), [llength $drawn] nets to route again with a wire (first: [lrange $drawn 0 4])"
+  }
+  puts "eco: $checked nets keep their wires unchanged, none of the [llength $reroute] nets to route again has one"
+}
+
 lassign [marker_nets $build/route_drc.rpt] markers marked_nets
 set marked_nets [lsort $marked_nets]
 puts "eco: $markers router markers on [llength $marked_nets] nets"
@@ -109,8 +135,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
     dict set places [$inst getName] [$inst getLocation]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
+  set kept_wires [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set kept_wires [$net getName] [$wire count] }
   }
 
   global_route -start_incremental
@@ -132,7 +161,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   set touched 0
   set reroute {}
   set default_rule 0
-  set edge_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -147,14 +175,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
     if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
-    # The router cannot read back its own wires at off-grid pins: on nets to ports and SRAM pins it stopped
-    # with DRT-1010 (non-orthogonal wire) on wires that it had written itself. Those nets are routed again.
-    if {!$changed && [llength [$net getBTerms]] > 0} { set changed 1; incr edge_nets }
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set changed 1; incr edge_nets; break }
-      }
-    }
     if {$changed} {
       incr touched
       lappend reroute $net
@@ -169,32 +189,16 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
   }
-  puts "eco: $touched nets to route again, $edge_nets of them only for a port or SRAM pin, $default_rule clock nets taken to the default rule"
+  puts "eco: $touched nets to route again, $default_rule clock nets taken to the default rule"
   global_route -end_incremental
 
-  # Rerouted long nets can break the antenna rules again, so diodes go in before detailed routing, and
-  # the nets that get one are routed again too.
-  set before_diodes [dict create]
-  foreach inst [$block getInsts] { dict set before_diodes [$inst getName] 1 }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  foreach inst [$block getInsts] {
-    if {[dict exists $before_diodes [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  # The antenna repair leaves wires drawn from the global routes on the nets that had none (1,195 of the
-  # hold buffers' new nets in run r3), and the router then stopped with DRT-1231 (a pin without an access
-  # point) on such a net's pin. Those wires go again, so that the router routes these nets itself.
-  set drawn 0
-  foreach net $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr drawn }
-  }
-  puts "eco: $drawn wires drawn by the antenna repair taken off again"
+  # Every net that is not routed again must keep the detailed router's wire, and every net that is must
+  # have none, or the router starts from wires that it did not draw. In runs ECO 1 to 3 an antenna repair
+  # at this point, with some nets unrouted, replaced the wires of all nets by wires drawn from the global
+  # routes (net _000000_: 34 wire segments before, 8 after); the router then met non-orthogonal wires
+  # (DRT-1010), pins without access (DRT-1231) and 448,404 markers in its first pass. Diodes therefore go
+  # in only after the detailed route below, when every net has its detailed wire.
+  check_wires $kept_wires $reroute
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   # Passes 0 to 3 only: in run r3's antenna round the router took 3,280 markers to 1,263 in those four
   # passes (19 minutes) and to 1,058 in the five after (51 minutes).
@@ -204,7 +208,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   check_antennas -report_file $build/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    # One iteration: with the detailed router's wires as its source, a second iteration fell back to wires
+    # drawn from the global routes.
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 3 -verbose 1
     check_antennas -report_file $build/eco_antenna.rpt

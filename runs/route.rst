@@ -336,3 +336,30 @@ pin of ECO 3's DRT-1231, ``kw_data[106]``'s SCD, is on ``u_aes.round_key[107]``,
 touch: its wire is kept and the pin has one preferred access point in the database. So neither missing
 guides nor a missing access point in the database explains the stop; what the router computes in its own
 pin access for that cell was not looked at.
+
+Cause of ECO 1 to 3 traced
+--------------------------
+
+A wire census of run r3's routed database and of the database that ECO 3's router started from (wire
+segment count of every net, written by a scratch OpenROAD script) showed that **no** net kept its wire:
+of 92,256 nets, 3,872 had none and all 87,787 others had a different wire than the router had drawn
+(``_000000_``: 34 segments before, 8 after). Nets that the stage never touched carried wires drawn from
+their global routes, which explains all three stops: non-orthogonal wires from the global-route cell
+centres to off-grid port and SRAM pins (ECO 1's DRT-1010), pins without access point on untouched nets
+(ECO 3's DRT-1231), and 448,404 markers in a pass that rips up and reroutes around those wires.
+
+Between the two databases the stage ran the repairs, detailed placement, the wire removal, the
+incremental global route and the antenna repair. A scratch session on r3's database (incremental global
+route around one net whose wire was taken off, then the antenna repair, which found no violation) left
+the other nets' wires as they were and gave the unrouted net a wire of 36 segments from its global
+route. With violations (ECO 3: 83 nets, 142 diodes), the repair's log shows a second iteration that
+inserted jumpers, which this version of the repair does only when it takes the global routes as its
+source; that is the step where the routed wires were replaced. The antenna repair's source was read in
+the public OpenROAD code (``RepairAntennas::checkAntennaViolations``: with detailed routes on some nets it
+keeps the wires it draws for the others).
+
+Fix: the ECO stage runs no antenna repair before its detailed route. Diodes go in after it, with one
+iteration, when every net has its router's wire, as in the route stage's antenna round. The port and
+SRAM-pin nets are no longer routed again (that was ECO 1's misread fix). A wire guard (``check_wires``)
+stops the stage before the router if a kept net's wire changed or a net to be routed again has one; it
+was run on two bad inputs (runs/checks.rst). ECO 4 runs with this at twelve threads.

@@ -1,0 +1,38 @@
+# Bad inputs for the ECO stage's wire guard (check_wires in flow/eco.tcl), run on the route stage's
+# database: both cases must stop the guard with an error. Not part of CI (it needs route.odb).
+#   env BUILD=build/mstx FLOW=flow PLATFORM=... openroad -no_init -exit -threads 2 scripts/probe_eco_guard.tcl
+read_db $::env(BUILD)/route.odb
+source $::env(FLOW)/liberty.tcl
+source $::env(PLATFORM)/setRC.tcl
+# The guard's procedure is taken from the stage script itself, so that the probe runs the committed text.
+set f [open $::env(FLOW)/eco.tcl]
+set text [read $f]
+close $f
+if {![regexp {\nproc check_wires .*?\n\}\n} $text guard]} { error "probe: check_wires not found in eco.tcl" }
+eval $guard
+
+set block [ord::get_db_block]
+set kept [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { dict set kept [$net getName] [$wire count] }
+}
+set failures 0
+
+# Case 1: a net's wire is removed, but the net is not on the reroute list.
+set one [$block findNet _000001_]
+odb::dbWire_destroy [$one getWire]
+if {[catch {check_wires $kept {}} message]} { puts "probe case 1 stopped: $message"; incr failures } else { puts "probe case 1 passed (wrong)" }
+
+# Case 2: a net on the reroute list gets a wire drawn from its global route by an antenna repair run with
+# other nets still routed (the sequence of the ECO runs 1 to 3).
+set eight [$block findNet _000008_]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -start_incremental
+odb::dbWire_destroy [$eight getWire]
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+dict unset kept _000001_
+if {[catch {check_wires $kept [list $eight]} message]} { puts "probe case 2 stopped: $message"; incr failures } else { puts "probe case 2 passed (wrong)" }
+puts "probe: $failures of 2 bad inputs stopped the guard"
+if {$failures != 2} { exit 1 }
