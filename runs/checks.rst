@@ -55,13 +55,15 @@ checks are not tested here.
        flop bypassed, chain 8 with a scan input tied to 0
      - ``3      core_clk      1854      1853  FAIL`` and ``8      fab_clk        203      none  FAIL``,
        ``scan flush: 8 passed, 1 failed``, exit 1
-   * - ``flow/eco.tcl``, wire guard (``check_wires``: kept nets keep their wires, nets to route again have
-       none), run by ``scripts/probe_eco_guard.tcl`` on run r3's routed database
-     - case 1: one net's wire taken off without putting the net on the reroute list; case 2: one net on
-       the list, its wire taken off, then an incremental global route and one antenna-repair iteration
-     - ``probe case 1 stopped: eco: 1 kept nets with a changed wire (first: _000001_)`` and ``probe case 2
-       stopped: ... 1 nets to route again with a wire (first: _000008_)``: the antenna repair drew a wire
-       from the global route on the unrouted net. ``probe: 2 of 2 bad inputs stopped the guard``
+   * - ``flow/eco.tcl``, wire guard (``check_wires``: a kept net has the router's wire or none, a net to
+       be routed again has none), run by ``scripts/probe_eco_guard.tcl`` on run r3's routed database
+     - the wires of ``_000001_`` and ``_000008_`` taken off, an incremental global route, one
+       antenna-repair iteration; case 1 with neither net on the reroute list, case 2 with ``_000008_`` on
+       it. Case 0, the database untouched, must pass
+     - ``probe case 0 passed``; ``probe case 1 stopped: eco: 2 kept nets with a changed wire (first:
+       _000001_ _000008_)``; ``probe case 2 stopped: ... 1 nets to route again with a wire (first:
+       _000008_)``: the antenna repair drew wires from the global routes on the unrouted nets. ``probe: 2
+       of 2 bad inputs stopped the guard``
 
 Weakness found while writing the four-state check: removing the reset of ``output_valid`` (the MAC
 ``valid`` flops) is not caught, because the FIFO clock gate is enabled during reset and the flop loads 0

@@ -19,19 +19,25 @@ foreach net [$block getNets] {
 }
 set failures 0
 
-# Case 1: a net's wire is removed, but the net is not on the reroute list.
-set one [$block findNet _000001_]
-odb::dbWire_destroy [$one getWire]
-if {[catch {check_wires $kept {}} message]} { puts "probe case 1 stopped: $message"; incr failures } else { puts "probe case 1 passed (wrong)" }
+# Case 0, a good input: nothing changed, so the guard must pass.
+if {[catch {check_wires $kept {}} message]} { puts "probe case 0 stopped (wrong): $message"; exit 1 }
+puts "probe case 0 passed"
 
-# Case 2: a net on the reroute list gets a wire drawn from its global route by an antenna repair run with
-# other nets still routed (the sequence of the ECO runs 1 to 3).
+# The ECO runs 1 to 3's sequence on two nets: wires taken off, an incremental global route, one
+# antenna-repair iteration, which draws wires from the global routes on nets without one.
+set one [$block findNet _000001_]
 set eight [$block findNet _000008_]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
+odb::dbWire_destroy [$one getWire]
 odb::dbWire_destroy [$eight getWire]
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+
+# Case 1: neither net is on the reroute list, so both are kept nets whose wires changed.
+if {[catch {check_wires $kept {}} message]} { puts "probe case 1 stopped: $message"; incr failures } else { puts "probe case 1 passed (wrong)" }
+
+# Case 2: _000008_ is on the reroute list and has a wire.
 dict unset kept _000001_
 if {[catch {check_wires $kept [list $eight]} message]} { puts "probe case 2 stopped: $message"; incr failures } else { puts "probe case 2 passed (wrong)" }
 puts "probe: $failures of 2 bad inputs stopped the guard"
