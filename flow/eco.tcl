@@ -24,8 +24,9 @@ close $f
 puts "eco: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, $electrical electrical misses"
 
 # REPAIR ROUND
-# Only cells that the repair adds or resizes may move, and every net whose pins changed or moved is routed
-# again from fresh guides. Fill comes out around them and goes back after.
+# Only cells that the repair adds or resizes may move; nets whose pins changed or moved get fresh guides
+# from the incremental global route, and then every net is routed again (FULL DETAILED ROUTE below). Fill
+# comes out around the repairs and goes back after.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
@@ -90,11 +91,11 @@ proc marker_nets {file} {
   return [list $markers [dict keys $nets]]
 }
 # WIRE GUARD
-# Stops the stage if a net outside the reroute list has a wire other than the one the router drew, or a
-# net on the list has a wire. A kept net may have lost its wire between the repairs and this point
-# (1,316 nets in ECO 4's second start, none with a changed pin, cell or place; which of the repairs'
-# trial moves and the incremental global route took them off was not traced): with no wire there is
-# nothing for the router to misread, and it routes such a net from its guides.
+# Stops the stage if a kept net has a wire other than the one it had, or a net to be routed has a wire. The
+# stage now routes every net, so the guard checks that no wire is left for the router to read back: in
+# ECO 3 an antenna repair run with some nets unrouted had drawn wires from the global routes on all nets.
+# A kept net without a wire is allowed and counted (ECO 4's second start: 1,316 nets lost theirs between
+# the repairs and the router; which step took them off was not traced).
 proc check_wires {kept reroute} {
   set block [ord::get_db_block]
   set again [dict create]
@@ -145,11 +146,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
     dict set places [$inst getName] [$inst getLocation]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
-  set kept_wires [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { dict set kept_wires [$net getName] [$wire count] }
   }
 
   global_route -start_incremental
@@ -168,15 +166,15 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 
+  # Nets whose pins changed or moved, and nets with router markers. A resized cell keeps its place and its
+  # pins' names, but not its pins' shapes.
   set touched 0
-  set reroute {}
   set default_rule 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
     if {!$changed} {
-      # A resized cell keeps its place and its pins' names, but not its pins' shapes.
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set iname [$inst getName]
@@ -190,42 +188,47 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
     if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
     if {$changed} {
       incr touched
-      lappend reroute $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
       # Most markers left by the router sit on the root nets of gated clocks' trees, at the west edge,
       # where several such nets with the tree builder's wider spacing rules cross the logic. A clock net
-      # that is routed again here takes the default rule.
+      # that changed or has a marker takes the default rule.
       if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
         incr default_rule
       }
     }
   }
-  puts "eco: $touched nets to route again, $default_rule clock nets taken to the default rule"
+  puts "eco: $touched nets changed or with markers, $default_rule clock nets taken to the default rule"
   global_route -end_incremental
 
-  # Every net that is not routed again must keep the detailed router's wire, and every net that is must
-  # have none, or the router starts from wires that it did not draw. In runs ECO 1 to 3 an antenna repair
-  # at this point, with some nets unrouted, replaced the wires of all nets by wires drawn from the global
-  # routes (net _000000_: 34 wire segments before, 8 after); the router then met non-orthogonal wires
-  # (DRT-1010), pins without access (DRT-1231) and 448,404 markers in its first pass. Diodes therefore go
-  # in only after the detailed route below, when every net has its detailed wire.
-  check_wires $kept_wires $reroute
+  # FULL DETAILED ROUTE
+  # A new session's router does not take back the route stage's wires. In ECO 1 and ECO 4's third start it
+  # stopped on non-orthogonal wires (DRT-1010) on nets that the route stage's router had written and nothing
+  # had changed since; in ECO 4's fourth start, with those nets' wires off too and 86,485 nets keeping
+  # theirs, its first pass ended with 1,477,606 markers and 82 vias in the whole design (the route stage's
+  # first pass: 71,367 markers, 790,418 vias). In one session, as in the route stage's antenna round, it
+  # carries on from its own routes. So every wire comes off, the guides stay (the global route's, updated
+  # for the changed nets), and the router routes the whole design again with the route stage's passes.
+  set all {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    lappend all $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  check_wires [dict create] $all
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  # Passes 0 to 3 only: in run r3's antenna round the router took 3,280 markers to 1,263 in those four
-  # passes (19 minutes) and to 1,058 in the five after (51 minutes).
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 3 -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
   # Saved before the antenna round, so that a stop in that round keeps the rerouted database.
   write_db $build/eco_drt.odb
   check_antennas -report_file $build/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     remove_fillers
     # One iteration: with the detailed router's wires as its source, a second iteration fell back to wires
-    # drawn from the global routes.
+    # drawn from the global routes (ECO 3). Passes 0 to 3: in run r3's antenna round the router took 3,280
+    # markers to 1,263 in those four passes (19 minutes) and to 1,058 in the five after (51 minutes).
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 3 -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 3 -verbose 1
     check_antennas -report_file $build/eco_antenna.rpt
   }
 }

@@ -337,16 +337,15 @@ touch: its wire is kept and the pin has one preferred access point in the databa
 guides nor a missing access point in the database explains the stop; what the router computes in its own
 pin access for that cell was not looked at.
 
-Cause of ECO 1 to 3 traced
---------------------------
+Cause of ECO 2 and 3 traced, and ECO 4
+--------------------------------------
 
 A wire census of run r3's routed database and of the database that ECO 3's router started from (wire
 segment count of every net, written by a scratch OpenROAD script) showed that **no** net kept its wire:
 of 92,256 nets, 3,872 had none and all 87,787 others had a different wire than the router had drawn
 (``_000000_``: 34 segments before, 8 after). Nets that the stage never touched carried wires drawn from
-their global routes, which explains all three stops: non-orthogonal wires from the global-route cell
-centres to off-grid port and SRAM pins (ECO 1's DRT-1010), pins without access point on untouched nets
-(ECO 3's DRT-1231), and 448,404 markers in a pass that rips up and reroutes around those wires.
+their global routes: hence pins without access point on untouched nets (ECO 3's DRT-1231) and 448,404
+markers in a pass that rips up and reroutes around those wires.
 
 Between the two databases the stage ran the repairs, detailed placement, the wire removal, the
 incremental global route and the antenna repair. A scratch session on r3's database (incremental global
@@ -358,8 +357,38 @@ source; that is the step where the routed wires were replaced. The antenna repai
 the public OpenROAD code (``RepairAntennas::checkAntennaViolations``: with detailed routes on some nets it
 keeps the wires it draws for the others).
 
-Fix: the ECO stage runs no antenna repair before its detailed route. Diodes go in after it, with one
-iteration, when every net has its router's wire, as in the route stage's antenna round. The port and
-SRAM-pin nets are no longer routed again (that was ECO 1's misread fix). A wire guard (``check_wires``)
-stops the stage before the router if a kept net's wire changed or a net to be routed again has one; it
-was run on two bad inputs (runs/checks.rst). ECO 4 runs with this at twelve threads.
+Fix (commits ebad9fe, f0ad7e3 and the one after): the ECO stage runs no antenna repair before its detailed
+route; diodes go in after it, with one iteration, when every net has its router's wire, as in the route
+stage's antenna round. A wire guard (``check_wires``) stops the stage before the router if a kept net has
+a wire other than its own or a net to be routed again has one; it was run on bad inputs
+(runs/checks.rst). ECO 4 (twelve threads) needed four starts:
+
+1. Port and SRAM-pin nets no longer routed again (ECO 1's DRT-1010 read as a symptom of the drawn
+   wires). The guard stopped the stage on 771 kept nets with changed wires.
+2. Nets of resized cells routed again (a resized cell keeps its place and pin names, not its pin
+   shapes). The guard stopped on 1,316 kept nets; a scratch copy with the guard's detail printed showed
+   all of them without any wire, and none with a changed pin, cell or place. Which of the repairs' trial
+   moves and the incremental global route took them off was not traced. A net without a wire gives the
+   router nothing to misread, so the guard now allows it and counts it.
+3. The guard passed (89,011 nets with their wires unchanged, 1,316 without, none on the 1,907 nets to
+   route again). The router stopped reading the design with DRT-1010 on 16 nets to SRAM pins and ports,
+   e.g. ``net1178`` from (946.56, 1460.63) to (945.6, 1525.86) on Metal2. Their wires have the same
+   segment counts in the database saved right after the route stage's first detailed route as in its
+   final one, so they are the router's own: ECO 1's diagnosis stands. Every net on a port or an SRAM pin
+   is routed again, as in ECO 2.
+4. With all of the above (4,502 nets to route again, 2,595 of them only for a port or SRAM pin; the
+   guard passed with 86,485 nets keeping their wires). The router read the design without DRT-1010, ran
+   track assignment over the whole design (303,029 vertical and 455,084 horizontal wires, as many as the
+   route stage's), and ended its pass 0 after 25 minutes with 1,477,606 markers (Metal3 shorts 700,541,
+   Metal2 minimum area 276,620) and 82 vias in the whole design, where the route stage's pass 0 ended
+   with 71,367 markers and 790,418 vias, and its antenna round's pass 0, in the same session as the first
+   route, with 3,280 markers and 802,386 vias. The run was stopped.
+
+So a new session's router does not take back the route stage's wires on this design: it stops on some
+(DRT-1010), and of the others it keeps wire without vias. In one session (the route stage's antenna round)
+it carries on from its own routes. Why it loses the vias was not traced.
+
+ECO 5 (commit after f0ad7e3, fourteen threads): the stage keeps its repairs and incremental global route,
+then takes every wire off, keeps the guides, and routes the whole design again with the route stage's
+nine passes, then one antenna round of four passes. The wire guard now checks that no net has a wire
+before the router. Started at 22:47.
