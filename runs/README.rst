@@ -222,6 +222,36 @@ of commit 8fbdd03.
      - not read
      - not read
      - not read
+   * - r3 ECO 2
+     - ECO stage of commit 4245803 (port and SRAM-pin nets routed again), six threads
+     - stopped in the router with DRT-1231 on new hold-buffer nets that carried wires drawn from global routes
+     - -0.388 (after repair, as ECO 1)
+     - not read
+     - +0.020 (estimates after repair)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - r3 ECO 3
+     - ECO stage of commit 8bfa744 (drawn wires taken off again after the antenna repair), fourteen threads
+     - stopped in the router's pass 0 with DRT-1231 after 448,404 markers at 30%; every net's wire had been replaced by one drawn from its global route
+     - -0.388 (after repair)
+     - not read
+     - +0.020 (estimates after repair)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - r3 ECO 4
+     - ECO stage of commits ebad9fe to f0ad7e3 (no antenna repair before the router, wire guard), twelve threads, four starts
+     - guard stops (771, then 1,316 kept nets without wires), DRT-1010 on 16 router-written port and SRAM-pin nets, then pass 0 with 1,477,606 markers and 82 vias: stopped
+     - -0.388 (after repair)
+     - not read
+     - +0.020 (estimates after repair)
+     - not read
+     - 1,477,606 router markers after pass 0
+     - not read
+     - not read
    * - s1
      - whole signoff run, both modes, on r3's route-stage database (no ECO stage), views by the commands of make views
      - sign-off: 7 checks fail (see signoff.rst)

@@ -31,11 +31,18 @@ database. Run s1 used commit 201a0c3's sign-off configuration with its files poi
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. Run r3 is the first
 routed database: nine router passes (2.2 hours at twelve threads) to 648 markers, then an antenna round
 to 1,058, 831 of them in three 100 um tiles at the west edge where the scheduler's next-PN store, its
-clock gates and the root nets of their gated trees stand together. The ECO stage on it stopped in the
-router (DRT-1010, the router rejecting its own wires at off-grid port and SRAM pins when it reads them
-back); the fixed stage (ECO 2) was still running at landing. Run s1 is therefore a whole sign-off run in
-both modes on the route stage's database without the ECO stage, streamed to GDS with its views by the
-commands of `make views`, not by `make signoff`. Its misses are in the table and the list below.
+clock gates and the root nets of their gated trees stand together. Run s1 is a whole sign-off run in both
+modes on that database, streamed to GDS with its views by the commands of `make views`, not by `make
+signoff`; its misses are in the table and the list below.
+
+The ECO stage has not yet produced a database. Its runs on r3 (ECO 1 to 4, `runs/route.rst`) showed two
+faults, both now handled in the stage: an antenna repair run with some nets unrouted replaced every
+routed wire by one drawn from its global route (the stage now repairs antennas only after its router,
+and a wire guard stops it before the router if a wire is left), and the router in a new session does not
+take back the route stage's wires (DRT-1010 on wires it wrote itself; of the rest it kept no vias, 82 in
+the whole design, and reported 1,477,606 markers after one pass). The stage therefore repairs, takes
+every wire off, keeps the guides and routes the whole design again (run ECO 5, started at 22:47 at
+fourteen threads, about 2.5 hours).
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -58,17 +65,10 @@ commands of `make views`, not by `make signoff`. Its misses are in the table and
 
 Open:
 
-- The ECO stage on the routed database. Its first run on r3 stopped in the router with DRT-1010 on 47
-  nets to ports and SRAM pins that it had not touched: the router rejects wires that it wrote itself at
-  off-grid pins when a later session reads them back. The stage now routes every net on a port or SRAM
-  pin again (4,415 nets in all). That run (ECO 2) stopped on DRT-1231 (five pins without an access
-  point) on new nets that carried wires drawn from global routes after the stage had removed theirs; the
-  stage now removes them again just before routing. With that (ECO 3) the router reported 448,404
-  markers early in its first pass and stopped on DRT-1231 at one pin; the cause is not traced. The ECO
-  stage has produced no database yet (`runs/route.rst`).
-- `make signoff` as one command from a clean checkout has not run to its end: it needs the ECO stage's
-  `final.odb`. Run s1 is the whole sign-off run in both modes, on r3's route-stage database; its misses
-  (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
+- The ECO stage on the routed database: run ECO 5, with a full detailed route after the repairs, was
+  running at this commit. Why the router loses the vias of wires it reads back was not traced.
+- `make signoff` as one command has not run to its end: it needs the ECO stage's `final.odb`. Run s1
+  is the whole sign-off run in both modes, on r3's route-stage database; its misses (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
   markers, shorts, DRC, LVS shorts and the scan ports' budgets; verdict SIGNOFF FAIL, since the run's
   name did not match the pending rows) are in `runs/signoff.rst` and stand in `signoff/pending` with
   their figures, a row for each failing check. The project's own checks after it: five of six passed;
