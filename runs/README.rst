@@ -252,6 +252,16 @@ of commit 8fbdd03.
      - 1,477,606 router markers after pass 0
      - not read
      - not read
+   * - r3 ECO 5
+     - ECO stage of commit ecf07c2 (repairs, every wire off, the whole design routed again from the guides: nine passes, then one antenna round of four), fourteen threads
+     - final.odb
+     - -1.298
+     - -206.632
+     - -0.058
+     - 0
+     - router markers 183 after pass 8, 474 after the antenna round; 4 antenna nets left
+     - 92,009
+     - 1,865,354
    * - s1
      - whole signoff run, both modes, on r3's route-stage database (no ECO stage), views by the commands of make views
      - sign-off: 7 checks fail (see signoff.rst)

@@ -245,150 +245,23 @@ r2's only in saving the routed database before its antenna round. It repeats r2 
 reports after passes 1 and 8 are byte for byte r2's. Detailed routing took 2 hours 15 minutes
 (``DRT-0267 ... elapsed time = 02:14:54``) to 648 markers after pass 8.
 
-The antenna check then found 44 nets (``ANT-0002``); 52 diodes went in and the router ran passes 0 to 8
-again on the whole die in 70 minutes, from 3,280 markers after its pass 0 to 1,058 after pass 8, with no
-antenna violation left. Passes 0 to 3 took 19 minutes (to 1,263) and passes 4 to 8 took 51.
+The antenna check then found 44 nets (46 pins); 72 diodes went in, and the round's four passes (15
+minutes) ended at 474 markers (r3's round, same passes: 3,280, 1,578, 1,501, 1,263) with 4 antenna nets
+left (``eco_antenna.rpt``). Of the 474 markers (``route/eco5_markers.txt``), 274 lie in one 100 um tile
+at (600, 1300) um; the west-edge corner that held 831 of r3's markers has 8. Shorts are 335 (Metal3 107,
+Metal2 85, Metal4 82, Metal5 61).
 
-The marker report of the routed database (``route/r3_route_markers.txt``, from ``scripts/route_markers.py``):
-973 of 1,058 markers on Metal2, 831 in the three 100 um tiles at the west edge (x 100 to 200 um, y 1,200
-to 1,500 um), and the most frequent sources are again the root nets of gated clocks' trees.
+Extracted timing of ``final.odb`` (``flow/report_stage.tcl`` with STAGE=final, ``route/eco5_final.rpt``;
+the same extraction and corners as r3's ``route/r3_route.rpt``)::
 
-The database shows what stands in that corner. Sixteen of the 251 clock gates are in the tile at
-(100, 1300), among them the gates of the scheduler's next-PN words (``u_sched.next_pn``): each gate clocks
-one 32-bit word, and the three words looked up lie at x 16 to 296 um and y 1,099 to 1,564 um. The next-PN
-store is placed in that corner, so its registers, their gates, the gated trees' root buffers and their
-wider-spaced root nets all share it. A cure would lower the placement density there ahead of global
-placement; it is not tried yet.
+                      r3 (route.odb)          ECO 5 (final.odb)
+    setup, slow       -1.730 ns, TNS -58.6    -1.298 ns, TNS -206.6
+    hold, fast        -0.277 ns, TNS -18.6    -0.058 ns, TNS -0.095
+    hold, slow        -0.284 ns               -0.086 ns
+    core_clk arrival  3.458 to 4.746 ns       3.457 to 4.898 ns
+    cells             91,340                  92,009 (1,865,354 um2 without fill)
 
-Extracted timing of the routed database (``flow/report_stage.tcl`` with STAGE=route, ``route/r3_route.rpt``):
-setup -1.730 ns at slow (TNS -58.603 ns), hold -0.277 ns at fast (TNS -18.565 ns), against -0.735 and
--0.666 ns at global route. The worst setup paths run through nets far longer than the router's estimate,
-for example a ``sg13g2_buf_1`` driving 0.355 pF with a slew of 2.25 ns on ``u_aes.state[81]`` to
-``u_aes.state[103]``; ``u_aes.round_key[37]``'s output net carries 0.945 pF and a slew of 5.87 ns. The
-ECO stage counted 259 electrical misses on this database. Recovery on the reset tree is -0.701 ns: after
-the reset synchronizer's bypass mux the path passes two ``sg13g2_buf_16``, a ``buf_4``, a ``buf_2`` and nine
-``sg13g2_buf_1`` in series, each of the nine with a fanout of 5 to 8.
-
-The routed picture is ``route/route_r3.png``.
-
-ECO stage on run r3
--------------------
-
-The ECO stage of commit 1bf79eb (router passes 0 to 3) ran on r3's routed database at twelve threads.
-Its own lines before routing::
-
-    eco: setup -1.730 ns, hold -0.284 ns, 259 electrical misses
-    eco: 1058 router markers on 204 nets
-    eco: 1819 nets to route again, 36 of them clock nets taken to the default rule
-
-The repairs resized 32 cells and added 28 buffers for slew and capacitance, resized 149 cells for setup
-(-1.688 to -0.388 ns on the router's estimates for changed nets, the rest extracted; worst at the key
-expansion's clock gate), and added 569 hold buffers (to +0.020 ns); 120 diodes and 3 jumpers went in
-before routing. The router then stopped in its pass 0::
-
-    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 815.22) end=(14.4, 815.64), layer Metal3 on net qm_ready[7]
-    [ERROR DRT-1231] Pin pfrag_out\[20\]$_DFF_PN0_/SCD does not have access point
-    Error: eco.tcl, 192 DRT-1010
-
-47 nets had DRT-1010, none of them touched by the stage: nets to output ports (from the port buffers),
-and nets to SRAM pins, the wire's end at the SRAM pin rows (y 133.85, 877.25, 1,460.63 and 1,663.33 um).
-Seven of them were looked up in the routed database and in a database written just before the ECO's
-routing (a scratch copy of the stage up to that point): same pins, wire kept, not touched. So the router,
-reading back in a new session wires that it wrote itself at off-grid pins, rejects them; in the route
-stage's antenna round, in the same session as the first routing, it did not. Five pins had no access point (DRT-1231), all scan inputs of flops and one
-clock buffer output near cells that the repairs added or moved; that error did not stop the router.
-
-Fix (commit 4245803): the stage routes again every net on a port or an SRAM pin, besides the nets it
-changed and the nets with markers.
-
-ECO 2 (six threads, beside sign-off run s1) took 4,415 nets off (2,596 of them only for a port or SRAM
-pin, 38 clock nets to the default rule). No DRT-1010 came, but the same five pins had no access point,
-and this time the router stopped on it::
-
-    [ERROR DRT-1231] Pin ct_data\[60\]$_DFF_PN0_/SCD does not have access point
-    Error: eco.tcl, 201 DRT-1231
-
-Four of the five are scan inputs that a hold buffer now drives (``pfrag_out[20]``'s SCD from
-``hold44080``), so their nets are new. In the database written just before routing, 1,195 of the 1,204
-new nets carry a routed wire and guides, although the stage had taken the wires off every changed net
-before the incremental global route and the antenna repair. One of those two drew them, most likely the
-antenna repair, which needs wires to measure antenna ratios (not traced further); the router cannot match
-such wires to its access points. Fix (commit 8bfa744): after the antenna repair, the wires of every net to
-be routed again are taken off once more. ECO 3 (fourteen threads) was
-started with it at 19:23.
-
-ECO 3 (commit 8bfa744, fourteen threads) took the wires of 4,329 of its 4,415 nets off again after the
-antenna repair, so nearly every net to be routed again had been given a wire between the stage's first
-removal and the router. The router then reported 448,404 markers at 30% of its pass 0 (the route stage's
-antenna round: 1,296 at that point) and stopped on one pin without an access point::
-
-    [ERROR DRT-1231] Pin kw_data\[106\]$_DFF_PN0_/SCD does not have access point
-    Error: eco.tcl, 212 DRT-1231
-
-The cause of the 448,404 markers was not traced. The ECO stage has not produced a database on run r3.
-Next step: the recipe that served elsewhere on this kit, every wire taken off with the guides kept, and
-a full detailed route from them (about 2.2 hours here), or an ECO tried first on a copy with only the
-hold buffers' nets.
-
-A scratch copy of ECO 3's stage up to the router, at fourteen threads, wrote the database that the
-router started from. In it 4,447 of 92,234 connected nets have no wire, and every net has guides. The
-pin of ECO 3's DRT-1231, ``kw_data[106]``'s SCD, is on ``u_aes.round_key[107]``, a net the stage did not
-touch: its wire is kept and the pin has one preferred access point in the database. So neither missing
-guides nor a missing access point in the database explains the stop; what the router computes in its own
-pin access for that cell was not looked at.
-
-Cause of ECO 2 and 3 traced, and ECO 4
---------------------------------------
-
-A wire census of run r3's routed database and of the database that ECO 3's router started from (wire
-segment count of every net, written by a scratch OpenROAD script) showed that **no** net kept its wire:
-of 92,256 nets, 3,872 had none and all 87,787 others had a different wire than the router had drawn
-(``_000000_``: 34 segments before, 8 after). Nets that the stage never touched carried wires drawn from
-their global routes: hence pins without access point on untouched nets (ECO 3's DRT-1231) and 448,404
-markers in a pass that rips up and reroutes around those wires.
-
-Between the two databases the stage ran the repairs, detailed placement, the wire removal, the
-incremental global route and the antenna repair. A scratch session on r3's database (incremental global
-route around one net whose wire was taken off, then the antenna repair, which found no violation) left
-the other nets' wires as they were and gave the unrouted net a wire of 36 segments from its global
-route. With violations (ECO 3: 83 nets, 142 diodes), the repair's log shows a second iteration that
-inserted jumpers, which this version of the repair does only when it takes the global routes as its
-source; that is the step where the routed wires were replaced. The antenna repair's source was read in
-the public OpenROAD code (``RepairAntennas::checkAntennaViolations``: with detailed routes on some nets it
-keeps the wires it draws for the others).
-
-Fix (commits ebad9fe, f0ad7e3 and the one after): the ECO stage runs no antenna repair before its detailed
-route; diodes go in after it, with one iteration, when every net has its router's wire, as in the route
-stage's antenna round. A wire guard (``check_wires``) stops the stage before the router if a kept net has
-a wire other than its own or a net to be routed again has one; it was run on bad inputs
-(runs/checks.rst). ECO 4 (twelve threads) needed four starts:
-
-1. Port and SRAM-pin nets no longer routed again (ECO 1's DRT-1010 read as a symptom of the drawn
-   wires). The guard stopped the stage on 771 kept nets with changed wires.
-2. Nets of resized cells routed again (a resized cell keeps its place and pin names, not its pin
-   shapes). The guard stopped on 1,316 kept nets; a scratch copy with the guard's detail printed showed
-   all of them without any wire, and none with a changed pin, cell or place. Which of the repairs' trial
-   moves and the incremental global route took them off was not traced. A net without a wire gives the
-   router nothing to misread, so the guard now allows it and counts it.
-3. The guard passed (89,011 nets with their wires unchanged, 1,316 without, none on the 1,907 nets to
-   route again). The router stopped reading the design with DRT-1010 on 16 nets to SRAM pins and ports,
-   e.g. ``net1178`` from (946.56, 1460.63) to (945.6, 1525.86) on Metal2. Their wires have the same
-   segment counts in the database saved right after the route stage's first detailed route as in its
-   final one, so they are the router's own: ECO 1's diagnosis stands. Every net on a port or an SRAM pin
-   is routed again, as in ECO 2.
-4. With all of the above (4,502 nets to route again, 2,595 of them only for a port or SRAM pin; the
-   guard passed with 86,485 nets keeping their wires). The router read the design without DRT-1010, ran
-   track assignment over the whole design (303,029 vertical and 455,084 horizontal wires, as many as the
-   route stage's), and ended its pass 0 after 25 minutes with 1,477,606 markers (Metal3 shorts 700,541,
-   Metal2 minimum area 276,620) and 82 vias in the whole design, where the route stage's pass 0 ended
-   with 71,367 markers and 790,418 vias, and its antenna round's pass 0, in the same session as the first
-   route, with 3,280 markers and 802,386 vias. The run was stopped.
-
-So a new session's router does not take back the route stage's wires on this design: it stops on some
-(DRT-1010), and of the others it keeps wire without vias. In one session (the route stage's antenna round)
-it carries on from its own routes. Why it loses the vias was not traced.
-
-ECO 5 (commit after f0ad7e3, fourteen threads): the stage keeps its repairs and incremental global route,
-then takes every wire off, keeps the guides, and routes the whole design again with the route stage's
-nine passes, then one antenna round of four passes. The wire guard now checks that no net has a wire
-before the router. Started at 22:47.
+The repairs were judged on r3's wires and the whole design was then routed again, so the setup repair's
+estimate (-0.388 ns) did not hold: the worst path is better, the total is worse, and the core clock's
+latest arrival is 152 ps later (the 36 clock nets that lost their spacing rule). The layout picture is
+``route/eco5_final.png``. ``make signoff`` continued from this database (run s2, ``signoff.rst``).
