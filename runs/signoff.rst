@@ -1,6 +1,78 @@
 Sign-off runs
 =============
 
+Run s2
+------
+
+The first ``make signoff`` run to its end (``make BUILD=build/mstx THREADS=4 signoff``, started at 01:00
+by a script that waited for ECO 5): ``make`` found every stage up to the route stage current by its
+content stamps and reused the kept build folder's databases (run v2's global route, run r3's route), took
+ECO 5's ``final.odb``, wrote the hand-off views and GDS (3 minutes), and ran ``scripts/signoff.sh``:
+``signoff run signoff/mstx.toml -j 14 --record`` in both modes, then the project's own checks. So it is
+``make signoff`` on a kept build folder, not on a clean checkout; the stages it reused were built by the
+same committed scripts.
+
+The tool's summary lines up to the routing check, in its order (the drc check was still running when
+this was written)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  bench        15 of 15 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 84 s
+    FAIL  antenna      0 of 1 items passed, 180 s
+    PASS  placement    3 of 3 items passed, 181 s
+    PASS  coverage     3 of 3 items passed, 201 s
+    PASS  grid         7 of 7 items passed, 215 s
+    PASS  crossings    7 of 7 items passed, 253 s
+    PASS  equiv        6 of 6 items passed, 265 s
+    PASS  mutants      2 of 2 items passed, 366 s
+    PASS  macros       15 of 15 items passed, 417 s
+    PASS  parasitics   3 of 3 items passed, 620 s
+    OPEN  electrical   1 of 19 items passed, 620 s
+    PASS  corners      12 of 12 items passed, 626 s
+    OPEN  slack        30 of 42 items passed, 626 s
+    PASS  gatesim      22 of 22 items passed, 795 s
+    PASS  exceptions   3 of 3 items passed, 946 s
+    OPEN  clocks       14 of 16 items passed, 946 s
+    OPEN  constrained  17 of 19 items passed, 946 s
+    PASS  sdc          21 of 21 items passed, 947 s
+    PASS  power        4 of 4 items passed, 948 s
+    PASS  ir           2 of 2 items passed, 1128 s
+    PASS  rtl          6 of 6 items passed, 1310 s
+    OPEN  lvs          11 of 12 items passed, 1521 s
+    OPEN  routing      4 of 12 items passed, 1635 s
+
+OPEN marks a miss that stands in ``signoff/pending`` (the run is named ``mstx``, so the rows apply);
+FAIL a miss without a row. The rows were brought to s2's figures after the run, and ``mstx:antenna`` was
+added.
+
+Misses, with the tool's figures, against s1 (route stage's database, no ECO stage):
+
+- antenna: 4 nets over the ratio of 200 on Metal3 (worst 324.5 on ``_006569_`` at ``place34110/A``);
+  s1 had none. ECO 5's one antenna round left them (its own check: 4 nets).
+- slack: setup -1.778 ns at slow in ``func`` (1,708 of 30,970 endpoints, -669.3 ns in all; s1: -2.561 ns,
+  917 endpoints, -244.7 ns), worst from ``ct_stream[0]`` to a clock gate's enable (``_101880_/GATE``);
+  recovery -0.401 ns (142 endpoints; s1 -1.076 ns); hold -0.104 ns at fast (41 endpoints; s1 -0.243 ns,
+  416), -0.049 ns at typical (1), worst from ``u_ghash.side_h[40]`` to an SRAM data input; output hold
+  -0.041 ns at fast on 32 ports; removal -0.084 ns in ``shift`` from ``core_rst_n``; hold in ``shift`` at
+  slow -0.017 ns (2 endpoints, from ``scan_in_2``).
+- electrical: slew at slow 95 pins (worst 3.976 ns; s1 254 pins, 7.678 ns); capacitance at slow 109
+  pins (worst 466.1 fF on ``place38099/X``; SRAM data outputs over their 64 fF pin limit, worst 219.6 fF
+  on ``u_sa_hi.u_mem/A_DOUT[25]``); SRAM address and enable pins over their slew limits at typical (9
+  pins, worst 0.613 ns against 0.476) and fast (7 pins); ``clkbuf_0__050271_`` with a fanout of 32.
+- clocks: 6 clock pins over 150 ps at typical, worst 206.5 ps at ``pfrag_left[45]`` (s1: 5, 217.5 ps).
+- constrained: the scan ports have no delay in ``func``, as in s1 (the locked limits give them no budget).
+- routing: 259 rule markers of the router check (spacing: 35 on Metal2, 2 on Metal3, 13 on Metal4;
+  shorts: 57 on Metal2, 61 on Metal3, 52 on Metal4, 39 on Metal5), 152 of them in the 100 um tile at
+  x 600, y 1,300 um, where the router left 274 of its 474 markers; and 104 shorts. The west-edge corner
+  of s1 has 18 (tile x 300, y 1,200).
+- lvs: 21 shorts (s1: 32), among them VDD with signal nets; the SRAMs are black boxes.
+
+Passes worth noting: ``ir`` (static, ideal supplies at the TopMetal1 pins), gatesim 22 of 22, equiv and
+rtl 6 of 6 each on ECO 5's netlist, crossings 7 of 7, bench 15 of 15, coverage, and mutants (the one
+survivor listed in the README).
+
 Run s1
 ------
 

@@ -22,33 +22,35 @@ finding or a failing test. Measured outline at freeze: die bounding box 2,339.52
 L-shaped core 3,496,240 um2.
 
 Figures below come from that RTL: clock tree run c2 and global route run g4 (`runs/clock_tree.rst`,
-`runs/global_route.rst`), global route run v2 and detailed route run r3 (`runs/route.rst`), and the first
-whole `signoff run`, s1, on run r3's routed database (`runs/signoff.rst`). Runs c2, g4 and r1 used the
-flow of commit 6ec62ae; v2 the flow of commit 5ef951f (global route: setup -0.735 ns, hold -0.666 ns at
-fast, no overflow, worst channel cut 77.0%); r3 the route stage of commit 0dbdf0a on v2's global-route
-database. Run s1 used commit 201a0c3's sign-off configuration with its files pointed at r3's folder.
+`runs/global_route.rst`), global route run v2, detailed route run r3 and ECO stage run ECO 5
+(`runs/route.rst`), and the whole `signoff` runs s1 (on r3's route-stage database) and s2 (`make
+signoff` on ECO 5's database; `runs/signoff.rst`). Runs c2, g4 and r1 used the flow of commit 6ec62ae;
+v2 the flow of commit 5ef951f (global route: setup -0.735 ns, hold -0.666 ns at fast, no overflow, worst
+channel cut 77.0%); r3 the route stage of commit 0dbdf0a on v2's global-route database; ECO 5 the ECO
+stage of commit ecf07c2 on r3's database; s2 the sign-off configuration and scripts of commit ecf07c2,
+with the pending rows brought to its figures afterwards.
 
-Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. Run r3 is the first
-routed database: nine router passes (2.2 hours at twelve threads) to 648 markers, then an antenna round
-to 1,058, 831 of them in three 100 um tiles at the west edge where the scheduler's next-PN store, its
-clock gates and the root nets of their gated trees stand together. Run s1 is a whole sign-off run in both
-modes on that database, streamed to GDS with its views by the commands of `make views`, not by `make
-signoff`; its misses are in the table and the list below.
+Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. Run s2 is the first
+`make signoff` run to its end, both modes, on the ECO stage's routed GDS (the kept build folder's stages
+reused by their content stamps, so not from a clean checkout). Its misses: slack (setup -1.778 ns at
+slow on 1,708 endpoints, hold -0.104 ns at fast), electrical, clock-pin slew, four antenna nets, router
+markers and shorts, LVS shorts, and the scan ports' budgets; each stands in `signoff/pending` with its
+figure except the antenna nets (FAIL). The drc check of s2 was still running at this commit; s1's drc
+found 79 markers.
 
-The ECO stage has not yet produced a database. Its runs on r3 (ECO 1 to 4, `runs/route.rst`) showed two
-faults, both now handled in the stage: an antenna repair run with some nets unrouted replaced every
-routed wire by one drawn from its global route (the stage now repairs antennas only after its router,
-and a wire guard stops it before the router if a wire is left), and the router in a new session does not
-take back the route stage's wires (DRT-1010 on wires it wrote itself; of the rest it kept no vias, 82 in
-the whole design, and reported 1,477,606 markers after one pass). The stage therefore repairs, takes
-every wire off, keeps the guides and routes the whole design again (run ECO 5, started at 22:47 at
-fourteen threads, about 2.5 hours).
+The ECO stage repairs on the routed database's extracted parasitics (hold buffers, resizing, slew and
+capacitance), takes every wire off, keeps the guides and routes the whole design again with the route
+stage's nine passes, then one antenna round. Its way there (ECO 1 to 4, `runs/route.rst`): an antenna
+repair run with some nets unrouted replaced every routed wire by one drawn from its global route, and
+the router in a new session does not take back the route stage's wires (DRT-1010 on wires it wrote
+itself; the rest kept without vias, 1,477,606 markers after one pass). ECO 5 ended with 183 router
+markers after nine passes (r3: 648) and 474 after the antenna round (r3: 1,058).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 7.5 ns at slow, 1.08 V, 125 C | s1 (r3 routed, no ECO): setup -2.561 ns at slow, 917 endpoints, TNS -244.7 ns, worst on nets far longer than at global route (up to 1,059 fF); recovery -1.076 ns on the reset tree | runs/signoff.rst |
-| hold | 50 ps uncertainty, slow and fast | s1: -0.243 ns at fast (416 endpoints), -0.217 ns at slow, output hold -0.051 ns at fast (35 ports), removal -0.099 ns; the ECO stage adds 569 hold buffers (+0.020 ns on estimates) but has not finished on r3 | runs/signoff.rst, runs/route.rst |
-| clock tree | fanout 8; six sinks near the suspend decision; clock-pin slew at typical at most 150 ps | leaves of six everywhere; 90 buffers within 50 um of the suspend decision, largest 6 sinks (c2); s1: one clock buffer drives 32 pins (`clkbuf_0__050271_`), 5 clock pins at 217.5 ps at typical; port-path registers within the window | runs/clock_tree.rst, runs/signoff.rst |
+| core clock | 7.5 ns at slow, 1.08 V, 125 C | s2 (ECO 5): setup -1.778 ns at slow, 1,708 endpoints, TNS -669.3 ns, worst to a clock gate's enable; recovery -0.401 ns on the reset tree. s1 (r3, no ECO): -2.561 ns, 917 endpoints, TNS -244.7 ns | runs/signoff.rst |
+| hold | 50 ps uncertainty, slow and fast | s2: -0.104 ns at fast (41 endpoints, to an SRAM data pin), output hold -0.041 ns at fast (32 ports), removal -0.084 ns in shift; the ECO stage added 569 hold buffers. s1: -0.243 ns at fast (416 endpoints) | runs/signoff.rst, runs/route.rst |
+| clock tree | fanout 8; six sinks near the suspend decision; clock-pin slew at typical at most 150 ps | leaves of six everywhere; 90 buffers within 50 um of the suspend decision, largest 6 sinks (c2); s2: one clock buffer drives 32 pins (`clkbuf_0__050271_`), 6 clock pins over 150 ps at typical (worst 206.5 ps); port-path registers within the window | runs/clock_tree.rst, runs/signoff.rst |
 | macro channels after global route | at most 90% of tracks | worst cut 77.0% in run v2 (SA channel, Metal5), 74.8% in g4 | runs/route.rst, runs/global_route.rst |
 | throughput | at least 1,400 Mb/s | 1,691 Mb/s (`FIGURE mbps`) | bench, test=workload |
 | block cycles | at most 11 | 10 (`FIGURE block_cycles`) | bench, test=workload |
@@ -56,28 +58,31 @@ fourteen threads, about 2.5 hours).
 | size | about 31,000 placed cells (planned) | 66,703 synthesized, 90,901 placed after the tree and repairs: the plan is corrected, see the record | runs/synthesis.rst |
 | utilization | 50% at the first floorplan | 49.8% of the L-shaped core at the floorplan, 59.4% placed | runs/placement.rst |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,854 core flops, a ninth of 203 fabric flops; all nine flushed in simulation on the placed netlist | runs/placement/scan_chains.rpt, runs/checks.rst |
-| bench, gates and mutants | every run passes; mutant bars | 15 of 15 bench items; gatesim 22 of 22 on the routed netlist (s1); mutants pass, one survivor listed below | signoff run (s1) |
-| equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the routed netlist (s1) | runs/signoff.rst |
-| clock crossings | every crossing listed and of its scheme | 7 of 7 on the routed netlist (s1) | runs/signoff.rst |
+| bench, gates and mutants | every run passes; mutant bars | 15 of 15 bench items; gatesim 22 of 22 on the routed netlist (s2); mutants pass, one survivor listed below | signoff run (s2) |
+| equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the routed netlist (s2) | runs/signoff.rst |
+| clock crossings | every crossing listed and of its scheme | 7 of 7 on the routed netlist (s2) | runs/signoff.rst |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches, in CI | signoff --only coverage |
-| routing and layout | no router marker, short or open; DRC and LVS clean | s1: 239 rule markers of signoff's router check (217 on Metal2) and 49 shorts; LVS 32 shorts, among them VDD and VSS with clock nets; DRC 79 markers (M2.a, M2.b, M3.b), all in the west-edge corner | runs/signoff.rst |
-| static IR drop | 3% per rail | s1: 0.12% on VDD and on VSS (static, ideal supplies at the TopMetal1 pins) | runs/signoff.rst |
+| routing and layout | no router marker, short or open; DRC and LVS clean | s2: 259 rule markers of signoff's router check (152 in one 100 um tile at x 600, y 1,300 um) and 104 shorts; LVS 21 shorts, among them VDD with signal nets; 4 nets over the antenna ratio (worst 324.5 against 200); DRC running at this commit. s1: 239 markers, 49 shorts, LVS 32 shorts, DRC 79 markers in the west-edge corner | runs/signoff.rst |
+| static IR drop | 3% per rail | s2: 0.18% on VDD, 0.12% on VSS (static, ideal supplies at the TopMetal1 pins) | runs/signoff.rst |
 
 Open:
 
-- The ECO stage on the routed database: run ECO 5, with a full detailed route after the repairs, was
-  running at this commit. Why the router loses the vias of wires it reads back was not traced.
-- `make signoff` as one command has not run to its end: it needs the ECO stage's `final.odb`. Run s1
-  is the whole sign-off run in both modes, on r3's route-stage database; its misses (setup, hold, recovery, slew, capacitance, one clock buffer of fanout 32, clock-pin slew, router
-  markers, shorts, DRC, LVS shorts and the scan ports' budgets; verdict SIGNOFF FAIL, since the run's
-  name did not match the pending rows) are in `runs/signoff.rst` and stand in `signoff/pending` with
-  their figures, a row for each failing check. The project's own checks after it: five of six passed;
-  the floorplan check failed by counting filler in a channel's density, was mended, and passes on the
-  same database (53.4%).
-- Router markers: 1,058 after the route stage, 831 of them at the west edge (x 100 to 200 um, y 1,200 to
-  1,500 um), where the scheduler's next-PN store and sixteen clock gates stand with the wide-spaced root
-  nets of their gated trees. Taking the tree builder's rules off every clock net before global routing
-  (trial n1) made global routing fail; lowering the placement density in that corner is the next trial.
+- Timing after the ECO stage: setup -1.778 ns at slow on 1,708 endpoints (s2). The stage's repairs are
+  judged on the route stage's wires (setup estimate -0.388 ns), and the full route after them changes
+  every wire, so the estimate did not hold; the core clock's latest arrival also grew by 152 ps where
+  36 clock nets lost the tree builder's spacing rule. A second repair round on ECO 5's own extracted
+  parasitics, or the route and the ECO in one session (where the router carries on from its own routes,
+  as in the route stage's antenna round), is the next step. Hold (-0.104 ns), recovery and removal,
+  slew, capacitance (SRAM data outputs over their 64 fF pin limit) and one clock buffer of fanout 32
+  are open too (`signoff/pending`).
+- Router markers and shorts: 474 after ECO 5, 274 in one 100 um tile at x 600, y 1,300 um (the AES key
+  registers); signoff's router check finds 259 markers and 104 shorts, LVS 21 shorts. Four antenna nets
+  were left by the ECO stage's single antenna round (no pending row: the antenna check fails).
+- The drc check of run s2 had not ended at this commit (s1: 79 markers, M2.a, M2.b and M3.b).
+- Why the router in a new session loses the vias of the wires it reads back was not traced; the ECO
+  stage therefore routes the whole design again (1 hour 50 minutes at fourteen threads).
+- `make signoff` has run to its end only on a kept build folder (s2); from an empty one it rebuilds
+  every stage (about six hours here), which has not been run.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
   in the front end's single header buffer.
