@@ -31,7 +31,7 @@ stage of commit ecf07c2 on r3's database; s2 the sign-off configuration and scri
 with the pending rows brought to its figures afterwards.
 
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. Run s2 is the first
-`make signoff` run to its end, both modes, on the ECO stage's routed GDS (the kept build folder's stages
+`make signoff` run, both modes, on the ECO stage's routed GDS (the kept build folder's stages
 reused by their content stamps, so not from a clean checkout). Its misses: slack (setup -1.778 ns at
 slow on 1,708 endpoints, hold -0.104 ns at fast), electrical, clock-pin slew, four antenna nets, router
 markers and shorts, LVS shorts, and the scan ports' budgets; each stands in `signoff/pending` with its
@@ -82,7 +82,7 @@ Open:
 - Why the router in a new session loses the vias of the wires it reads back was not traced; the ECO
   stage therefore routes the whole design again (1 hour 50 minutes at fourteen threads).
 - `make signoff` has run to its end only on a kept build folder (s2); from an empty one it rebuilds
-  every stage (about six hours here), which has not been run.
+  every stage (about six hours here, estimated from the stages' run times), which has not been run.
 - Two express-bound cases from the third review are not fixed and not in the bench (`signoff/pending`):
   a preemptable result waiting for the hash queue, and an express first beat behind a preemptable header
   in the front end's single header buffer.
