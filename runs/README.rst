@@ -272,6 +272,16 @@ of commit 8fbdd03.
      - signoff router check 239 markers, 49 shorts; LVS 32 shorts
      - 91,340
      - 1,854,868
+   * - s2
+     - make signoff (views, GDS, whole signoff run in both modes, own checks) on ECO 5's final.odb, stages before it reused from the kept build folder
+     - sign-off: SIGNOFF FAIL (antenna failed; routing, drc, lvs, slack, clocks, electrical, constrained open)
+     - -1.778
+     - -669.3
+     - -0.104
+     - 0
+     - signoff router check 259 markers, 104 shorts; DRC 35; LVS 21 shorts; 4 antenna nets
+     - 92,009
+     - 1,865,354
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``clock_tree.rst`` (runs c1 and c2),

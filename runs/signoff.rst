@@ -12,8 +12,7 @@ ECO 5's ``final.odb``, wrote the hand-off views and GDS (3 minutes), and ran ``s
 ``make signoff`` on a kept build folder, not on a clean checkout; the stages it reused were built by the
 same committed scripts.
 
-The tool's summary lines up to the routing check, in its order (the drc check was still running when
-this was written)::
+The tool's summary lines, in its order::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
@@ -42,6 +41,12 @@ this was written)::
     PASS  rtl          6 of 6 items passed, 1310 s
     OPEN  lvs          11 of 12 items passed, 1521 s
     OPEN  routing      4 of 12 items passed, 1635 s
+    OPEN  drc          3 of 6 items passed, 6925 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mstx (not signed off): 21 passed; failed: antenna; open: routing, drc, lvs, slack, clocks, electrical, constrained; not applicable: frozen, rebuilt, levels, faults, record
 
 OPEN marks a miss that stands in ``signoff/pending`` (the run is named ``mstx``, so the rows apply);
 FAIL a miss without a row. The rows were brought to s2's figures after the run, and ``mstx:antenna`` was
@@ -68,6 +73,12 @@ Misses, with the tool's figures, against s1 (route stage's database, no ECO stag
   x 600, y 1,300 um, where the router left 274 of its 474 markers; and 104 shorts. The west-edge corner
   of s1 has 18 (tile x 300, y 1,200).
 - lvs: 21 shorts (s1: 32), among them VDD with signal nets; the SRAMs are black boxes.
+- drc (the kit's decks with the extra rules, 115 minutes): M2.b 22, M3.b 2, M4.b 11 (s1: M2.a 4, M2.b 65,
+  M3.b 10), the named ones at x 399 to 404 um and x 619 to 624 um, y 1,215 to 1,346 um, where the router
+  left markers, and one at (403.5, 619.7) um. Density was not checked (the tool's note).
+
+The recorded figures (``signoff.csv``, rows named ``mstx``) include setup slack -1.778 ns, hold slack
+-0.104 ns, cell area 1,865,350 um2, wire length 7.513 m and power 79.7 mW.
 
 Passes worth noting: ``ir`` (static, ideal supplies at the TopMetal1 pins), gatesim 22 of 22, equiv and
 rtl 6 of 6 each on ECO 5's netlist, crossings 7 of 7, bench 15 of 15, coverage, and mutants (the one

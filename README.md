@@ -35,8 +35,8 @@ Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS coun
 reused by their content stamps, so not from a clean checkout). Its misses: slack (setup -1.778 ns at
 slow on 1,708 endpoints, hold -0.104 ns at fast), electrical, clock-pin slew, four antenna nets, router
 markers and shorts, LVS shorts, and the scan ports' budgets; each stands in `signoff/pending` with its
-figure except the antenna nets (FAIL). The drc check of s2 was still running at this commit; s1's drc
-found 79 markers.
+figure; the antenna nets got their row after the run, so s2's verdict is SIGNOFF FAIL (failed: antenna;
+open: routing, drc, lvs, slack, clocks, electrical, constrained). s2's drc: 35 markers (s1: 79).
 
 The ECO stage repairs on the routed database's extracted parasitics (hold buffers, resizing, slew and
 capacitance), takes every wire off, keeps the guides and routes the whole design again with the route
@@ -62,7 +62,7 @@ markers after nine passes (r3: 648) and 474 after the antenna round (r3: 1,058).
 | equivalence | netlist equals the synthesized netlist and the RTL | equiv 6 of 6 and rtl 6 of 6 on the routed netlist (s2) | runs/signoff.rst |
 | clock crossings | every crossing listed and of its scheme | 7 of 7 on the routed netlist (s2) | runs/signoff.rst |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches, in CI | signoff --only coverage |
-| routing and layout | no router marker, short or open; DRC and LVS clean | s2: 259 rule markers of signoff's router check (152 in one 100 um tile at x 600, y 1,300 um) and 104 shorts; LVS 21 shorts, among them VDD with signal nets; 4 nets over the antenna ratio (worst 324.5 against 200); DRC running at this commit. s1: 239 markers, 49 shorts, LVS 32 shorts, DRC 79 markers in the west-edge corner | runs/signoff.rst |
+| routing and layout | no router marker, short or open; DRC and LVS clean | s2: 259 rule markers of signoff's router check (152 in one 100 um tile at x 600, y 1,300 um) and 104 shorts; LVS 21 shorts, among them VDD with signal nets; 4 nets over the antenna ratio (worst 324.5 against 200); DRC 35 markers (M2.b 22, M3.b 2, M4.b 11) where the router left markers. s1: 239 markers, 49 shorts, LVS 32 shorts, DRC 79 markers in the west-edge corner | runs/signoff.rst |
 | static IR drop | 3% per rail | s2: 0.18% on VDD, 0.12% on VSS (static, ideal supplies at the TopMetal1 pins) | runs/signoff.rst |
 
 Open:
@@ -77,8 +77,9 @@ Open:
   are open too (`signoff/pending`).
 - Router markers and shorts: 474 after ECO 5, 274 in one 100 um tile at x 600, y 1,300 um (the AES key
   registers); signoff's router check finds 259 markers and 104 shorts, LVS 21 shorts. Four antenna nets
-  were left by the ECO stage's single antenna round (no pending row: the antenna check fails).
-- The drc check of run s2 had not ended at this commit (s1: 79 markers, M2.a, M2.b and M3.b).
+  were left by the ECO stage's single antenna round (s2's antenna check failed; a pending row was added
+  after the run).
+- DRC: 35 spacing markers on Metal2 to Metal4 in s2, at the router's unresolved markers.
 - Why the router in a new session loses the vias of the wires it reads back was not traced; the ECO
   stage therefore routes the whole design again (1 hour 50 minutes at fourteen threads).
 - `make signoff` has run to its end only on a kept build folder (s2); from an empty one it rebuilds
