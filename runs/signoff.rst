@@ -80,6 +80,13 @@ Misses, with the tool's figures, against s1 (route stage's database, no ECO stag
 The recorded figures (``signoff.csv``, rows named ``mstx``) include setup slack -1.778 ns, hold slack
 -0.104 ns, cell area 1,865,350 um2, wire length 7.513 m and power 79.7 mW.
 
+The project's own checks, run by ``scripts/signoff.sh`` after it: all six passed (scan shift through
+every chain of the final netlist; four-state simulation; floorplan, utilization and clock leaves, with
+the context channel at 53.5% and the SA channel at 88.6%; macro-channel tracks; no TopMetal2 shape;
+hand-off LEF pins). The script printed ``own checks: 6 passed, 0 failed; signoff: open`` and ``make``
+ended with status 2, as the verdict was not PASS; it named every verdict other than PASS "open", and now
+prints the tool's own word (FAIL here).
+
 Passes worth noting: ``ir`` (static, ideal supplies at the TopMetal1 pins), gatesim 22 of 22, equiv and
 rtl 6 of 6 each on ECO 5's netlist, crossings 7 of 7, bench 15 of 15, coverage, and mutants (the one
 survivor listed in the README).

@@ -25,7 +25,9 @@ step() {
 # SIGNOFF
 # The whole run in both modes, its main figures written to runs/signoff.csv.
 signoff run "$config" -j "${SIGNOFF_CORES:-14}" --record --out "$out" | tee "$own/signoff.log"
-tail -1 "$own/signoff.log" | grep -q "^SIGNOFF PASS" && verdict=pass || verdict=open
+# The verdict word of the tool's last line (PASS, OPEN or FAIL); none if the line is missing.
+verdict=$(tail -1 "$own/signoff.log" | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p')
+[ -n "$verdict" ] || verdict=none
 
 # OWN CHECKS
 # The SDC sets no transition limit on clock paths, so there is no clock-tree slew check of our own.
@@ -41,4 +43,4 @@ step "no shape on TopMetal2" topmetal2 "$PYTHON_EXE" scripts/check_topmetal2.py 
 step "hand-off LEF pins equal the RTL ports" lef_pins "$PYTHON_EXE" scripts/check_lef_pins.py "$build/views/mstx.lef"
 
 echo "own checks: $passed passed, $failed failed; signoff: $verdict"
-[ "$failed" -eq 0 ] && [ "$verdict" = pass ]
+[ "$failed" -eq 0 ] && [ "$verdict" = PASS ]

@@ -36,7 +36,8 @@ reused by their content stamps, so not from a clean checkout). Its misses: slack
 slow on 1,708 endpoints, hold -0.104 ns at fast), electrical, clock-pin slew, four antenna nets, router
 markers and shorts, LVS shorts, and the scan ports' budgets; each stands in `signoff/pending` with its
 figure; the antenna nets got their row after the run, so s2's verdict is SIGNOFF FAIL (failed: antenna;
-open: routing, drc, lvs, slack, clocks, electrical, constrained). s2's drc: 35 markers (s1: 79).
+open: routing, drc, lvs, slack, clocks, electrical, constrained). s2's drc: 35 markers (s1: 79). The
+project's own checks after it passed, six of six.
 
 The ECO stage repairs on the routed database's extracted parasitics (hold buffers, resizing, slew and
 capacitance), takes every wire off, keeps the guides and routes the whole design again with the route
