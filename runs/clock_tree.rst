@@ -131,3 +131,213 @@ T made the spread worse: its chains load the tree above them, and the split of 5
 loads adds a level to large parts of the tree, so it was dropped. The targets of the specification (mean
 insertion about 2 ns, spread at most 0.35 ns) are not met by the builder's settings; an own trunk, with
 the gates placed by their registers and the builder run below it, is the next attempt.
+
+Own trunk
+---------
+
+Runs t0 to t8 start from the placed database of run m1 and run the tree stage at four threads. They are new
+runs, unrelated to trial t1 above. Run t0 is the stage as it stands. The trunk runs replace its single
+builder call on ``core_clk`` by a trunk of ``sg13g2_buf_16`` placed by the script. In run t7 it has:
+
+- a root beside the ``core_clk`` pin and a feed to the centre of the sinks, repeated every 500 um
+- an H-tree over a grid of 16 x 8 cells of the core, buffered at the centre and at levels 1, 2 and 4,
+  each node at the centre of the sinks below it, and a tap in each cell at the centroid of its registers
+  (a cell of more than 48 registers gets one tap for each group of 48)
+- the free registers on their cell's tap, every SRAM clock pin on a buffer of its own beside the pin, and
+  the clock gates on gate taps of eight loads at most
+
+The builder then makes only the local trees: ``clock_tree_synthesis -clk_nets`` lists the tap nets, the
+253 gated nets and ``fab_clk``, with the stage's settings (leaves of six within 50 um, 300 um between
+buffers, ``sg13g2_buf_4/8/16``), and the split of clock nets of more than eight loads follows as before.
+The builder keeps to the list and leaves the trunk alone. From run t7::
+
+    [INFO CTS-0001] Running TritonCTS with user-specified clock roots: clknet_trunk_clkbuf_trunk_9 ...
+    [INFO CTS-0008] TritonCTS found 372 clock nets.
+    [INFO CTS-0036]  inserted 0 delay buffers
+    cts: 0 loads on trunk nets other than trunk buffers
+
+The last line is the script's own check: no net between two trunk buffers has any other load after the
+builder. Each gated register sees the gate's delay (0.21 to 0.26 ns) and its gate's branch on top of its
+tap. To balance that, the script takes the arrivals after the builder and moves each gate, longest branch
+first, onto a feeder at the trunk net whose estimated arrival comes closest to the time the gate needs.
+It then delays every branch in steps of one ``sg13g2_buf_8``, as high in the tree as its latest register
+allows, until it lies within 0.25 ns of the latest register.
+
+Figures are at the slow corner with placement parasitics, taken in the stage script the way the clock
+check takes them (``all_registers -edge_triggered -clock_pins``, ``arrival_max_rise``). Right after the
+tree, before the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - core mean
+     - core spread
+     - fabric mean / spread
+     - clock / delay buffers
+     - setup slow / fast
+     - hold slow / fast
+   * - t0
+     - the stage as it stands
+     - 2.923
+     - 0.654
+     - 1.194 / 0.203
+     - 5202 / 219
+     - -0.616 / 1.942
+     - -0.485 / -0.516
+   * - t1
+     - H-tree of 8 x 8 taps, a buffer at every level and every 300 um, all sinks on the taps, no delays
+     - 3.227
+     - 2.076
+     - 1.183 / 0.214
+     - 5354 / 3
+     - -1.130 / 1.935
+     - -1.162 / -0.928
+   * - t5
+     - 16 x 8 taps, SRAM pins on the gate taps, gate feeds, delays up to the latest register
+     - 2.930
+     - 0.497
+     - 1.186 / 0.221
+     - 5467 / 2435
+     - -0.864 / 1.837
+     - -0.487 / -0.386
+   * - t6
+     - t5 with taps at their registers' centroid, SRAM pins on buffers of their own, delays only into a
+       window of 0.25 ns
+     - 2.921
+     - 0.565
+     - 1.186 / 0.223
+     - 5452 / 1649
+     - -0.766 / 1.806
+     - -0.783 / -0.451
+   * - t7
+     - t6 with every gate moved to the centre of its registers first
+     - 2.877
+     - 0.484
+     - 1.200 / 0.229
+     - 5466 / 1992
+     - -0.884 / 1.875
+     - -0.618 / -0.414
+
+After the stage's repair (setup, then hold at both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core mean
+     - core spread
+     - fabric mean / spread
+     - hold buffers
+     - setup slow / fast
+     - hold slow / fast
+   * - t0
+     - 2.900
+     - 0.657
+     - 1.181 / 0.199
+     - 2044
+     - -0.561 / 2.021
+     - 0.039 / 0.001
+   * - t5
+     - 2.933
+     - 0.640
+     - 1.175 / 0.228
+     - 3096
+     - -3.562 / 1.942
+     - -0.122 / -0.067
+   * - t6
+     - 2.940
+     - 0.608
+     - 1.174 / 0.230
+     - 3914
+     - -3.083 / 1.717
+     - -0.165 / -0.225
+   * - t7
+     - 2.900
+     - 0.513
+     - 1.189 / 0.234
+     - 2722
+     - -1.253 / 1.917
+     - -0.017 / -0.061
+
+The trunk narrows the spread but leaves the mean where it was, and the stage's repair then does worse.
+Neither target is met, so the stage script is unchanged.
+
+Why the targets are not met
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk itself is slow. On the path from the pin to a tap in the north-west, with placement parasitics
+(run t5 before its delays)::
+
+    clkbuf_trunk_0     19  703  out 0.157   root
+    clkbuf_trunk_1    383  718  out 0.333   repeater
+    clkbuf_trunk_2    765  703  out 0.516   repeater
+    clkbuf_trunk_3   1162  858  out 0.774   centre
+    clkbuf_trunk_4    581  907  out 1.061   level 1
+    clkbuf_trunk_74   632 1285  out 1.302   level 2
+    clkbuf_trunk_91   755 1013  out 1.610   level 4, 7 loads
+    clkbuf_trunk_95   654 1243  out 1.958   tap
+
+Each stage costs 0.15 to 0.35 ns. At the slow corner ``sg13g2_buf_16`` has 83 ps of intrinsic delay and
+0.31 ns/pF, and the clock wire estimate is 2.49 ohm and 0.145 fF per um, so a 500 um segment with two
+buffer loads costs about 0.19 ns. Run t1, with a buffer at every level, reached its taps at 2.05 to
+2.36 ns. The taps of run t5 come out at 1.73 to 2.04 ns, and the builder's local trees (its root buffer
+and one or two levels above the leaves) add 0.25 to 0.6 ns. In run t7 the free registers lie at 1.76 to
+2.29 ns before any delay.
+
+The gated branches are the larger problem. From a gate's clock pin to its latest register they take
+0.47 ns for a gate of eight registers and up to 1.39 ns for the widest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - extent (um)
+     - branch (ns)
+     - clock needed at the gate (ns)
+   * - ``_106601_``
+     - 118
+     - 1,795 x 385
+     - 1.389
+     - 0.900
+   * - ``u_aes.u_cg_op.u_cell``
+     - 359
+     - 854 x 1,111
+     - 1.194
+     - 1.096
+   * - ``u_aes.u_cg_result.u_cell``
+     - 359
+     - 510 x 1,017
+     - 1.109
+     - 1.181
+
+Only the root, the feed and the centre buffer (0.16 to 0.77 ns) deliver a clock that early, and only
+near the pin. ``_106601_`` lies on the far side, where the best feeder within 600 um was estimated at
+1.485 ns, so its registers end near 2.9 ns, and the delays lift everything towards the latest register
+(3.07 ns in run t7). With the spread held to 0.35 ns, the mean can't then come below about 2.7 ns. A
+trunk alone can't fix this, because the registers of one gate are spread over up to 1.8 mm and the
+netlist has one gate for each enable. Cloning the wide gates by region (with a buffered enable), or
+placing their registers together, would be needed first, and then a trunk with fewer and longer stages.
+
+The delays also cost timing. Within the 0.25 ns window the repair of run t7 added 2,722 hold buffers
+(t0: 2,044) and left setup at -1.253 ns. In run t6 the worst path (``queue_head`` of output port 3 to
+``mac3_p_data[10]``) carries four ``sg13g2_dlygate4sd3_1`` from the hold repair and misses by 3.083 ns.
+
+What failed
+~~~~~~~~~~~
+
+- In runs t2 and t3 the gates were taken in netlist order (t2 wired straight to the trunk nets, t3
+  through feeders), so small gates filled the early trunk nets and the wide gates found only late ones.
+  The delays then aimed at 4.08 ns (t2) and 3.73 ns (t3). Run t4 was stopped for the same reason. Taking
+  the gates with the longest branches first (t5 on) fixed that.
+- Feeds repeated every 500 um from the root to far gates (t8) overloaded the feed, and the target rose to
+  4.38 ns. The run was stopped before the repair.
+- The builder splits a tap net into its registers and its other sinks (``CTS-0011 ... for macros``) and
+  puts a buffer (``clkbuf_regs_*``) in front of the registers. Gates and SRAM pins were therefore taken
+  off the tap nets (t3 on), but some taps still get that buffer.
+
+No trunk run was routed or extracted, and DR-14 was not measured on them. ``fab_clk`` stays with the
+builder (0.23 ns of spread, within the targets). The runs' databases and scripts are kept in the build
+folder only.
