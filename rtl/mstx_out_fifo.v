@@ -255,6 +255,8 @@ module mstx_out_fifo #(
   // buffer writes first.
   wire [15:0]  read_pointer;
   wire [1:0]   read_request_next;
+  wire [1:0]   header_request;            // next request with a header word taken
+  wire [1:0]   request_without_header;    // next request with no header word taken
 
   assign write_request = !(&buffer_free);
   wire write_select  = !buffer_free[1];
@@ -283,7 +285,7 @@ module mstx_out_fifo #(
   assign fifo_din  = hdr_take ? hdr_data : write_data;
   assign fifo_bm   = hdr_take ? 32'hffffffff : {{8{write_mask[3]}}, {8{write_mask[2]}}, {8{write_mask[1]}}, {8{write_mask[0]}}};
 
-  // The turns are registered from the next cycle's read requests.
+  // The turns are registered from the next cycle's read requests, with the header take selecting the case.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       express_turn <= 1'b1;
@@ -291,10 +293,10 @@ module mstx_out_fifo #(
       preempt_slot <= 1'b1;
       write_turn <= 1'b1;
     end else if (active) begin
-      express_turn <= !(hdr_take & (|read_request_next));
+      express_turn <= !(hdr_take & (|header_request));
       header_last <= hdr_take;
-      preempt_slot <= !(hdr_take & (read_request_next[1] | (header_last & read_request_next[0])));
-      write_turn <= !(|read_request_next) | read_grant;
+      preempt_slot <= !(hdr_take & (header_request[1] | (header_last & header_request[0])));
+      write_turn <= hdr_take ? !(|header_request) : (!(|request_without_header) | (read_any & !write_ready));
     end
   end
 
@@ -315,9 +317,9 @@ module mstx_out_fifo #(
   reg  [1:0]  frame_complete;
   reg  [1:0]  frame_done_q;
   wire [1:0]  frame_opening;
-  wire [15:0] written_next;
-  wire [1:0]  frame_complete_next;
-
+  wire [15:0] written_open_of;            // frontier candidates
+  wire [15:0] written_header_of;
+  wire [15:0] written_data_of;
 
   generate
     for (index = 0; index < 2; index = index + 1) begin : g_write
@@ -334,20 +336,19 @@ module mstx_out_fifo #(
       wire [7:0] data_more = data_now + {7'd0, commit_counts};
 
       // The frontier after a commit is prepared from the current counts, so the grant only
-      // selects it.
+      // selects it for the register and for the read request.
       wire [7:0] front_header = header_more[3] ? (8'd8 + data_now) : {4'd0, header_more};
       wire [7:0] front_data = header_now[3] ? (8'd8 + data_more) : {4'd0, header_now};
       wire [7:0] written_header = frame_base[8*index+7:8*index] + front_header;
       wire [7:0] written_data = frame_base[8*index+7:8*index] + front_data;
 
-      // next frontier, which the read request is computed from as well
       wire [7:0] written_now = written[8*index+7:8*index];
-      wire [7:0] written_more = opening ? (written_now + 8'd1) : (header_commit ? written_header : written_data);
-      wire       frontier_moves = opening | header_commit | commit;
+      wire [7:0] written_open = written_now + 8'd1;
 
       assign frame_opening[index] = opening;
-      assign written_next[8*index+7:8*index] = frontier_moves ? written_more : written_now;
-      assign frame_complete_next[index] = opening ? 1'b0 : ((commit & commit_end) | frame_complete[index]);
+      assign written_open_of[8*index+7:8*index] = written_open;
+      assign written_header_of[8*index+7:8*index] = written_header;
+      assign written_data_of[8*index+7:8*index] = written_data;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -382,7 +383,7 @@ module mstx_out_fifo #(
             frame_base[8*index+7:8*index] <= written_now;
             header_words[4*index+3:4*index] <= 4'd1;
             data_words[8*index+7:8*index] <= 8'd0;
-            written[8*index+7:8*index] <= written_now + 8'd1;
+            written[8*index+7:8*index] <= written_open;
           end else if (header_commit) begin
             header_words[4*index+3:4*index] <= header_more;
             written[8*index+7:8*index] <= written_header;
@@ -660,24 +661,77 @@ module mstx_out_fifo #(
       // and the enables behind them start at flops. The descriptor word is read as soon as it is
       // written, ahead of the release, so that the header's first word can be read in the cycle after
       // the release arrives.
-      wire [7:0]  written_ahead = written_next[8*index+7:8*index];
-      // The issue comes late, so it selects between comparisons prepared from the registers.
-      wire        available_next = issue ? (written_ahead != read_count_more) : (written_ahead != read_count);
-      wire        start_next = !issue_descriptor & (issue_data ? (remaining_corrected == 9'd1) : (remaining_corrected == 9'd0));
-      wire        start_ok_next;
-      wire        descriptor_next = start_next & available_next & start_ok_next;
-      wire        data_next = !start_next & available_next & (reserved_next != 2'd2) & (!awaiting_next | (released_next != 4'd0));
+      // The header take comes late, so the request is prepared from the registers for each way the
+      // frontier and the read count can move, and the take only selects it. Without a header word the
+      // grants follow from flops. A read is granted only with no header word or buffer write, so the
+      // frontier stands still in the read case.
+      wire [7:0]  written_now = written[8*index+7:8*index];
+      wire [7:0]  written_open = written_open_of[8*index+7:8*index];
+      wire [7:0]  written_header = written_header_of[8*index+7:8*index];
+      wire [7:0]  written_data = written_data_of[8*index+7:8*index];
+
+      // word available at the next read count
+      wire        available_idle = (written_now != read_count);
+      wire        available_read = (written_now != read_count_more);
+      wire        available_open = (written_open != read_count);
+      wire        available_header = (written_header != read_count);
+      wire        available_data = (written_data != read_count);
+
+      // frame start, queue room and release, without and with a read
+      wire        header_read = !at_frame_start[index] & awaiting_release;
+      wire        awaiting_read = at_frame_start[index] | (awaiting_release & !header_read);
+      wire [3:0]  released_idle = released + {3'd0, frame_start[index]};
+      wire [3:0]  released_read = released_idle - {3'd0, header_read};
+      wire [1:0]  reserved_idle = output_free ? (reserved - {1'b0, pop | bypass_final}) : reserved;
+      wire [1:0]  reserved_read = reserved_idle + {1'b0, !at_frame_start[index]};
+      wire        start_idle = (remaining_corrected == 9'd0);
+      wire        start_read = !at_frame_start[index] & (remaining_corrected == 9'd1);
+      wire        data_ok_idle = (reserved_idle != 2'd2) & (!awaiting_release | (released_idle != 4'd0));
+      wire        data_ok_read = (reserved_read != 2'd2) & (!awaiting_read | (released_read != 4'd0));
+
+      wire        start_ok_idle;
+      wire        start_ok_read;
+      wire        start_ok_open;
+      wire        start_ok_header;
+      wire        start_ok_data;
 
       // Port 0's preemptable channel starts a frame only with 96 of its words written or all of it.
       if ((PORT == 0) && (index == 0)) begin : g_threshold
-        wire [7:0] ahead_next = written_ahead - read_count_next;
-        wire       off_base_next = frame_opening[0] ? (read_count_next != written[7:0]) : (read_count_next != base);
-        assign start_ok_next = (ahead_next >= PORT0_START_WORDS) | off_base_next | frame_complete_next[0];
+        wire [7:0] ahead_idle = written_now - read_count;
+        wire [7:0] ahead_read = written_now - read_count_more;
+        wire [7:0] ahead_open = written_open - read_count;
+        wire [7:0] ahead_header = written_header - read_count;
+        wire [7:0] ahead_data = written_data - read_count;
+        wire       off_base_idle = (read_count != base);
+        wire       off_base_read = (read_count_more != base);
+
+        assign start_ok_idle = (ahead_idle >= PORT0_START_WORDS) | off_base_idle | frame_complete[0];
+        assign start_ok_read = (ahead_read >= PORT0_START_WORDS) | off_base_read | frame_complete[0];
+        assign start_ok_open = (ahead_open >= PORT0_START_WORDS) | (read_count != written_now);
+        assign start_ok_header = (ahead_header >= PORT0_START_WORDS) | off_base_idle | frame_complete[0];
+        assign start_ok_data = (ahead_data >= PORT0_START_WORDS) | off_base_idle | frame_complete[0] | commit_end_of[0];
       end else begin : g_no_threshold
-        assign start_ok_next = 1'b1;
+        assign start_ok_idle = 1'b1;
+        assign start_ok_read = 1'b1;
+        assign start_ok_open = 1'b1;
+        assign start_ok_header = 1'b1;
+        assign start_ok_data = 1'b1;
       end
 
-      assign read_request_next[index] = descriptor_next | data_next;
+      // requests for each case
+      wire        request_idle = available_idle & (start_idle ? start_ok_idle : data_ok_idle);
+      wire        request_read = available_read & (start_read ? start_ok_read : data_ok_read);
+      wire        request_open = available_open & (start_idle ? start_ok_open : data_ok_idle);
+      wire        request_header = available_header & (start_idle ? start_ok_header : data_ok_idle);
+      wire        request_data = available_data & (start_idle ? start_ok_data : data_ok_idle);
+
+      // selection by the grants
+      wire        request_written = (write_select == express) ? request_data : request_idle;
+      wire        request_issued = (read_channel == express) ? request_read : request_idle;
+
+      assign header_request[index] = (hdr_stream[0] == express) ? (hdr_first ? request_open : request_header) : request_idle;
+      assign request_without_header[index] = write_ready ? request_written : (read_any ? request_issued : request_idle);
+      assign read_request_next[index] = hdr_take ? header_request[index] : request_without_header[index];
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
