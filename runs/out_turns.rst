@@ -33,7 +33,7 @@ function, so cycle behaviour and the express latency are unchanged.
 Equivalence
 -----------
 
-``scripts/equiv_out_fifo.sh`` compares the module with the one on ``main`` for PORT 0 to 4. Both are
+``scripts/equiv_out_fifo.sh`` compares the module with the one of the frozen RTL (commit 0448541) for PORT 0 to 4. Both are
 read with Yosys, the asynchronous resets made synchronous, and ``equiv_make``, ``equiv_simple -seq 2``,
 ``equiv_induct -seq 2`` and ``equiv_status -assert`` run with the registers matched by name::
 

@@ -3,7 +3,7 @@
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
-REF=main
+REF=0448541
 GATE=rtl/mstx_out_fifo.v
 SELFTEST=0
 OUT_DIR=${EQUIV_DIR:-build/equiv_out_fifo}
