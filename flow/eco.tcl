@@ -193,6 +193,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   # pins' names, but not its pins' shapes.
   set touched [dict create]
   set default_rule 0
+  set unwired 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -209,6 +210,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
     if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
+    # The repairs can leave a net with its old connections but without its wire (m1: the two input nets
+    # of a NOR gate whose pins were swapped and swapped back), so the wire guard stopped the stage.
+    if {!$changed && [$net getWire] eq "NULL" && [dict get $before $name] ne "none"} {
+      set changed 1
+      incr unwired
+    }
     if {$changed} {
       dict set touched $name 1
       set wire [$net getWire]
@@ -221,7 +228,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
   }
-  puts "eco: [dict size $touched] nets changed or with markers, $default_rule clock nets taken to the default rule"
+  puts "eco: [dict size $touched] nets changed, with markers or without their wire ($unwired), $default_rule clock nets taken to the default rule"
   global_route -end_incremental
 
   # ROUTING THE TOUCHED NETS
