@@ -193,7 +193,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   # pins' names, but not its pins' shapes.
   set touched [dict create]
   set default_rule 0
-  set unwired 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -210,12 +209,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
     if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
-    # The repairs can leave a net with its old connections but without its wire (m1: the two input nets
-    # of a NOR gate whose pins were swapped and swapped back), so the wire guard stopped the stage.
-    if {!$changed && [$net getWire] eq "NULL" && [dict get $before $name] ne "none"} {
-      set changed 1
-      incr unwired
-    }
     if {$changed} {
       dict set touched $name 1
       set wire [$net getWire]
@@ -228,8 +221,24 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
   }
-  puts "eco: [dict size $touched] nets changed, with markers or without their wire ($unwired), $default_rule clock nets taken to the default rule"
   global_route -end_incremental
+
+  # The incremental global route takes the wire off a net whose connections the repairs changed and then
+  # restored (m1: the two input nets of a NOR gate whose pins were swapped and swapped back), so the wire
+  # guard stopped the stage. Such a net is routed again.
+  set unwired 0
+  set unguided 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name] || [$net getWire] ne "NULL"} continue
+    if {[dict exists $before $name] && [dict get $before $name] ne "none"} {
+      dict set touched $name 1
+      incr unwired
+      if {[llength [$net getGuides]] == 0} { incr unguided }
+    }
+  }
+  if {$unguided > 0} { error "eco: $unguided nets without their wire have no guides" }
+  puts "eco: [dict size $touched] nets changed, with markers or without their wire after the global route ($unwired), $default_rule clock nets taken to the default rule"
 
   # ROUTING THE TOUCHED NETS
   # A router started in a new session reads every net's wire back, but its track assignment works on every
