@@ -162,3 +162,75 @@ Not checked
 The design was not run through the flow, so the slack of these endpoints at placement and global route
 is not measured yet. The deepest remaining paths of the module alone, from ``g_buffer[1].empty`` to the
 buffer and address registers, did not change.
+
+Bench case for the release count
+--------------------------------
+
+The survivor in ``released_read`` needs a descriptor word read with no release counted, the next header
+word already written, room in the channel queue and no header word or buffer write in the following
+cycle. Every run reads descriptors that way, but nearly always in the middle of the frame's own header
+words, so the early request is replaced by the header case one cycle later. The bench also had no check
+that a header waits for its release, so the one run where the mutant did read a header early passed.
+
+We added that check to the testbench. A header is released when the lane takes (express) or completes
+(preemptable) the frame's first DATA operation, and that operation's block needs the frame's fourth input
+beat. A frame now fails if its first beat is valid at its MAC channel before its fourth beat has moved,
+or on a preemptable channel within 14 cycles of that move (block packed 1, operation chosen 2, rounds and
+hand-off 11, as in the express budget). Each run prints the shortest interval it saw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - shortest interval over the eleven runs (cycles)
+     - limit (cycles)
+   * - preemptable
+     - 20
+     - 14
+   * - express
+     - 8
+     - none, only after the fourth beat
+
+The directed case is in ``+test=express``. On each of ports 1 to 4 the testbench's MAC stalls a 60- to
+80-byte preemptable frame for 120 cycles after byte 28. The next frame of that port is taken once the
+short frame's ICV is written, and the queue manager holds it after its second beat (so its header words
+are written but its first block is not complete). An express frame for an invalid SA on another port
+keeps the queue manager busy meanwhile. When the stall ends, the channel drains the short frame a word
+every two cycles and reads the held frame's descriptor in a cycle with a free queue entry.
+
+The same mutation was applied by hand to a copy of ``mstx_out_fifo.v`` for port 1's preemptable channel
+only, and the bench was built with signoff's command line on that copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - port 1 mutant
+   * - ``+test=express``
+     - pass
+     - fail, frame 1857 shows its first beat with 2 of its beats taken
+   * - ``+test=interleave +seed=2``
+     - pass
+     - fail, frame 3 shows its first beat 4 cycles after its fourth beat moved
+   * - other nine runs
+     - pass
+     - pass
+
+Copies with the mutation on port 2, 3 or 4 alone each fail ``+test=express`` at that port's held frame
+(1860, 1863, 1866). ``signoff run signoff/mstx.toml --only design,bench,coverage,mutants -j 3``::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 90 s
+    PASS  coverage     3 of 3 items passed, 126 s
+    PASS  mutants      2 of 2 items passed, 568 s
+            note: survivor 100 (control): rtl/mstx_out_fifo.v:676: u_out.g_port[0].u_ctrl.g_channel[0].available_open stuck at 1
+
+Mutant 27 is now caught (30 of 30 in all, 19 of 20 among the control mutants). The remaining survivor
+is the ``available_open`` mutant explained above, which cannot change behaviour.
+
+The other half of the mutant, a header read one cycle late when one release is counted, is not checked.
+We made it happen by the same stall without the hold, so that the next frame is released during the
+stall. Depending on the short frame's length the next frame's first beat then followed the short frame's
+last beat after 1 to 4 cycles, and the late read added a cycle only where the gap was 1 or 2. No bound
+at the ports separates it from the cases that already take 4 cycles.

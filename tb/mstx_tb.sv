@@ -21,11 +21,16 @@ module mstx_tb;
   localparam int SCRIPT      = 64;
   localparam int LONG_WAIT   = 40;              // four operation times
   localparam int ROOM_READ_AHEAD = 6;           // descriptor, read register, tags, channel queue and output register
+  localparam int BLOCK0_BEAT = 3;               // input beat that completes plaintext block 0 (bytes 12 to 27)
+  localparam int RELEASE_CYCLES = 14;           // block 0 packed, operation chosen, rounds and hand-off
 
   // vector flags, as written by tests/cases/gen_vectors.py
   localparam int FRAME_DISCARD    = 1;
+  localparam int FRAME_HOLD_LATE  = 2;          // the queue manager's hold starts after the second beat
+  localparam int FRAME_MAC_STALL  = 4;          // MAC ready low for MAC_STALL cycles once byte 28 is taken
   localparam int BOUND_SHIFT      = 8;          // express bound case in bits 15:8 of the frame flags
-  localparam int PAUSE_SHIFT      = 16;         // cycles held after the first beat, in bits 31:16
+  localparam int PAUSE_SHIFT      = 16;         // cycles held after the first (or second) beat, in bits 31:16
+  localparam int MAC_STALL        = 120;
   localparam int KEY_BAD          = 1;
   localparam int KEY_INTERRUPTED  = 2;
   localparam int KEY_BACKGROUND   = 4;
@@ -338,6 +343,9 @@ module mstx_tb;
   longint      fr_first_offer [0:MAX_FRAMES-1];
   longint      fr_sof_at      [0:MAX_FRAMES-1];
   longint      fr_byte28_at   [0:MAX_FRAMES-1];
+  longint      fr_block0_at   [0:MAX_FRAMES-1];
+  longint      fr_moved_at    [0:MAX_FRAMES-1];  // last beat moved from the queue manager
+  longint      fr_shown_at    [0:MAX_FRAMES-1];  // first cycle with the frame's first beat valid at its MAC channel
   longint      fr_beat_at     [0:MAX_FRAMES-1][0:1];
   longint      fr_done_at     [0:MAX_FRAMES-1];
   int          fr_waits       [0:MAX_FRAMES-1];  // long stretches of valid low in mid-frame with the MAC ready
@@ -390,6 +398,7 @@ module mstx_tb;
   bit          prev_live;
   bit          hold_mid_frame;                  // ready held low on channels in mid-frame
   reg  [9:0]   mac_hold;
+  longint      mac_stall_until [0:9];
   int          mm_state  [0:4];
   longint      mm_due    [0:4];
   int          mm_frag   [0:4];
@@ -438,6 +447,8 @@ module mstx_tb;
   longint      port0_first_ns;
   longint      port0_last_ns;
   longint      port0_bytes;
+  longint      release_first [0:1];             // fewest cycles from a frame's fourth beat to its first MAC beat, per channel
+  int          release_frame [0:1];
 
   // AHB script
   int          sc_n;
@@ -494,6 +505,8 @@ module mstx_tb;
   function automatic bit f_discard(input int f); return (frame_word(f, FR_FLAGS) & FRAME_DISCARD) != 0; endfunction
   function automatic int f_bound(input int f);   return int'(frame_word(f, FR_FLAGS) >> BOUND_SHIFT) & 8'hFF; endfunction
   function automatic int f_pause(input int f);   return int'(frame_word(f, FR_FLAGS) >> PAUSE_SHIFT); endfunction
+  function automatic int f_hold_beats(input int f); return (frame_word(f, FR_FLAGS) & FRAME_HOLD_LATE) != 0 ? 2 : 1; endfunction
+  function automatic bit f_mac_stall(input int f); return (frame_word(f, FR_FLAGS) & FRAME_MAC_STALL) != 0; endfunction
 
   function automatic string bound_name(input int b);
     case (b)
@@ -644,6 +657,7 @@ module mstx_tb;
     prev_live = 0;
     hold_mid_frame = 0;
     mac_hold = 0;
+    for (int s = 0; s < 10; s++) mac_stall_until[s] = 0;
     core_flushed = 1;
   endtask
 
@@ -700,7 +714,10 @@ module mstx_tb;
       end
     end
     if (last && size - rx_pos[s] == 2 && !keep) fail(frame_report(s, f, "keep low on a two-byte last beat"));
-    if (rx_pos[s] == 28) fr_byte28_at[f] = cycle;
+    if (rx_pos[s] == 28) begin
+      fr_byte28_at[f] = cycle;
+      if (f_mac_stall(f)) mac_stall_until[s] = cycle + MAC_STALL;
+    end
     if (s == 0) begin
       if (port0_first_ns < 0) port0_first_ns = longint'($realtime);
       port0_last_ns = longint'($realtime);
@@ -1014,6 +1031,27 @@ module mstx_tb;
     end
   endtask
 
+  // A header is released when the lane takes its frame's first DATA operation (express) or completes it
+  // (preemptable). That operation's block needs the frame's fourth beat, and a preemptable one completes
+  // RELEASE_CYCLES after the move of that beat at the earliest.
+  task automatic check_release(input int s, input int f);
+    longint after;
+    fr_shown_at[f] = cycle;
+    if (fr_beats[f] <= BLOCK0_BEAT) begin
+      fail($sformatf("%s frame %0d shows its first beat with %0d of its beats taken, before its header can be released",
+                     stream_name(s), f, fr_beats[f]));
+      return;
+    end
+    after = cycle - fr_block0_at[f];
+    if (release_first[s % 2] < 0 || after < release_first[s % 2]) begin
+      release_first[s % 2] = after;
+      release_frame[s % 2] = f;
+    end
+    if (s % 2 == 0 && after < RELEASE_CYCLES)
+      fail($sformatf("%s frame %0d shows its first beat %0d cycles after its fourth beat moved, before its first block can be encrypted",
+                     stream_name(s), f, after));
+  endtask
+
   task automatic mac_step(input longint now_ps);
     bit ready_e;
     bit ready_p;
@@ -1032,6 +1070,7 @@ module mstx_tb;
         f = next_output(s);
         if (f < 0) fail($sformatf("%s: valid with no frame to send", stream_name(s)));
         else if (fr_state[f] < F_SENDING) fail($sformatf("%s: valid before the first beat of frame %0d was taken", stream_name(s), f));
+        else if (fr_shown_at[f] < 0) check_release(s, f);
       end
     end
     case (mac_mode)
@@ -1054,6 +1093,7 @@ module mstx_tb;
     if (hold_mid_frame)
       for (int s = 0; s < 10; s++) if (mac_valid[s] && rx_frame[s] >= 0) mac_hold[s] = 1'b1;
     mac_ready = mac_ready & ~mac_hold;
+    for (int s = 0; s < 10; s++) if (cycle < mac_stall_until[s]) mac_ready[s] = 1'b0;
     check_express_active();
     for (int s = 0; s < 10; s++) begin
       if (rx_frame[s] >= 0 && mac_ready[s] && !mac_valid[s]) begin
@@ -1121,7 +1161,7 @@ module mstx_tb;
   function automatic bit held(input int s);
     int f;
     f = head_frame(s);
-    return f >= 0 && fr_beats[f] == 1 && cycle < fr_sof_at[f] + longint'(f_pause(f));
+    return f >= 0 && fr_beats[f] == f_hold_beats(f) && cycle < fr_moved_at[f] + longint'(f_pause(f));
   endfunction
 
   function automatic int pick_frame_policy(input bit [9:0] have);
@@ -1204,6 +1244,8 @@ module mstx_tb;
     int size;
     sa = f_sa(f);
     size = eof ? f_len(f) - 8 * beat : 8;
+    fr_moved_at[f] = cycle;
+    if (beat == BLOCK0_BEAT) fr_block0_at[f] = cycle;
     if (beat == 0) begin
       fr_sof_at[f] = cycle;
       if (s % 2 == 0 && !f_discard(f)) fragment_lane(s / 2, f);
@@ -2301,6 +2343,8 @@ module mstx_tb;
       $display("SLOWPORTS port 0 carried %0d bytes at %0.1f Mb/s of frame data (line rate less overhead: 984.7)", port0_bytes, mbps);
       if (mbps < 900.0) fail($sformatf("port 0 kept only %0.1f Mb/s", mbps));
     end
+    $display("RELEASE first MAC beat at least %0d cycles after the fourth beat moved on preemptable channels (frame %0d), %0d on express channels (frame %0d)",
+             release_first[0], release_frame[0], release_first[1], release_frame[1]);
     $display("ROOM most words held beyond the MAC per stream: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", room_worst[0], room_worst[1],
              room_worst[2], room_worst[3], room_worst[4], room_worst[5], room_worst[6], room_worst[7], room_worst[8], room_worst[9]);
     if (mac_mode == MAC_LINE) begin
@@ -2434,6 +2478,9 @@ module mstx_tb;
       fr_first_offer[i] = -1;
       fr_sof_at[i] = -1;
       fr_byte28_at[i] = -1;
+      fr_block0_at[i] = -1;
+      fr_moved_at[i] = -1;
+      fr_shown_at[i] = -1;
       fr_done_at[i] = -1;
       fr_waits[i] = 0;
       fr_beat_at[i][0] = 0;
@@ -2472,6 +2519,7 @@ module mstx_tb;
     prev_live = 0;
     hold_mid_frame = 0;
     mac_hold = 0;
+    for (int s = 0; s < 10; s++) mac_stall_until[s] = 0;
     for (int p = 0; p < 5; p++) begin
       mm_state[p] = MM_IDLE;
       mm_due[p] = 0;
@@ -2518,6 +2566,10 @@ module mstx_tb;
     port0_first_ns = -1;
     port0_last_ns = 0;
     port0_bytes = 0;
+    for (int i = 0; i < 2; i++) begin
+      release_first[i] = -1;
+      release_frame[i] = -1;
+    end
     sc_n = 0;
     ahb_busy = 0;
     mon_live = 0;

@@ -19,6 +19,8 @@ NO_SA = 0xFF
 
 # FLAGS SHARED WITH THE TESTBENCH
 FRAME_DISCARD = 1
+FRAME_HOLD_LATE = 2                     # the hold after the first beat starts after the second instead
+FRAME_MAC_STALL = 4                     # the testbench's MAC stalls the frame's channel after byte 28
 KEY_BAD = 1
 KEY_INTERRUPTED = 2
 KEY_BACKGROUND = 4
@@ -44,6 +46,7 @@ BOUND_HEADER = 3
 BOUND_LOAD = 4
 
 QUIET_DELAY = 12                        # cycles from the last frame out to a trial's start
+RELEASE_PAUSE = 200                     # cycles held after the second beat, beyond the MAC stall of 120
 
 DEFAULT_MAC = bytes(6)
 DEFAULT_PORT_ID = [p + 1 for p in range(model.PORTS)]
@@ -182,7 +185,8 @@ class Case:
         body = bytes(self.rng.getrandbits(8) for _ in range(length - 12))
         return da + sa + body
 
-    def frame(self, stream, sa, length, data=None, trigger=(TRIGGER_NONE, 0, 0), delay=0, bound=0, pause=0):
+    def frame(self, stream, sa, length, data=None, trigger=(TRIGGER_NONE, 0, 0), delay=0, bound=0, pause=0,
+              hold_late=False, mac_stall=False):
         phase = self.current()
         owner = phase["sas"].setdefault(sa, stream)
         assert owner == stream, "SA %d used by two streams in one phase" % sa
@@ -199,7 +203,7 @@ class Case:
         kind, frame, beat = trigger
         self.frames.append({"stream": stream, "sa": sa, "data": data, "out": out, "pn": pn or 0,
                             "phase": len(self.phases) - 1, "trigger": (kind, frame, beat, delay), "bound": bound,
-                            "pause": pause})
+                            "pause": pause, "hold_late": hold_late, "mac_stall": mac_stall})
         return len(self.frames) - 1
 
     def random_length(self, low=model.MIN_LEN, high=model.MAX_LEN, short=0.3):
@@ -227,6 +231,7 @@ class Case:
             kind, trigger_frame, beat, delay = frame["trigger"]
             flags = (FRAME_DISCARD if frame["out"] is None else 0) | frame["bound"] << BOUND_SHIFT
             flags |= frame["pause"] << PAUSE_SHIFT
+            flags |= (FRAME_HOLD_LATE if frame["hold_late"] else 0) | (FRAME_MAC_STALL if frame["mac_stall"] else 0)
             table += [frame["stream"], frame["sa"], len(frame["data"]), frame["phase"], flags, in_offset,
                       out_offset, frame["pn"], kind, trigger_frame, beat, delay]
         for key in self.keys:
@@ -400,6 +405,20 @@ def express():
         sa = choices[use[stream] % len(choices)]
         use[stream] += 1
         case.frame(stream, sa, case.rng.randint(60, 100), trigger=(TRIGGER_BEAT, before, 12), pause=150)
+
+    # The MAC stalls a short preemptable frame after its header, so that its last words are still in the
+    # FIFO when the next frame's header words arrive. That frame is held after its second beat, short of
+    # its first block, and its descriptor word is read with no release counted once the MAC takes the
+    # short frame again. An express frame for an invalid SA on another port keeps the queue manager busy
+    # during the hold.
+    for port in range(1, model.PORTS):
+        first = len(case.frames)
+        own = 2 * port
+        case.frame(own, own, case.rng.randint(60, 80), trigger=(TRIGGER_QUIET, first, 0), delay=QUIET_DELAY,
+                   mac_stall=True)
+        held = case.frame(own, own, case.rng.randint(60, 200), pause=RELEASE_PAUSE, hold_late=True)
+        filler = 5 if port == 1 else 3
+        case.frame(filler, 10 if port == 1 else 12, 1518, trigger=(TRIGGER_BEAT, held, 0))
     return case
 
 
