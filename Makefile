@@ -39,9 +39,9 @@ $(eval $(call stamp,stitched,flow/scan_stitch.tcl,))
 $(eval $(call stamp,placed,flow/place.tcl flow/timing.tcl flow/liberty.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,report,flow/report_place.tcl flow/liberty.tcl,))
 $(eval $(call stamp,cts,flow/cts.tcl flow/timing.tcl flow/liberty.tcl constraints/mstx.func.sdc,))
-$(eval $(call stamp,global_route,flow/global_route.tcl,))
-$(eval $(call stamp,route,flow/route.tcl,))
-$(eval $(call stamp,eco,flow/eco.tcl,))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/timing.tcl flow/liberty.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,route,flow/route.tcl flow/timing.tcl flow/liberty.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_wires.tcl flow/timing.tcl flow/liberty.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl,))
 $(eval $(call stamp,gds,flow/stream_gds.sh,))
 
@@ -189,7 +189,7 @@ REVB := $(BUILD)_revb
 
 $(eval $(call stamp,revb_sources,eco/revb/rtl.patch $(wildcard eco/revb/tb.patch) scripts/revb_sources.sh design.json $(RTL) $(wildcard tb/* tests/cases/*),))
 $(eval $(call stamp,revb_synth,flow/synth.tcl flow/abc.script,GHASH_DIGIT=$(GHASH_DIGIT)))
-$(eval $(call stamp,revb_eco,flow/eco_revb.tcl flow/liberty.tcl flow/timing.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,revb_eco,flow/eco_revb.tcl flow/eco_wires.tcl flow/liberty.tcl flow/timing.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,revb_views,flow/views.tcl flow/timing_model.tcl,))
 $(eval $(call stamp,revb_gds,flow/stream_gds.sh,))
 

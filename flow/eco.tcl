@@ -5,6 +5,7 @@ source $::env(FLOW)/liberty.tcl
 source $::env(PLATFORM)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
+source $::env(FLOW)/eco_wires.tcl
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 nominal
@@ -90,47 +91,6 @@ proc marker_nets {file} {
   if {$markers > 0 && [dict size $nets] == 0} { error "eco: no marker in $file names a net" }
   return [list $markers [dict keys $nets]]
 }
-# WIRE CENSUS
-# Points, vias and a checksum of the coordinates of every signal net's wire, by net name. Taken before the
-# router and after it, so that the stage can show that only the touched nets were routed again.
-proc census {} {
-  set result [dict create]
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      dict set result [$net getName] none
-      continue
-    }
-    set points 0
-    set vias 0
-    set sum 0
-    $decoder begin $wire
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        incr points
-        lassign [$decoder getPoint] x y
-        set sum [expr {($sum * 31 + $x * 7 + $y) % 1000000007}]
-      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-        incr vias
-      }
-    }
-    dict set result [$net getName] [list $points $vias $sum]
-  }
-  return $result
-}
-
-# Nets of the first census, other than the touched ones, whose wire differs in the second.
-proc rerouted {before after touched} {
-  set names {}
-  dict for {name entry} $before {
-    if {[dict exists $touched $name]} continue
-    if {![dict exists $after $name] || [dict get $after $name] ne $entry} { lappend names $name }
-  }
-  return $names
-}
-
 # WIRE GUARD
 # Stops the stage before the router if a kept net's wire is not the one it had, or a touched net still has a
 # wire: in ECO 3 an antenna repair run with some nets unrouted had drawn wires from the global routes on all
@@ -193,6 +153,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   # pins' names, but not its pins' shapes.
   set touched [dict create]
   set default_rule 0
+  set extended [extended_nets]
+  puts "eco: [dict size $extended] nets with an extended point"
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -209,6 +171,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
     if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
+    if {!$changed && [dict exists $extended $name]} {
+      set changed 1
+      reconnect $net
+    }
     if {$changed} {
       dict set touched $name 1
       set wire [$net getWire]

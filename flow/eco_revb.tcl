@@ -5,6 +5,7 @@ source $::env(FLOW)/liberty.tcl
 source $::env(PLATFORM)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
+source $::env(FLOW)/eco_wires.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -154,47 +155,6 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
-}
-
-# WIRE CENSUS
-# Points, vias and a checksum of the coordinates of every signal net's wire, by net name, before the edit
-# and after the router.
-proc census {} {
-  set result [dict create]
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      dict set result [$net getName] none
-      continue
-    }
-    set points 0
-    set vias 0
-    set sum 0
-    $decoder begin $wire
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        incr points
-        lassign [$decoder getPoint] x y
-        set sum [expr {($sum * 31 + $x * 7 + $y) % 1000000007}]
-      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-        incr vias
-      }
-    }
-    dict set result [$net getName] [list $points $vias $sum]
-  }
-  return $result
-}
-
-# Nets of the first census, other than the touched ones, whose wire differs in the second.
-proc rerouted {before after touched} {
-  set names {}
-  dict for {name entry} $before {
-    if {[dict exists $touched $name]} continue
-    if {![dict exists $after $name] || [dict get $after $name] ne $entry} { lappend names $name }
-  }
-  return $names
 }
 
 set before [census]
@@ -410,6 +370,7 @@ if {[dict size $resized] > 0} {
 # Nets whose pins changed or moved, and nets removed with revision A's cells. A resized cell keeps its place and its pins' names, but not its pins'
 # shapes.
 set touched [dict create]
+set extended [extended_nets]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -424,6 +385,10 @@ foreach net [$block getNets] {
         break
       }
     }
+  }
+  if {!$changed && [dict exists $extended $name]} {
+    set changed 1
+    reconnect $net
   }
   if {$changed} {
     dict set touched $name 1
@@ -442,6 +407,18 @@ puts "eco_revb: [dict size $touched] nets touched"
 # would lay tracks over the kept wires.
 if {$routed} {
   global_route -end_incremental
+  # As in the closing ECO: a net whose connections the edit changed and restored loses its wire in the
+  # incremental global route, and is routed again.
+  set unwired 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name] || [$net getWire] ne "NULL"} continue
+    if {[dict exists $before $name] && [dict get $before $name] ne "none"} {
+      dict set touched $name 1
+      incr unwired
+    }
+  }
+  puts "eco_revb: $unwired nets without their wire after the global route, [dict size $extended] nets with an extended point"
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue

@@ -4,14 +4,13 @@
 read_db $::env(BUILD)/route.odb
 source $::env(FLOW)/liberty.tcl
 source $::env(PLATFORM)/setRC.tcl
-# The guard's procedures are taken from the stage script itself, so that the probe runs the committed text.
+# The guard's procedures are taken from the stage's scripts themselves, so that the probe runs the committed text.
+source $::env(FLOW)/eco_wires.tcl
 set f [open $::env(FLOW)/eco.tcl]
 set text [read $f]
 close $f
-foreach name {census rerouted check_wires} {
-  if {![regexp "\nproc $name .*?\n\\\}\n" $text body]} { error "probe: $name not found in eco.tcl" }
-  eval $body
-}
+if {![regexp "\nproc check_wires .*?\n\\\}\n" $text body]} { error "probe: check_wires not found in eco.tcl" }
+eval $body
 
 set block [ord::get_db_block]
 set before [census]
