@@ -63,6 +63,13 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.85, $cell_area / $row_area + 0.12)}]
 puts [format "placement: %.0f um2 of cells in %.0f um2 of rows, target density %.2f" $cell_area $row_area $density]
 
+# FANOUT BUFFERING
+# Buffers by gain before placement, so that the placer's own fanout repair keeps few buffers. That repair
+# turned large nets into chains, each buffer driving seven loads and the next buffer (trials b1 and b4 in
+# the buffering record). The option is marked deprecated (RSZ-0149) but runs.
+repair_design -pre_placement -buffer_gain 4.0
+global_connect
+
 # Timing-driven only: at this size the routability mode kept reverting to its snapshot and doubled the run
 # time without lowering the overflow.
 global_placement -density $density -timing_driven

@@ -26,7 +26,8 @@ write_db $build/route_drt.odb
 check_antennas -report_file $build/route_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  # One iteration: on the detailed router's wires the tool warns against more (GRT-0121).
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
   check_antennas -report_file $build/route_antenna.rpt
