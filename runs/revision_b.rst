@@ -67,3 +67,61 @@ Review findings R4-1 (an accept and abort loop of the lane with 48 to 63 data by
 op in rounds counts as started) and R4-4 (timing of the gate's paths) are not fixed (``signoff/pending``).
 The check for a fragment shorter than 64 bytes and the dry-channel check of the MAC merge model were not
 seen to fail.
+
+Bench with the release check
+----------------------------
+
+Revision A's bench gained the release check and the stalled-header case of ``test=express`` (commit
+aeceba4), and the output FIFO's requests were restructured (commit 2c8dde2). The bench patch then applied
+with fuzz in three hunks of the testbench, and the REVB rows of the run list were rejected because the new
+``release`` row stood where they attached. We rebased the patch on the current bench. Only its context
+changed, and it adds the same lines as before: the fragment rule's constants follow the new
+release constants, the lane watch stays right after the express-active check (now behind the MAC stall)
+and the REVB rows follow the ``release`` row. The patch applies with no fuzz, offset or reject. The
+patched generator writes the same ``fragment.hex`` and leaves ``express.hex`` and the other vector files
+as revision A has them, because the new phase word is zero in every other case.
+
+The release check and the new case are kept unchanged. Revision B changes only the suspend decision,
+which can hold back an express frame's first operation or bar a resume but never moves a header release
+earlier, so both bounds of the check still hold. The new case puts no express frame of the held frame's
+port in the lane, because the frames that keep the queue manager busy are for an invalid SA and are
+discarded.
+
+``make revb-sources``, then ``signoff run signoff/mstx_revb.toml --only lock,design,bench,coverage,mutants
+-j 3`` on the patched copy::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 101 s
+    PASS  mutants      2 of 2 items passed, 522 s
+            note: survivor 100 (control): .../rtl/mstx_out_fifo.v:676: u_out.g_port[0].u_ctrl.g_channel[0].available_open stuck at 1
+    figures: ... bench_express_latency=1035 bench_express_latency_allowed=30
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - before the release check
+     - with it
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - express_latency_allowed (cycles)
+     - 30
+     - 30
+   * - lines, branches covered
+     - 99.76%, 99.27%
+     - 99.76%, 99.27%
+   * - mutants caught, all and control
+     - 100%
+     - 30 of 30, 19 of 20
+   * - first MAC beat after the fourth beat, preemptable and express (cycles)
+     - not measured
+     - 20 and 8
+
+Mutant 28 (``header_read`` stuck at 1 in ``released_read``, port 1) is caught by ``test=express`` at the
+held frame 1857, which shows its first beat with 2 of its beats taken, so the release check is seen to
+fail on revision B as well. The survivor is the ``available_open`` mutant that the Output FIFO turns
+record explains as equivalent. The suspension check judged 109 express first beats in ``test=fragment``, 10 in
+``test=preempt`` and 4 in ``test=slowports``.
