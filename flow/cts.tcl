@@ -4,6 +4,80 @@ source $::env(FLOW)/liberty.tcl
 source $::env(PLATFORM)/setRC.tcl
 source $::env(FLOW)/timing.tcl
 
+# CLOCK GATES BY REGION
+# A gate whose registers spread over the die gives its branch up to 1.4 ns of wire and levels, more than the
+# tree can balance without delay. Such a gate's registers are halved along the longer side of their box until
+# every group fits 200 um and holds at most 48 registers (eight leaves of six on the gate's output). A group
+# of fewer than 24 registers is not split. Each group gets its own copy of the gate on the same
+# enable, scan enable and clock, placed at the group's centroid. A gate kept whole is moved to its
+# registers' centroid too.
+proc register_groups {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $loads]
+  if {$count < 24 || ($count <= 48 && max($width, $height) <= 200000)} { return [list $loads] }
+  set keyed {}
+  foreach load $loads x $xs y $ys { lappend keyed [list [expr {$width >= $height ? $x : $y}] $load] }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
+  set half [expr {$count / 2}]
+  return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]]] [register_groups [lrange $sorted $half end]]]
+}
+proc place_at_centroid {inst loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+}
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
+}
+set clones 0
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  set groups [register_groups $loads]
+  place_at_centroid $gate [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] clkgate_clone_$clones]
+    foreach pin {GATE SCE CLK} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clkgate_clone_$clones]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    place_at_centroid $clone $group
+    incr clones
+  }
+}
+puts "cts: [llength $gates] clock gates, $clones copies added"
+detailed_placement
+
+# The enables and scan enables of the copied gates now reach across their registers' region.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
 # CLOCK TREE
 # Liberty allows a fanout of 8 on every pin, clock buffers too. Leaves take six sinks everywhere, so that the
 # leaves around the suspend decision keep two free places for the minimum-fragment change (DR-14) without a
@@ -56,10 +130,80 @@ puts "cts: $split buffers split clock nets of more than eight loads"
 estimate_parasitics -placement
 detailed_placement
 
+# GATES AT THEIR BRANCH ROOTS
+# The builder puts each gated branch's root buffer on its gate, and where the rows are full the legalizer
+# then moves the buffer up to 150 um away (g1: 145 um behind clkgate_clone_54). The gate follows its root
+# buffer, so that the tree buffer rather than the gate's weak output drives the distance.
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $gate setLocation $x $y
+    }
+  }
+}
+detailed_placement
+
 # PROPAGATED CLOCKS
 # The port budgets move from the ideal edge to the mean register arrival once the tree is there.
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
+estimate_parasitics -placement
+
+# FREE REGISTERS AGAINST GATED ONES
+# The builder leaves the gate's own delay (0.2 to 0.3 ns at slow) out when it balances the free registers
+# against the gated branches, so the free registers come out early. Buffers go in front of their tree's
+# root, one at a time, until the middle of their arrivals is within half a buffer of the gated registers'.
+proc free_registers {} {
+  set block [ord::get_db_block]
+  set free {}
+  set nets [list [[[$block findInst clkbuf_regs_0_core_clk] findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        dict set free [$iterm getId] 1
+      }
+    }
+  }
+  return $free
+}
+proc arrival_middles {free} {
+  set ranges [dict create free {} gated {}]
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set kind [expr {[dict exists $free [[sta::sta_to_db_pin $pin] getId]] ? "free" : "gated"}]
+    dict lappend ranges $kind [get_property $pin arrival_max_rise]
+  }
+  set middles {}
+  foreach kind {free gated} {
+    set arrivals [dict get $ranges $kind]
+    lappend middles [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+  }
+  return $middles
+}
+set free [free_registers]
+set step 0.12
+set aligned 0
+for {set count 0} {$count < 8} {incr count} {
+  lassign [arrival_middles $free] free_middle gated_middle
+  puts [format "cts: free registers' middle %.3f ns, gated %.3f ns" $free_middle $gated_middle]
+  if {$count} { set step [expr {max(0.05, $free_middle - $last_middle)}] }
+  if {$gated_middle - $free_middle < $step / 2} break
+  set last_middle $free_middle
+  set root [[$block findInst clkbuf_regs_0_core_clk] findITerm A]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$root getNet] getName]] \
+    -load_pins [get_pins clkbuf_regs_0_core_clk/A] -buffer_name clkalign_$count -net_name clkalign_$count
+  estimate_parasitics -placement
+  incr aligned
+}
+puts "cts: $aligned buffers ahead of the free registers"
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
