@@ -341,3 +341,215 @@ What failed
 No trunk run was routed or extracted, and DR-14 was not measured on them. ``fab_clk`` stays with the
 builder (0.23 ns of spread, within the targets). The runs' databases and scripts are kept in the build
 folder only.
+
+Gate copies by region
+---------------------
+
+Runs g1 to g5 start from the placed database of run m1 and run the tree stage at three threads. They
+compare with run t0 above. The stage now copies every wide clock gate before the tree is built, so that
+no gated branch has to cross the die.
+
+Copies
+~~~~~~
+
+The registers of each ``sg13g2_slgcp_1`` are halved along the longer side of their box until every group
+fits within 200 um and holds at most 48 registers, and a group of fewer than 24 registers is not split.
+Each further group gets a copy of the gate (``clkgate_clone_*``, same master, ``GATE``, ``SCE`` and
+``CLK`` on the original nets, ``GCLK`` on a new net to that group only), placed at the group's centroid.
+A gate kept whole moves to the centroid of its registers. The bounds follow from the tree:
+
+- 48 registers are eight leaves of six, which one gate output can drive within the Liberty fanout of 8
+- 200 um is two thirds of the builder's buffer distance (300 um), so a copy's branch is the gate, the
+  builder's root buffer and one level of leaves
+- the lower bound of 24 keeps the count down. With this rule the 253 gates become 773. A bound of 150 um
+  gives 848 and one of 300 um gives 630, and splitting down to groups of eight at 150 um gives 1,190.
+
+The widest gates split the most (``_106601_`` and its 118 registers into seven groups, the two AES gates
+of 359 registers into 15 each). Their enables then fan out to the copies, so the stage runs
+``repair_design`` with the placement stage's margins before the tree. From run g3::
+
+    cts: 253 clock gates, 520 copies added
+    [INFO RSZ-0034] Found 49 slew violations.
+    [INFO RSZ-0035] Found 100 fanout violations.
+    [INFO RSZ-0036] Found 4 capacitance violations.
+    [INFO RSZ-0038] Inserted 251 buffers in 111 nets.
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 771 sinks.
+
+After the stage the 606 nets on the gates' ``GATE`` and ``SCE`` pins have at most eight loads each, and
+none is among the slew and capacitance violators of ``report_check_types`` (the only one left is
+``u_ctx_lo.u_mem/A_DIN[17]``, 0.62 ns against 0.60 ns). The worst enable path after the repair has
++0.096 ns (``u_sched.pnw_pending_sa[0]`` to ``clkgate_clone_147``). Before the repair it is the stage's
+worst setup path (-1.768 ns), because the gates now sit by their registers, away from their enable logic.
+
+Two corrections after the builder are kept:
+
+- The builder places a gated branch's root buffer on the gate, and where the rows are full the legalizer
+  moves that buffer, not the gate, up to 150 um away (g1: 145 um between ``clkgate_clone_54`` and its root buffer, whose
+  registers were the latest at 2.88 ns). The gate now follows its root buffer after legalization (g3). In
+  run g2 the gates were moved to the buffers before legalization, which changed nothing, and this is how
+  the builder's placement showed.
+- The builder appears to balance the free registers against the gated branches without the gate's own
+  delay (0.19 to 0.30 ns at slow, about the offset seen), so in run g1 the free registers lie at 2.17 to 2.75 ns and the gated ones at
+  2.45 to 2.89 ns. Buffers (``clkalign_*``, ``sg13g2_buf_16``) go in front of the free registers' root one
+  at a time until the middles meet::
+
+      cts: free registers' middle 2.463 ns, gated 2.692 ns
+      cts: free registers' middle 2.564 ns, gated 2.692 ns
+      cts: free registers' middle 2.663 ns, gated 2.692 ns
+      cts: 2 buffers ahead of the free registers
+
+Results
+~~~~~~~
+
+Slow corner, placement parasitics, arrivals taken as the clock check takes them. The enable slack of
+run t0 was read from its database afterwards. Clock buffers are the builder's ``clkbuf_*``, and runs g2
+to g5 add two ``clkalign_*``. Right after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - core mean
+     - core spread
+     - fabric mean / spread
+     - clock / delay buffers
+     - setup slow / fast
+     - hold slow / fast
+   * - t0
+     - the stage before the copies
+     - 2.923
+     - 0.654
+     - 1.194 / 0.203
+     - 5202 / 219
+     - -0.616 / 1.942
+     - -0.485 / -0.516
+   * - g1
+     - copies, enable repair, the stage's tree
+     - 2.662
+     - 0.699
+     - 1.349 / 0.240
+     - 4497 / 165
+     - -1.714 / 1.944
+     - -0.382 / -0.316
+   * - g2
+     - g1, gates moved to their root buffers before legalization, free registers aligned
+     - 2.679
+     - 0.537
+     - 1.349 / 0.240
+     - 4497 / 165
+     - -1.714 / 1.944
+     - -0.382 / -0.227
+   * - g3
+     - g2 with the gates moved after legalization
+     - 2.672
+     - 0.537
+     - 1.346 / 0.194
+     - 4497 / 165
+     - -1.768 / 1.941
+     - -0.386 / -0.228
+   * - g5
+     - g3, then one buffer in front of each leaf more than 0.45 ns ahead of the latest register (10 leaves)
+     - 2.673
+     - 0.450
+     - 1.346 / 0.194
+     - 4497 / 165
+     - -1.774 / 1.941
+     - -0.386 / -0.228
+
+After the stage's repair (setup, then hold at both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core mean
+     - core spread
+     - fabric mean / spread
+     - hold buffers
+     - setup slow / fast
+     - hold slow / fast
+     - worst enable setup
+   * - t0
+     - 2.900
+     - 0.657
+     - 1.181 / 0.199
+     - 2044
+     - -0.561 / 2.021
+     - 0.039 / 0.001
+     - -0.083
+   * - g1
+     - 2.646
+     - 0.710
+     - 1.334 / 0.240
+     - 1294
+     - -0.470 / 2.005
+     - 0.048 / 0.024
+     - 0.098
+   * - g2
+     - 2.663
+     - 0.519
+     - 1.334 / 0.240
+     - 1137
+     - -0.665 / 2.013
+     - 0.048 / 0.033
+     - 0.053
+   * - g3
+     - 2.655
+     - 0.519
+     - 1.330 / 0.199
+     - 1126
+     - -0.558 / 2.007
+     - 0.050 / 0.030
+     - 0.096
+   * - g5
+     - 2.656
+     - 0.431
+     - 1.330 / 0.201
+     - 1118
+     - -0.665 / 2.007
+     - 0.050 / 0.030
+     - 0.083
+
+The stage now builds run g3. Against t0 it takes 0.25 ns off the mean, 0.14 ns off the spread, 705
+clock buffers and 918 hold buffers, and the enables are met after the repair. Worst setup at slow is
+level with t0 (3 ps better), and the fabric clock's mean rises by 0.15 ns, well inside its targets.
+Neither target of the specification is met.
+
+Why the targets are still missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spread of run g3 is now the free registers' own tree. Both ends of the range are free registers
+(``op_valid`` at 2.383 ns and ``u_out.g_port[4].u_ctrl.g_channel[1].current`` at 2.902 ns, 15 and 16
+buffers deep), and the builder's ``core_clk_regs`` tree has paths of 7 and 8 levels. The gated
+registers lie at 2.45 to 2.86 ns, and the gates' clock pins at 1.84 to 2.32 ns. Moving the gates to
+their root buffers took the latest gated register from 2.88 ns (``clkgate_clone_54``, g2) to 2.85 ns. ``-balance_levels``
+(run g4) built exactly the same tree and was stopped.
+
+The mean is set by the depth of the tree. A gated register's clock passes the port (0.45 to 0.50 ns,
+with 1,186 um of wire from the pin to the builder's root at the centre), about eight tree levels of
+0.12 to 0.17 ns each to its gate at 2.0 to 2.3 ns, the gate (0.19 to 0.30 ns) and two buffers (0.25 to
+0.40 ns). The copies removed the long branches, and the builder now puts only five delay buffers
+(0.77 ns) in front of the free registers' tree, but the 2 ns target needs a shallower trunk as well.
+
+Setup trades against the alignment. The worst path of run g3 (-0.558 ns) runs from
+``u_front.g_header[0].word[1]``, a free register launched at 2.595 ns of which 0.2 ns is the alignment, to
+``u_out.g_port[4].u_ctrl.preempt_slot``, captured by ``clkgate_clone_237`` at 2.314 ns, through 7.2 ns of
+logic that ends in a chain of eleven ``sg13g2_buf_1`` (``rebuffer*``). Without the alignment (g1) the same
+family misses by 0.470 ns, but the spread is 0.710 ns. The leaf delays of run g5 bring the spread to
+0.431 ns but cost 0.107 ns of setup, so they are not in the stage. Its rule took every buffer that drives a
+register as a leaf, and so also delayed ``clkbuf_6_26__f_core_clk_regs``, which drives leaves as well as
+registers. The launch of the same worst path moved from 2.595 to 2.694 ns.
+
+What failed
+~~~~~~~~~~~
+
+- Moving the gates to their branch roots before the legalizer had no effect (g2), since the builder had
+  put the root buffer on the gate and the legalizer moved the buffer, not the gate.
+- ``-balance_levels`` left the tree unchanged (g4, stopped after the builder).
+- ``sta::max_fanout_violation_count`` crashes this build of OpenROAD (signal 11 in
+  ``sta::CheckFanouts::check``), so fanout was checked by counting the loads of each enable net.
+
+The runs were not routed or extracted. DR-14, the floorplan check's gate rule and the sign-off
+equivalence were not run on the copies, and the trunk of run t7 was not tried on top of them. The
+databases and scripts of the runs are kept in the build folder only.
