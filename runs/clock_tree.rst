@@ -345,7 +345,7 @@ folder only.
 Gate copies by region
 ---------------------
 
-Runs g1 to g5 start from the placed database of run m1 and run the tree stage at three threads. They
+Runs k1 to k5 start from the placed database of run m1 and run the tree stage at three threads. They
 compare with run t0 above. The stage now copies every wide clock gate before the tree is built, so that
 no gated branch has to cross the die.
 
@@ -366,7 +366,7 @@ A gate kept whole moves to the centroid of its registers. The bounds follow from
 
 The widest gates split the most (``_106601_`` and its 118 registers into seven groups, the two AES gates
 of 359 registers into 15 each). Their enables then fan out to the copies, so the stage runs
-``repair_design`` with the placement stage's margins before the tree. From run g3::
+``repair_design`` with the placement stage's margins before the tree. From run k3::
 
     cts: 253 clock gates, 520 copies added
     [INFO RSZ-0034] Found 49 slew violations.
@@ -384,12 +384,12 @@ worst setup path (-1.768 ns), because the gates now sit by their registers, away
 Two corrections after the builder are kept:
 
 - The builder places a gated branch's root buffer on the gate, and where the rows are full the legalizer
-  moves that buffer, not the gate, up to 150 um away (g1: 145 um between ``clkgate_clone_54`` and its root buffer, whose
-  registers were the latest at 2.88 ns). The gate now follows its root buffer after legalization (g3). In
-  run g2 the gates were moved to the buffers before legalization, which changed nothing, and this is how
+  moves that buffer, not the gate, up to 150 um away (k1: 145 um between ``clkgate_clone_54`` and its root buffer, whose
+  registers were the latest at 2.88 ns). The gate now follows its root buffer after legalization (k3). In
+  run k2 the gates were moved to the buffers before legalization, which changed nothing, and this is how
   the builder's placement showed.
 - The builder appears to balance the free registers against the gated branches without the gate's own
-  delay (0.19 to 0.30 ns at slow, about the offset seen), so in run g1 the free registers lie at 2.17 to 2.75 ns and the gated ones at
+  delay (0.19 to 0.30 ns at slow, about the offset seen), so in run k1 the free registers lie at 2.17 to 2.75 ns and the gated ones at
   2.45 to 2.89 ns. Buffers (``clkalign_*``, ``sg13g2_buf_16``) go in front of the free registers' root one
   at a time until the middles meet::
 
@@ -402,8 +402,8 @@ Results
 ~~~~~~~
 
 Slow corner, placement parasitics, arrivals taken as the clock check takes them. The enable slack of
-run t0 was read from its database afterwards. Clock buffers are the builder's ``clkbuf_*``, and runs g2
-to g5 add two ``clkalign_*``. Right after the tree:
+run t0 was read from its database afterwards. Clock buffers are the builder's ``clkbuf_*``, and runs k2
+to k5 add two ``clkalign_*``. Right after the tree:
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +424,7 @@ to g5 add two ``clkalign_*``. Right after the tree:
      - 5202 / 219
      - -0.616 / 1.942
      - -0.485 / -0.516
-   * - g1
+   * - k1
      - copies, enable repair, the stage's tree
      - 2.662
      - 0.699
@@ -432,24 +432,24 @@ to g5 add two ``clkalign_*``. Right after the tree:
      - 4497 / 165
      - -1.714 / 1.944
      - -0.382 / -0.316
-   * - g2
-     - g1, gates moved to their root buffers before legalization, free registers aligned
+   * - k2
+     - k1, gates moved to their root buffers before legalization, free registers aligned
      - 2.679
      - 0.537
      - 1.349 / 0.240
      - 4497 / 165
      - -1.714 / 1.944
      - -0.382 / -0.227
-   * - g3
-     - g2 with the gates moved after legalization
+   * - k3
+     - k2 with the gates moved after legalization
      - 2.672
      - 0.537
      - 1.346 / 0.194
      - 4497 / 165
      - -1.768 / 1.941
      - -0.386 / -0.228
-   * - g5
-     - g3, then one buffer in front of each leaf more than 0.45 ns ahead of the latest register (10 leaves)
+   * - k5
+     - k3, then one buffer in front of each leaf more than 0.45 ns ahead of the latest register (10 leaves)
      - 2.673
      - 0.450
      - 1.346 / 0.194
@@ -478,7 +478,7 @@ After the stage's repair (setup, then hold at both corners):
      - -0.561 / 2.021
      - 0.039 / 0.001
      - -0.083
-   * - g1
+   * - k1
      - 2.646
      - 0.710
      - 1.334 / 0.240
@@ -486,7 +486,7 @@ After the stage's repair (setup, then hold at both corners):
      - -0.470 / 2.005
      - 0.048 / 0.024
      - 0.098
-   * - g2
+   * - k2
      - 2.663
      - 0.519
      - 1.334 / 0.240
@@ -494,7 +494,7 @@ After the stage's repair (setup, then hold at both corners):
      - -0.665 / 2.013
      - 0.048 / 0.033
      - 0.053
-   * - g3
+   * - k3
      - 2.655
      - 0.519
      - 1.330 / 0.199
@@ -502,7 +502,7 @@ After the stage's repair (setup, then hold at both corners):
      - -0.558 / 2.007
      - 0.050 / 0.030
      - 0.096
-   * - g5
+   * - k5
      - 2.656
      - 0.431
      - 1.330 / 0.201
@@ -511,7 +511,7 @@ After the stage's repair (setup, then hold at both corners):
      - 0.050 / 0.030
      - 0.083
 
-The stage now builds run g3. Against t0 it takes 0.25 ns off the mean, 0.14 ns off the spread, 705
+The stage now builds run k3. Against t0 it takes 0.25 ns off the mean, 0.14 ns off the spread, 705
 clock buffers and 918 hold buffers, and the enables are met after the repair. Worst setup at slow is
 level with t0 (3 ps better), and the fabric clock's mean rises by 0.15 ns, well inside its targets.
 Neither target of the specification is met.
@@ -519,12 +519,12 @@ Neither target of the specification is met.
 Why the targets are still missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spread of run g3 is now the free registers' own tree. Both ends of the range are free registers
+The spread of run k3 is now the free registers' own tree. Both ends of the range are free registers
 (``op_valid`` at 2.383 ns and ``u_out.g_port[4].u_ctrl.g_channel[1].current`` at 2.902 ns, 15 and 16
 buffers deep), and the builder's ``core_clk_regs`` tree has paths of 7 and 8 levels. The gated
 registers lie at 2.45 to 2.86 ns, and the gates' clock pins at 1.84 to 2.32 ns. Moving the gates to
-their root buffers took the latest gated register from 2.88 ns (``clkgate_clone_54``, g2) to 2.85 ns. ``-balance_levels``
-(run g4) built exactly the same tree and was stopped.
+their root buffers took the latest gated register from 2.88 ns (``clkgate_clone_54``, k2) to 2.85 ns. ``-balance_levels``
+(run k4) built exactly the same tree and was stopped.
 
 The mean is set by the depth of the tree. A gated register's clock passes the port (0.45 to 0.50 ns,
 with 1,186 um of wire from the pin to the builder's root at the centre), about eight tree levels of
@@ -532,11 +532,11 @@ with 1,186 um of wire from the pin to the builder's root at the centre), about e
 0.40 ns). The copies removed the long branches, and the builder now puts only five delay buffers
 (0.77 ns) in front of the free registers' tree, but the 2 ns target needs a shallower trunk as well.
 
-Setup trades against the alignment. The worst path of run g3 (-0.558 ns) runs from
+Setup trades against the alignment. The worst path of run k3 (-0.558 ns) runs from
 ``u_front.g_header[0].word[1]``, a free register launched at 2.595 ns of which 0.2 ns is the alignment, to
 ``u_out.g_port[4].u_ctrl.preempt_slot``, captured by ``clkgate_clone_237`` at 2.314 ns, through 7.2 ns of
-logic that ends in a chain of eleven ``sg13g2_buf_1`` (``rebuffer*``). Without the alignment (g1) the same
-family misses by 0.470 ns, but the spread is 0.710 ns. The leaf delays of run g5 bring the spread to
+logic that ends in a chain of eleven ``sg13g2_buf_1`` (``rebuffer*``). Without the alignment (k1) the same
+family misses by 0.470 ns, but the spread is 0.710 ns. The leaf delays of run k5 bring the spread to
 0.431 ns but cost 0.107 ns of setup, so they are not in the stage. Its rule took every buffer that drives a
 register as a leaf, and so also delayed ``clkbuf_6_26__f_core_clk_regs``, which drives leaves as well as
 registers. The launch of the same worst path moved from 2.595 to 2.694 ns.
@@ -544,9 +544,9 @@ registers. The launch of the same worst path moved from 2.595 to 2.694 ns.
 What failed
 ~~~~~~~~~~~
 
-- Moving the gates to their branch roots before the legalizer had no effect (g2), since the builder had
+- Moving the gates to their branch roots before the legalizer had no effect (k2), since the builder had
   put the root buffer on the gate and the legalizer moved the buffer, not the gate.
-- ``-balance_levels`` left the tree unchanged (g4, stopped after the builder).
+- ``-balance_levels`` left the tree unchanged (k4, stopped after the builder).
 - ``sta::max_fanout_violation_count`` crashes this build of OpenROAD (signal 11 in
   ``sta::CheckFanouts::check``), so fanout was checked by counting the loads of each enable net.
 

@@ -368,3 +368,45 @@ and end in the lane's state and IV registers in the SA channel (-1.572 to -1.085
 the west, and its choice reaches the lane in the north across the scheduler's crowded tiles. Against r3 on
 the old floorplan (-1.730 ns, TNS -58.6, hold -0.277 ns at fast) the worst and total setup and the hold are
 better, and the clock is 0.8 ns shallower (mean 2.652 ns) but spreads 0.66 ns.
+
+Run m1, antenna round
+---------------------
+
+The route stage was stopped in its antenna round, so the round ran again in a session of its own on the
+database saved after pass 8 (``route_drt.odb``), with the stage's own commands at eight threads
+(1 hour 16 minutes). The check found 55 nets (58 pins). ``repair_antennas`` ran its five iterations
+(55, 3, 1 and 0 nets) although the tool warned against more than one on the detailed router's wires::
+
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+
+The router's passes then counted 3,951, 2,651, 2,600, 649, 470, 365, 343, 296 and 270 markers (546 before
+the round), and one antenna net was left. The stage now runs one iteration. The first three counts are
+those of a router started in a new session on a routed database, which this round was and the stage's
+own round is not.
+
+Run m1, ECO stage
+-----------------
+
+The ECO stage started on that database twice and stopped before its router both times, at the wire
+guard::
+
+    Error: eco.tcl, 257 eco: 2 kept nets with a changed wire (first: _007685_ _007697_), 0 nets to route again with a wire (first: )
+
+Both are input nets of one NOR gate. Their connections were those of the start, but they had no wire:
+the repair had swapped the gate's pins and swapped them back, and the incremental global route took the
+wires of both nets off (a check before the global route found none; one after it found the two). Such
+nets are now routed again with fresh guides.
+
+The third start reached the router and stopped in its first pass on 38 nets that the stage had not
+touched::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2116.8, 133.85) end=(2120.64, 136.8), layer Metal2 on net net468
+
+The wire of ``net468`` is orthogonal in the database: a path from the SRAM pin at y 133.85 um, whose first
+point carries an end extension, up to y 136.8 um, and a second path from there to x 2,120.64 um. This
+router reads such a wire back as one diagonal segment (a known fault of its reader at a turn after an
+extended point). 2,595 nets of the route stage's database carry extended points, most of them at SRAM and
+block pins. The antenna round's session read the same wires with every net's guides loaded and did not
+stop; the ECO stage clears the guides of kept nets, and then the router stops on them.
+The ECO stages (``flow/eco.tcl``, ``flow/eco_revb.tcl``) now route every net with an extended point
+again, and give it guides by taking one of its pins off and on inside the incremental global route.
