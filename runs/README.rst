@@ -5,8 +5,8 @@ One row per run that decided something. Slack is in ns at the stage reached: wit
 placement parasitics for placement runs, propagated clocks and placement parasitics for clock tree runs,
 the router's lengths for global route runs, and extracted parasitics once routed. Setup is at the slow
 corner, hold at the fast corner. Cells are placed instances (fill excluded). Runs c1 to s2 and fp0 to
-fp7 use the RTL of commit 8fbdd03; t1 the last revision without the output unit's follow-ups, m1 the RTL
-of commit 0448541.
+fp7 use the RTL of commit 8fbdd03; t1 the last revision without the output unit's follow-ups, m1, b1 to b5
+and k1 to k5 the RTL of commit 0448541, m2 that of commit 2c8dde2 (output FIFO turns).
 
 .. list-table::
    :header-rows: 1
@@ -363,10 +363,91 @@ of commit 0448541.
      - router markers 546 after pass 8 (r3: 648); 55 antenna nets before the antenna round
      - not read
      - not read
+   * - b1
+     - run m1's databases, fanout buffering by gain before global placement, four threads
+     - global route
+     - -0.406
+     - -4.513
+     - -0.458
+     - 0
+     - not run
+     - 93,306
+     - 1,907,651
+   * - b2
+     - run m1's tree database, global route adjustments 0.65 on Metal2 and 0.50 on Metal3, three threads
+     - global route (stopped in its twelfth extra congestion iteration after 17 minutes)
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not run
+     - not read
+     - not read
+   * - b4
+     - b1 and a flow transition limit of 1.0 ns, four threads
+     - global route
+     - -0.362
+     - -7.267
+     - -0.317
+     - 0
+     - not run
+     - 94,224
+     - 1,874,411
+   * - b5
+     - own fanout trees after global placement, none of the placer's buffers kept, three threads
+     - placement (stopped at the tree stage)
+     - -0.882 (ideal clocks)
+     - -34.382
+     - -0.066
+     - not routed
+     - not run
+     - 86,907
+     - 1,705,678
+   * - k3
+     - run m1's placed database, clock gates copied by region before the tree, three threads
+     - clock tree (placement parasitics)
+     - -0.558
+     - not read
+     - +0.030
+     - not routed
+     - not run
+     - not read
+     - not read
+   * - m1 antenna
+     - run m1's route_drt.odb, the route stage's antenna round in a session of its own (five iterations), eight threads
+     - detailed route after the antenna round
+     - not read
+     - not read
+     - not read
+     - 0
+     - router markers 270 (546 before), one antenna net
+     - not read
+     - not read
+   * - m1 eco
+     - run m1's route.odb, ECO stage of commits d56a0a6 to 8cf44da, eight threads
+     - stopped: wire guard (twice), DRT-1010 on 38 nets, then 1,559,499 markers in the first pass
+     - -1.562 before repair
+     - not read
+     - -0.191 before repair
+     - 0
+     - not finished
+     - not read
+     - not read
+   * - m2
+     - RTL of commit 2c8dde2 (output FIFO turns), flow of commit ee5cd49 (buffering of b4, one antenna iteration), four threads, from an empty folder
+     - global route failed (GRT-0116, overflow 3 on one net at the west end of the context store channel)
+     - not read
+     - not read
+     - not read
+     - 3
+     - not run
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),
-``clock_tree.rst`` (runs c1, c2, t1 and the tree settings),
+``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
+``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
 ``global_route.rst`` (runs g1 to g4, m1 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, the ECO stage and its probes),
 ``signoff.rst`` (whole sign-off runs), ``revision_b.rst`` (revision B's patches, bench and ECO trial).
 
