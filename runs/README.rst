@@ -6,7 +6,7 @@ placement parasitics for placement runs, propagated clocks and placement parasit
 the router's lengths for global route runs, and extracted parasitics once routed. Setup is at the slow
 corner, hold at the fast corner. Cells are placed instances (fill excluded). Runs c1 to s2 and fp0 to
 fp7 use the RTL of commit 8fbdd03; t1 the last revision without the output unit's follow-ups, m1, b1 to b5
-and k1 to k5 the RTL of commit 0448541, m2 that of commit 2c8dde2 (output FIFO turns).
+and k1 to k5 the RTL of commit 0448541, m2 and m2k that of commit 2c8dde2 (output FIFO turns).
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +441,46 @@ and k1 to k5 the RTL of commit 0448541, m2 that of commit 2c8dde2 (output FIFO t
      - not read
      - 3
      - not run
+     - not read
+     - not read
+   * - e1
+     - probe: run m1's route_drt.odb, ECO stage of commit 8cf44da with the flow's 1.0 ns transition limit, router stopped after its first pass, four threads
+     - stopped in the ECO's legalization (DPL-0036) after repairing 3,145 slew misses
+     - -1.572 before repair
+     - not read
+     - -0.194 before repair
+     - 0
+     - not reached
+     - not read
+     - not read
+   * - e2
+     - probe: run m1's route_drt.odb, ECO stage of run m1's flow with the fixes of 8cf44da, router stopped after its first pass, four threads
+     - ECO router, first pass
+     - -1.572 before repair
+     - not read
+     - -0.194 before repair
+     - 0
+     - 1,552,329 router markers after the first pass (3,409 nets routed again)
+     - not read
+     - not read
+   * - m2k
+     - run m2's placed database, tree stage with the clock gates copied by region (commit 0678399), four threads
+     - global route
+     - -0.306
+     - -1.307
+     - -0.140
+     - 0
+     - not run
+     - 94,553
+     - 1,907,686
+   * - s3
+     - signoff of run m1's route.odb without the ECO stage (views by make, eight cores)
+     - sign-off
+     - -2.214
+     - -219.7
+     - -0.122
+     - 0
+     - S3_DRC_ROW
      - not read
      - not read
 

@@ -143,3 +143,30 @@ put apart:
 Against run v2 (old RTL and floorplan) setup is the same at the worst (-0.738 against -0.735 ns) and
 worse in total (-11.5 against -6.0 ns), hold at fast better (-0.171 against -0.666 ns). The clock tree at
 the routed lengths keeps the spread of the trial runs (0.70 ns), short of the specification's 0.35 ns.
+
+Runs m2 and m2k
+---------------
+
+Run m2 is ``make global-route`` at four threads from an empty folder with the RTL of commit 2c8dde2 (output
+FIFO turns) and the flow of commit ee5cd49 (buffering of trial b4, ``buffering.rst``). Its global route
+stopped with three overflowing edges on one net (``_018562_``, from the context store's channel to the
+logic west of it), in gcells of no capacity at the north-west corner of ``u_ctx_hi``::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Run m2k takes m2's placed database through the tree stage with the clock gates copied by region (commit
+0678399, 253 gates and 493 copies) and the global route stage, at four threads. It ended without overflow,
+and ``flow/report_stage.tcl`` (STAGE=global_route, ``global_route/m2k_global_route.rpt``) reads::
+
+    setup, slow           worst slack  -0.306 ns  TNS    -1.307 ns
+    hold, fast            worst slack  -0.140 ns  TNS   -13.597 ns
+    core_clk              15127 registers, clock arrival 2.553 to 3.339 ns, mean 2.860 ns
+
+Against m1 (-0.738 ns, TNS -11.5 ns, hold -0.171 ns, 2,044 hold buffers) setup is 0.43 ns better with a
+tenth of the TNS, and the tree stage inserted 969 hold buffers. The worst setup path is now in the
+scheduler (``pn_value[1]`` to ``u_sched.in_use[63]``, ``global_route/m2k_worst_setup.txt``). Routing demand
+is 1,084,071 of 2,673,309 (40.6%, m1 36.2%), and every macro channel stays within 74.7% of its tracks
+(``global_route/m2k_channels.txt``). The clock spread at global route is 0.786 ns (m1: 0.698 ns), against
+0.519 ns for trial k3 at the tree stage's placement parasitics on m1's placement, so the copies' gain at
+the tree stage is not seen at global route. Whether m2's overflow would come back in a run from an empty
+folder with the copies was not tried.

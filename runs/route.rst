@@ -410,3 +410,21 @@ block pins. The antenna round's session read the same wires with every net's gui
 stop; the ECO stage clears the guides of kept nets, and then the router stops on them.
 The ECO stages (``flow/eco.tcl``, ``flow/eco_revb.tcl``) now route every net with an extended point
 again, and give it guides by taking one of its pins off and on inside the incremental global route.
+
+With every net that has an extended point routed again (3,351 nets to route, 90,613 kept, the wire guard
+passed), the fourth start ran its router's first pass and ended it with 1,559,499 markers (291,109 of them
+minimum area on Metal2, 44,755 spacing on Metal2)::
+
+    [INFO DRT-0184] Done with 10183 vertical wires in 7 frboxes and 12078 horizontal wires in 5 frboxes.
+    [INFO DRT-0199]   Number of violations = 1559499.
+
+Track assignment laid wires for the touched nets only, so these are not ECO 4's tracks over kept wires.
+The run was stopped, and a probe (e2) ran the same stage, with its router stopped after the first pass,
+on the database from before the antenna round (``route_drt.odb``, 3,409 nets to route): 1,552,329
+markers. So the count does not come from the antenna round's wires. The ECO route probe on ECO 5's
+database had routed 8 nets in a new session without such a count; what makes the first pass count so many
+markers when some thousand nets are routed among kept wires without guides is not found yet. A probe
+(e1) with the flow's new 1.0 ns transition limit on the same database stopped earlier, in the legalizer
+(``DPL-0036``, one flop without a place among the locked cells, after 3,145 slew misses were repaired).
+
+Run m1's route stage database therefore went to sign-off as it was (run s3, ``signoff.rst``).

@@ -1,6 +1,68 @@
 Sign-off runs
 =============
 
+Run s3
+------
+
+``signoff run signoff/mstx.toml -j 8 --record`` on run m1's route stage database, taken as ``final.odb``
+without the ECO stage, which could not route on it (``route.rst``), with the views and GDS written by
+``make views`` at eight threads (4.5 minutes). The sources are those of commit 0448541; the flow is that of
+run m1 with the ECO fixes of commits d56a0a6 to 8cf44da, in a work tree of its own. So s3 judges a layout
+that had no repair after detailed route, and it is not ``make signoff`` from an empty folder. Revision B
+was not built, since its layout ECO needs the same routing.
+
+The tool's summary lines, in its order::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  bench        15 of 15 items passed, 61 s
+    OPEN  antenna      0 of 1 items passed, 170 s
+    PASS  crossings    7 of 7 items passed, 227 s
+    PASS  equiv        6 of 6 items passed, 246 s
+    PASS  grid         7 of 7 items passed, 265 s
+    PASS  placement    3 of 3 items passed, 266 s
+    PASS  coverage     3 of 3 items passed, 378 s
+    PASS  parasitics   3 of 3 items passed, 413 s
+    OPEN  electrical   9 of 19 items passed, 415 s
+    PASS  corners      12 of 12 items passed, 439 s
+    OPEN  slack        35 of 42 items passed, 439 s
+    PASS  macros       15 of 15 items passed, 439 s
+    PASS  exceptions   3 of 3 items passed, 793 s
+    PASS  constrained  19 of 19 items passed, 794 s
+    OPEN  clocks       14 of 16 items passed, 796 s
+    PASS  sdc          21 of 21 items passed, 803 s
+    PASS  power        4 of 4 items passed, 1045 s
+    OPEN  lvs          11 of 12 items passed, 1735 s
+    PASS  ir           2 of 2 items passed, 2004 s
+    OPEN  routing      4 of 9 items passed, 2184 s
+    PASS  gatesim      22 of 22 items passed, 2195 s
+    PASS  mutants      2 of 2 items passed, 2286 s
+    PASS  rtl          6 of 6 items passed, 2481 s
+S3_DRC_LINES
+
+The misses by class:
+
+- setup at slow: -2.214 ns on 654 endpoints (TNS -219.7 ns). The worst paths run from the scheduler's
+  choice ``u_sched.preemptable_taken_onehot[3]`` through its buffer chain and a ``sg13g2_nand4_1`` that
+  drives the lane's inputs into the lane's state and IV registers. The flow's own extraction of the
+  database before the antenna round read -1.572 ns (TNS -48.0 ns); the difference was not traced.
+  Recovery at slow passes with 1.643 ns (worst path of the asynchronous group), removal in shift at fast
+  with 0.092 ns.
+- hold: -0.135 ns at slow (13 endpoints, the key expansion's S-box input register to the SA store's data
+  pin), -0.122 ns at fast (106 endpoints, scan data pins in the lane).
+- electrical: 79 pins over the slew limit at slow (worst 4.325 ns, the same ``nand4_1`` net), 26 over the
+  capacitance limit (worst an input buffer, 376.2 fF against 300), one SRAM data pin at typical.
+- clocks: 7 clock pins over 150 ps at typical (worst 229.8 ps, ``ct_data[4]``).
+- routing: 89 spacing markers on Metal2 and 6 on Metal3, 47 shorts (46 on Metal2, mostly against the
+  fabric clock's delay nets and gated clock roots in the scheduler's area), 20 shorts in its own count.
+- LVS: 18 shorts, the router's shorts above.
+- antenna: one net on Metal4 at a ratio of 202.8 against 200 (``net31561``).
+
+The pending rows of s2 (the RTL before the last revision) are replaced by s3's. Equivalence, gate-level
+simulation, crossings, the grid, IR drop and the constrained scan ports pass.
+
 Run s2
 ------
 

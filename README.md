@@ -7,10 +7,11 @@ each with an express and a preemptable channel. Express blocks take the cipher l
 frame is suspended at a block boundary and resumed later. The block is one flat level, `mstx`, in IHP
 SG13G2 at 7.5 ns, with nine SRAM macros, an AHB-Lite register port on a second clock and full scan.
 
-![routed layout of run ECO 5](runs/route/eco5_final.png)
+![routed layout of run m1](runs/route/m1_route_drt.png)
 
-The picture is the routed layout of run ECO 5, of the RTL and floorplan before the last revision (the SA
-store then stood around a 200 um channel). The specification is [doc/plan.rst](doc/plan.rst), the ports
+The picture is run m1's layout after its ninth detailed route pass (RTL of commit 0448541, floorplan fp6):
+the SA store's two macros around the cipher lane at the top left, the context store under the notch, the
+five FIFO macros in the south. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
 [doc/integration.rst](doc/integration.rst), and [doc/design_review.rst](doc/design_review.rst) records the
 reviews. Run records are in [runs/](runs/); `runs/checks.rst` lists the project's own checks and how each
@@ -18,82 +19,112 @@ was seen to fail.
 
 ## Status
 
-Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts, and no run of the
-current RTL has reached sign-off; run m1's detailed route ended its nine passes with 546 router markers
-(r3: 648) and was in its antenna round when this text was written. The figures below name their runs; the
-newest come from run m1 (flow of commit 0f933c9). CI passed in clean clones of commits 7873f2d and 3bd4077
-(6 of 6, 20 minutes each), and the commits after 3bd4077 change records and documents only.
+Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest sign-off run,
+s3, judged run m1's route stage database (RTL of commit 0448541, floorplan fp6) without the ECO stage,
+which could not route on it, and ended SIGNOFF S3_VERDICT. The figures below name their runs. The RTL has
+changed once since (output FIFO turns, below), so s3 is of the RTL before that change; run m2 of the
+current RTL and flow reached global route and stopped there. CI ran in a clean clone of commit 800cd44: 5 of its 6 steps passed, and
+the floorplan check failed on two rules (listed under Open); the commits after it change records,
+documents and `signoff/pending` only.
 
-The RTL had its last revision and is frozen again at commit 0448541 (its RTL is unchanged since). Each
-change has its reason:
+The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
+2c8dde2, for timing:
 
-- Express bound (review cases R3-3 and R3-4, which the bench now reproduces): a header buffer for express
+- Output FIFO turns: at global route about 20 endpoints in all five ports' FIFO controllers missed setup
+  by up to 0.32 ns, about 40 logic levels behind the front end's header select. The read requests and
+  turn flags are now prepared from registers for every way the frontier can move, and the header take only
+  selects among them (header inputs to turn registers 21 to 23 cells deep before, 7 to 11 after). The
+  change is combinational: `scripts/equiv_out_fifo.sh` proves the module equivalent to that of commit
+  0448541 for each port, and bench, coverage and mutants pass. The bench gained a release check and a
+  directed case that kill a mutant the new logic let survive (`runs/out_turns.rst`).
+- Express bound (review cases R3-3 and R3-4, which the bench reproduces): a header buffer for express
   streams in the front end, a credit in the hash queue so that a preemptable result never holds the lane's
   result stage ahead of an express one, and an output unit that writes a started preemptable header ahead of
   its buffers so that an express header of the same port is not held for up to 16 cycles. The express run
   (R2-6 sweep, R3-3, R3-4, R3-4 under load) measures 32 cycles at worst, at the bound.
 - Clock gating: the output unit's port gates (each in front of 21 synthesized gates) and the hash unit's hand
-  gate are gone; every register is behind one gate at most (the floorplan check now fails otherwise), and
-  the logic ahead of the gates' enables was shortened (output unit 25 to about 10 levels, key expansion 17
-  to 2, lane completion fields 10 to 2 at synthesis).
+  gate are gone; every register is behind one gate at most, and the logic ahead of the gates' enables was
+  shortened (output unit 25 to about 10 levels, key expansion 17 to 2, lane completion fields 10 to 2).
 - Deep logic: the statistics counters count in two halves with a registered carry (30 to 16 levels); the key
   register's source is chosen by state flops instead of the SA compare.
 - Core reset: one release flop per unit and per FIFO controller (eleven), so the synchronizer no longer
-  drives 14,830 reset pins through one tree (s2: recovery -0.401 ns); units leave reset one cycle later.
+  drives 14,830 reset pins through one tree; units leave reset one cycle later.
 - FRAGMENT registers: the bytes-out count restarts at every express beat, as the interface document
-  specifies (the bench's new FRAGMENT checks found it counting the whole frame).
+  specifies.
 - Revision B hook: the suspend decision gets every input that the minimum-fragment rule needs and returns a
   resume permission (all ones here), so that revision B changes only that module.
 
-Outline: fixed at its size of the first freeze, die 2,339.52 x 1,799.28 um (bounding box 4,209,452 um2),
-L-shaped core 3,496,240 um2; the revision's 2% more cell area starts at 50.8% (`flow/floorplan.tcl`).
-The floorplan is new: the SA store stands around a 480 um channel that holds the whole cipher lane, 250 um
-west of the notch (runs fp0 to fp7, `runs/floorplan.rst`).
+Outline: die 2,339.52 x 1,799.28 um (bounding box 4,209,452 um2), L-shaped core 3,496,240 um2, fixed at its
+size of the first freeze (`flow/floorplan.tcl`). The SA store stands around a 480 um channel that holds the
+whole cipher lane, 250 um west of the notch (runs fp0 to fp7, `runs/floorplan.rst`).
 
-The ECO stage now routes only the nets it touches. A probe found why ECO 4 had failed: a router started in
-a new session reads every wire back, but its track assignment lays tracks for every net with guides while
-its first passes skip nets that have a wire. With the guides taken off the kept nets, 8 touched nets were
-routed and no other net's wire changed (`runs/route.rst`, ECO route probe). The stage has not run on a
-real ECO yet.
+Flow changes of this revision, each judged at placement, the tree or global route:
 
-Revision B is built as a patch to the suspend decision (`eco/revb/`), with its own bench patch (signoff on
-the patched copy: bench 16 of 16 items, `FIGURE express_latency_allowed` 30, lines 99.8%, mutants 100%;
-`runs/revision_b.rst`), make targets `revb-sources`, `revb-synth`, `revb-eco`,
-`revb-views`, a layout ECO stage (`flow/eco_revb.tcl`; trial on run t1: 89 cells added, 20 removed, none
-moved) and its own sign-off configuration (`signoff/mstx_revb.toml`). Three review findings on it are open.
+- Fanout buffering by gain before global placement, and a 1.0 ns transition limit in the flow's own
+  constraints: the placer's fanout repair had built chains of `sg13g2_buf_1`, and cells that the kit has
+  in one strength only drove long nets at slews of 2 to 4 ns. Trial b4 at global route: setup -0.362 ns
+  against m1's -0.738 ns, 1% more wire (`runs/buffering.rst`).
+- Clock gates copied by region before the tree (253 gates become 773), each copy by its registers, and the
+  free registers' tree aligned with the gated ones. Trial k3 after the tree stage, placement parasitics:
+  mean insertion 2.655 ns (was 2.900), spread 0.519 ns (was 0.657), 1,126 hold buffers (was 2,044); an own
+  H-tree trunk (t0 to t8) did no better (`runs/clock_tree.rst`).
+- One antenna repair iteration on routed wires, and the ECO stages made to route nets that lose their wire
+  in the incremental global route and nets with end-extended points, which this router cannot read back
+  (`runs/route.rst`). The ECO stage has still not finished a route: on m1's database its router counted
+  1,559,499 markers after its first pass.
+
+Revision B is built as a patch to the suspend decision (`eco/revb/`), with its own bench patch, now rebased
+onto the bench with the release check (signoff on the patched copy: bench 16 of 16, `FIGURE
+express_latency_allowed` 30, coverage 99.8/99.3%, mutants 30 of 30; `runs/revision_b.rst`), make targets
+`revb-sources`, `revb-synth`, `revb-eco`, `revb-views`, a layout ECO stage (`flow/eco_revb.tcl`) and its own
+sign-off configuration (`signoff/mstx_revb.toml`). Its layout ECO has not run on a routed database, since
+the ECO routing of revision A is not working yet. Three review findings on it are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | m1 extracted after detailed route: -1.572 ns (TNS -48.0 ns), scheduler choice to the lane's state; at global route -0.738 ns on 20 endpoints; recovery +1.93 ns at global route | m1 (`runs/route.rst`, `runs/global_route.rst`); last signoff s2 (old RTL): -1.778 ns |
-| hold | 50 ps, slow and fast | m1 extracted after detailed route: -0.123 ns at fast, -0.193 ns at slow (2,044 hold buffers) | m1; s2 (old RTL): -0.104 ns at fast |
-| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m1 extracted after detailed route: mean 2.652 ns, register spread 0.662 ns; no clock net over eight loads (split step); not met | m1, t1 (`runs/clock_tree.rst`) |
-| macro channels after global route | at most 90% of tracks | m1: worst cut 79.7% (corridor to the notch, Metal4) | m1 |
-| throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 0448541 |
+| core clock | 7.5 ns at slow | s3: -2.214 ns at slow (654 endpoints, TNS -219.7 ns), no repair after detailed route; m2k (current RTL and flow) at global route: -0.306 ns (TNS -1.3 ns) | s3 (`runs/signoff.rst`), m2k (`runs/global_route.rst`) |
+| hold | 50 ps, slow and fast | s3: -0.135 ns at slow (13 endpoints), -0.122 ns at fast (106 endpoints); m2k at global route: -0.140 ns at fast, 969 hold buffers | s3, m2k |
+| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m1 extracted: mean 2.652 ns, spread 0.662 ns; k3 at the tree stage: 2.655 ns and 0.519 ns; m2k at global route: 2.860 ns and 0.786 ns; s3: 7 clock pins over 150 ps at typical (worst 229.8 ps); not met | m1, k3 (`runs/clock_tree.rst`), s3 |
+| macro channels after global route | at most 90% of tracks | m2k: worst cut 74.7% (corridor to the notch, Metal4); m1: 79.7% | m2k, m1 |
+| throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
 | express latency | at most 32 cycles | 32 worst (R3-4 under load), 29 over the R2-6 sweep | bench, test=express |
 | revision B express latency | at most 32 cycles from the cycle suspension is allowed | 30 (`express_latency_allowed`); 1,035 from the offer behind port 0's hold-back (the locked goal counts from the offer, pending) | revision B bench |
 | size | about 31,000 placed cells (planned) | 69,700 synthesized, 93,525 at global route placed: the plan is corrected, see the record | m1, `runs/synthesis.rst` |
-| utilization | 50% at the first floorplan | 49.8% at the freeze, 50.8% with the revised RTL in the same outline, 60.8% placed | m1 |
+| utilization | 50% at the first floorplan | 49.8% at the freeze, 50.8% with the revised RTL in the same outline, 60.8% placed (m1), 61.4% (b4) | m1, b4 |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops | m1, floorplan check |
-| bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught | CI, commits 7873f2d and 3bd4077 |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | m1: 546 router markers after pass 8 (525 on Metal2, in the scheduler's dense logic west of the SA store), 55 antenna nets before the antenna round; signoff's checks not run on the current RTL; s2 (old RTL): 259 router-check markers, DRC 35, LVS 21 shorts, 4 antenna nets, IR 0.18% | m1 (`runs/route.rst`), s2 (`runs/signoff.rst`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s3: S3_LAYOUT | s3 |
 
 Open:
 
-- No finished route, ECO, views or sign-off of the current RTL yet: `make signoff` from an empty build folder, both
-  revisions, is the next run to start at the beginning of a session (its time is estimated at five to six
-  hours here; the stage start times are now printed in the make log).
-- Clock tree: the builder's settings leave a mean insertion of about 2.85 ns and a spread of about 0.54 ns
-  at placement parasitics (t1, 300 um between buffers); the targets need an own trunk.
+- Timing: s3 misses setup by 2.214 ns; its worst paths run from the scheduler's choice to the lane's state, through
+  a single-strength gate that drives the lane's inputs across the die. The flow changes above address this
+  class but have not been carried through detailed route.
+- ECO routing: a router started in a new session on m1's routed database counts 1,559,499 markers in its
+  first pass even with every kept net's guides cleared; the probe on the database before the antenna round
+  is recorded in `runs/route.rst`. Until this works there is no incremental ECO, so neither the closing
+  repairs after detailed route nor revision B's layout ECO can run.
+- m2's global route ended with three overflowing edges on one net at the west end of the context store's
+  channel (GRT-0116), so the stage stopped; m2k, the same placement with the clock gates copied, routed
+  without overflow.
+- The floorplan check fails on the current RTL and flow (CI, commit 800cd44): the starting utilization is
+  51.1% against 50% within one point, because the output FIFO change added 10,000 um2 of cells to the
+  outline fixed at the freeze, and 14 of the lane's 512 state and key registers are placed outside the SA
+  channel since the fanout buffering by gain. Both stay as listed misses.
+- Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met; with gate copies the free registers'
+  own tree (1,225 registers, seven or eight levels) sets the spread, and 0.5 ns of the mean is the clock
+  port's wire to the root.
+- `make signoff` from an empty build folder has not been run on the current RTL; its time is not yet
+  measured.
 - Revision B: review findings R4-1 (an accept/abort loop of the lane with 48 to 63 data bytes left), R4-2
   (a first op in rounds counts as started, so an express frame can wait behind the port's previous
   preemptable frame) and R4-4 (the gate's paths have no timing endpoint in revision A; trial -1.0 ns) are
   not fixed. The locked goal on express latency counts from the offer, which the specification does not do
   for revision B.
-- Router markers in a new session: the router counts about 1,730 markers on ECO 5's database read back, 474
-  in the session that wrote it; which count the layout has is left to signoff's routing and drc checks.
-- The s2 rows in `signoff/pending` are of the RTL before the revision and stay until a run of the current
-  RTL replaces them.
+- A control mutant survives: `available_open` stuck at 1 in port 0's preemptable channel. The read count
+  cannot pass the written frontier, so the compare is always true in operation and no test can kill it;
+  signoff's equivalence proof of mutants does not settle it, and no proof of our own was written.
 - The four-state check cannot see a missing reset on a flop that is reloaded every cycle (found while
   writing it, `runs/checks.rst`).
 - The design is about three times the planned size. The specification's size rule corrects the plan
