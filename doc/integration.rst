@@ -307,10 +307,10 @@ written in a session of its own, because with several corners loaded the fast mo
 clock-to-output. There is no model of ``shift``. The SDC files read the sign-off command's SDC helper for
 ``at_mean_arrival``, so a tool that reads them needs the installed ``signoff``.
 
-No views of the current RTL exist yet, for either revision, because it has not been routed. The views of
-today were written by run s2 from ECO 5's database, of the RTL frozen at commit 8fbdd03, before its last
-revision and before the typical model and the LEF obstructions were added. ECO 5 is the ECO stage on run
-r3's detailed route, and r3 ran on run v2's global route.
+The newest views are run s3's: ``make views`` on run m1's route stage database (RTL of commit 0448541,
+revision A only), taken without the ECO stage, whose router did not finish on it. They are of the RTL before
+the output FIFO change, which alters no port and no register. Revision B has no views, because its layout
+ECO needs the same incremental routing.
 
 Sign-off state
 --------------
@@ -323,34 +323,34 @@ insertion and spread, TopMetal2 and LEF pins). Revision B's configuration holds 
 as frozen outside the suspend decision and adds two goals, at most 200 cells added or moved and the express
 bound of 32 cycles from the allowed suspension.
 
-``make signoff`` has not run on the current RTL. The last whole run, s2, was on ECO 5's routed GDS of the
-RTL before its last revision (revision A only, both modes, stages reused from a kept build folder) and ended
-in SIGNOFF FAIL. The pending list holds these rows:
+``make signoff`` has not run on the current RTL. The last whole run, s3, was ``signoff run`` on run m1's
+route stage database and views (revision A, RTL of commit 0448541, no repair after detailed route) and
+ended in SIGNOFF OPEN. The pending list holds these rows:
 
 ===============================================  ==============================================================
 row                                              figure
 ===============================================  ==============================================================
-``mstx:slack``                                   run s2: setup -1.778 ns at slow on 1,708 endpoints, recovery
-                                                 -0.401 ns, hold -0.104 ns at fast, output hold -0.041 ns on 32
-                                                 ports, removal -0.084 ns in ``shift``
-``mstx:electrical``                              run s2: 95 pins over the slew limit and 109 over the
-                                                 capacitance limit (SRAM data outputs up to 219.6 fF against
-                                                 64 fF), SRAM address and enable slew at typical and fast, one
-                                                 clock buffer of fanout 32
-``mstx:clocks``                                  run s2: 6 clock pins over 150 ps at typical, worst 206.5 ps
-``mstx:routing``                                 run s2: 259 router-check markers and 104 shorts
-``mstx:lvs``                                     run s2: 21 shorts, VDD with signal nets among them
-``mstx:drc``                                     run s2: 35 markers (M2.b 22, M3.b 2, M4.b 11), density not
-                                                 checked
-``mstx:antenna``                                 run s2: 4 nets over the antenna ratio of 200 (worst 324.5)
+``mstx:slack``                                   run s3: setup -2.214 ns at slow on 654 endpoints, hold
+                                                 -0.135 ns at slow and -0.122 ns at fast
+``mstx:electrical``                              run s3: 79 pins over the slew limit and 26 over the
+                                                 capacitance limit at slow, one SRAM data pin's slew at typical
+``mstx:clocks``                                  run s3: 7 clock pins over 150 ps at typical, worst 229.8 ps
+``mstx:routing``                                 run s3: 95 spacing markers and 47 shorts
+``mstx:lvs``                                     run s3: 18 shorts
+``mstx:drc``                                     run s3: 59 markers (M2.b 53, M3.b 6), density not checked
+``mstx:antenna``                                 run s3: one net at a ratio of 202.8 against 200
 ``mstx_revb:goals:bench_max_express_latency``    the locked limit counts from the offer, revision B's bound from
                                                  the allowed suspension (testbench: 1,035 and 30 cycles)
 ``revb_gate_loop``                               review finding R4-1, not fixed
 ``revb_started_in_rounds``                       review finding R4-2, not fixed
 ``revb_gate_timing``                             review finding R4-4, -1.004 ns through the new cells in the
                                                  trial ECO at placement parasitics
+``clock_tree_targets``                           mean insertion and spread at slow not met
+``floorplan_check``                              starting utilization 51.1% and 14 lane registers outside the
+                                                 SA channel on the current RTL and flow
+``eco_routing``                                  the ECO stage's router does not finish on a routed database
 ===============================================  ==============================================================
 
-The rows of run s2 carry figures of the old RTL and layout. The scan ports' budgets in ``func`` were not in
-s2's SDC, and no sign-off run has judged them yet. The clock tree targets are not met (see Clocks), and in
-run s2 one mutant survived in the output unit, listed and not waived.
+Recovery, removal, the constrained scan ports, equivalence, gate-level simulation and IR drop pass in s3.
+The clock tree targets are not met (see Clocks), and one control mutant survives, which cannot be killed
+because its compare is always true in operation.

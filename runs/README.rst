@@ -480,7 +480,7 @@ and k1 to k5 the RTL of commit 0448541, m2 and m2k that of commit 2c8dde2 (outpu
      - -219.7
      - -0.122
      - 0
-     - S3_DRC_ROW
+     - routing check 95 spacing markers and 47 shorts, DRC 59, LVS 18 shorts, one antenna net
      - not read
      - not read
 

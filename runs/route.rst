@@ -421,7 +421,10 @@ minimum area on Metal2, 44,755 spacing on Metal2)::
 Track assignment laid wires for the touched nets only, so these are not ECO 4's tracks over kept wires.
 The run was stopped, and a probe (e2) ran the same stage, with its router stopped after the first pass,
 on the database from before the antenna round (``route_drt.odb``, 3,409 nets to route): 1,552,329
-markers. So the count does not come from the antenna round's wires. The ECO route probe on ECO 5's
+markers. So the count does not come from the antenna round's wires. Its marker report names 31,911 markers
+(``scripts/route_markers.py``: 7,937 minimum area on Metal2, 7,651 shorts on Metal3, 5,725 spacing on
+Metal2), most in a band along the west side, the busiest 100 um tiles at x 100 um and y 400 to 900 um
+(1,332 to 1,636 each), and VDD and VSS are the nets named most often (225 and 215). The ECO route probe on ECO 5's
 database had routed 8 nets in a new session without such a count; what makes the first pass count so many
 markers when some thousand nets are routed among kept wires without guides is not found yet. A probe
 (e1) with the flow's new 1.0 ns transition limit on the same database stopped earlier, in the legalizer

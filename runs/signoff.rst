@@ -9,11 +9,14 @@ without the ECO stage, which could not route on it (``route.rst``), with the vie
 ``make views`` at eight threads (4.5 minutes). The sources are those of commit 0448541; the flow is that of
 run m1 with the ECO fixes of commits d56a0a6 to 8cf44da, in a work tree of its own. So s3 judges a layout
 that had no repair after detailed route, and it is not ``make signoff`` from an empty folder. Revision B
-was not built, since its layout ECO needs the same routing.
+was not built, since its layout ECO needs the same routing. The run ended in ``SIGNOFF OPEN``: every check
+that failed is on the pending list.
 
 The tool's summary lines, in its order::
 
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 19 s
     PASS  structure    7 of 7 items passed, 60 s
@@ -40,7 +43,13 @@ The tool's summary lines, in its order::
     PASS  gatesim      22 of 22 items passed, 2195 s
     PASS  mutants      2 of 2 items passed, 2286 s
     PASS  rtl          6 of 6 items passed, 2481 s
-S3_DRC_LINES
+    OPEN  drc          3 of 5 items passed, 7558 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN mstx (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
 
 The misses by class:
 
@@ -59,6 +68,9 @@ The misses by class:
   fabric clock's delay nets and gated clock roots in the scheduler's area), 20 shorts in its own count.
 - LVS: 18 shorts, the router's shorts above.
 - antenna: one net on Metal4 at a ratio of 202.8 against 200 (``net31561``).
+- DRC: 53 markers of M2.b and 6 of M3.b (spacing or notch); the first ones listed lie at x 74 to 137 um,
+  y 1,079 to 1,098 um, in the scheduler's area west of the SA store where the routing check's markers
+  are. Density was not checked. The run took 7,558 s, most of it in DRC.
 
 The pending rows of s2 (the RTL before the last revision) are replaced by s3's. Equivalence, gate-level
 simulation, crossings, the grid, IR drop and the constrained scan ports pass.

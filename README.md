@@ -21,10 +21,11 @@ was seen to fail.
 
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest sign-off run,
 s3, judged run m1's route stage database (RTL of commit 0448541, floorplan fp6) without the ECO stage,
-which could not route on it, and ended SIGNOFF S3_VERDICT. The figures below name their runs. The RTL has
-changed once since (output FIFO turns, below), so s3 is of the RTL before that change; run m2 of the
-current RTL and flow reached global route and stopped there. CI ran in a clean clone of commit 800cd44: 5 of its 6 steps passed, and
-the floorplan check failed on two rules (listed under Open); the commits after it change records,
+which could not route on it, and ended SIGNOFF OPEN (every failing check is on the pending list). The figures below name their runs. The RTL has
+changed once since (output FIFO turns, below), so s3 is of the RTL before that change. Run m2 of the
+current RTL and flow stopped at global route, and m2k, its placement with the clock gates copied, is the
+newest global route (setup -0.306 ns). CI ran in a clean clone of commit 800cd44: 5 of its 6 steps passed,
+and the floorplan check failed on two rules (listed under Open); the commits after it change records,
 documents and `signoff/pending` only.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
@@ -94,7 +95,7 @@ the ECO routing of revision A is not working yet. Three review findings on it ar
 | utilization | 50% at the first floorplan | 49.8% at the freeze, 50.8% with the revised RTL in the same outline, 60.8% placed (m1), 61.4% (b4) | m1, b4 |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops | m1, floorplan check |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s3: S3_LAYOUT | s3 |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s3: routing check 95 spacing markers and 47 shorts, DRC 59 markers (M2.b 53, M3.b 6; density not checked), LVS 18 shorts, one antenna net (ratio 202.8), IR passes | s3 (`runs/signoff.rst`) |
 
 Open:
 
