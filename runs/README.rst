@@ -463,6 +463,16 @@ and k1 to k5 the RTL of commit 0448541, m2 and m2k that of commit 2c8dde2 (outpu
      - 1,552,329 router markers after the first pass (3,409 nets routed again)
      - not read
      - not read
+   * - e3
+     - probe: run m1's route_drt.odb, only the 179 nets with router markers routed again, kept guides cleared, router stopped after its first pass, six threads
+     - ECO router, first pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,718 router markers after the first pass, no DRT-1010
+     - not read
+     - not read
    * - m2k
      - run m2's placed database, tree stage with the clock gates copied by region (commit 0678399), four threads
      - global route

@@ -430,4 +430,11 @@ markers when some thousand nets are routed among kept wires without guides is no
 (e1) with the flow's new 1.0 ns transition limit on the same database stopped earlier, in the legalizer
 (``DPL-0036``, one flop without a place among the locked cells, after 3,145 slew misses were repaired).
 
+A third probe (e3) took the same database and routed again only the 179 nets that the route stage had left
+with markers: no repair, no net with an extended point touched, every other net's guides cleared. Its
+first pass ended with 5,718 markers and no DRT-1010. So the count of a million and a half comes with what
+e2 adds to e3: the repairs' nets and the 2,595 nets with extended points, most of them at SRAM and block
+pins, routed again all at once; which of the two was not separated. The next probe should route the
+repairs' nets without the extended ones, and route again only the nets that the router's reader fails on.
+
 Run m1's route stage database therefore went to sign-off as it was (run s3, ``signoff.rst``).

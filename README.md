@@ -102,10 +102,11 @@ Open:
 - Timing: s3 misses setup by 2.214 ns; its worst paths run from the scheduler's choice to the lane's state, through
   a single-strength gate that drives the lane's inputs across the die. The flow changes above address this
   class but have not been carried through detailed route.
-- ECO routing: a router started in a new session on m1's routed database counts 1,559,499 markers in its
-  first pass even with every kept net's guides cleared; the probe on the database before the antenna round
-  is recorded in `runs/route.rst`. Until this works there is no incremental ECO, so neither the closing
-  repairs after detailed route nor revision B's layout ECO can run.
+- ECO routing: the ECO stage's router, started in a new session on m1's routed database with the kept
+  nets' guides cleared, counts about 1.55 million markers after its first pass when the repairs' nets and
+  the 2,595 nets with end-extended points are routed again (probes e2 and the fourth ECO start); routing
+  only the 179 nets with markers gave 5,718 (probe e3, `runs/route.rst`). Until this works there is no
+  incremental ECO, so neither the closing repairs after detailed route nor revision B's layout ECO can run.
 - m2's global route ended with three overflowing edges on one net at the west end of the context store's
   channel (GRT-0116), so the stage stopped; m2k, the same placement with the clock gates copied, routed
   without overflow.
