@@ -473,6 +473,16 @@ and k1 to k5 the RTL of commit 0448541, m2 and m2k that of commit 2c8dde2 (outpu
      - 5,718 router markers after the first pass, no DRT-1010
      - not read
      - not read
+   * - e4
+     - probe: as e2, but the nets with extended points not routed again (825 nets from the repairs and markers), six threads
+     - ECO router, first pass: stopped with DRT-1010 on kept nets at SRAM and block pins
+     - -1.572 before repair
+     - not read
+     - -0.194 before repair
+     - 0
+     - not finished
+     - not read
+     - not read
    * - m2k
      - run m2's placed database, tree stage with the clock gates copied by region (commit 0678399), four threads
      - global route

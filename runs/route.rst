@@ -434,7 +434,11 @@ A third probe (e3) took the same database and routed again only the 179 nets tha
 with markers: no repair, no net with an extended point touched, every other net's guides cleared. Its
 first pass ended with 5,718 markers and no DRT-1010. So the count of a million and a half comes with what
 e2 adds to e3: the repairs' nets and the 2,595 nets with extended points, most of them at SRAM and block
-pins, routed again all at once; which of the two was not separated. The next probe should route the
-repairs' nets without the extended ones, and route again only the nets that the router's reader fails on.
+pins, routed again all at once. A fourth probe (e4) routed the repairs' 825 nets without the extended
+ones and stopped in its first pass with DRT-1010 on kept nets at SRAM and block pins again (``net308``,
+``mac0_e_data[8]``), the same nets as the third ECO start. So with the repairs' nets routed the reader
+fails on kept nets with extended points, and routing all of those again brings the million and a half.
+The next attempt should route again only the extended nets that the reader fails on (the nets that
+DRT-1010 names, or those within reach of a touched net), or rewrite their wires without the extension.
 
 Run m1's route stage database therefore went to sign-off as it was (run s3, ``signoff.rst``).
