@@ -24,9 +24,9 @@ s3, judged run m1's route stage database (RTL of commit 0448541, floorplan fp6) 
 which could not route on it, and ended SIGNOFF OPEN (every failing check is on the pending list). The figures below name their runs. The RTL has
 changed once since (output FIFO turns, below), so s3 is of the RTL before that change. Run m2 of the
 current RTL and flow stopped at global route, and m2k, its placement with the clock gates copied, is the
-newest global route (setup -0.306 ns). CI ran in a clean clone of commit 800cd44: 5 of its 6 steps passed,
-and the floorplan check failed on two rules (listed under Open); the commits after it change records,
-documents and `signoff/pending` only.
+newest global route (setup -0.306 ns). CI ran in clean clones of commits 800cd44 and 57b2e2a: 5 of its 6 steps
+passed in each, and the floorplan check failed on the same two rules (listed under Open); the commits after
+57b2e2a change records and this file only.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
