@@ -74,6 +74,33 @@ global_connect
 # time without lowering the overflow.
 global_placement -density $density -timing_driven
 
+# CIPHER LANE BETWEEN THE SA MACROS
+# The plan puts the lane's state and key registers in the channel between the SA pin edges, the outermost
+# data bits up to 40 um past the macro ends. The timing-driven placer drew some state bits up to 54 um past
+# the east end, towards the hash unit. Such a register moves back to 20 um past the end, at its own height,
+# before scan stitching and legalization; the logic around it stays where the placer put it.
+set sa_lo [[$block findInst u_sa_lo.u_mem] getBBox]
+set sa_hi [[$block findInst u_sa_hi.u_mem] getBBox]
+set lane_west [expr {[$sa_lo xMin] - 20 * $dbu}]
+set lane_east [expr {[$sa_lo xMax] + 20 * $dbu}]
+set lane_bottom [expr {[$sa_lo yMax] + $halo}]
+set lane_top [expr {[$sa_hi yMin] - $halo}]
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_aes\.(state|round_key|first_key|last_key)\\\[} [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "FIRM"} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set new_x [expr {min(max($x, $lane_west - $width / 2), $lane_east - $width / 2)}]
+  set new_y [expr {min(max($y, $lane_bottom), $lane_top - $height)}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr pulled
+  }
+}
+puts "placement: $pulled lane registers moved back between the SA macro ends"
+
 # Buffers that timing-driven placement kept need their supply pins joined.
 global_connect
 

@@ -59,7 +59,15 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.006"
 close $file
-abc -liberty $cell_lib {*}$dont_use -constr $constraints -D [expr {round($::env(CORE_PERIOD_NS) * 1000)}] -script $::env(FLOW)/abc.script
+# ABC reads its script from a file and fills in no period there, so the flow writes a copy with {D} replaced.
+set period_ps [expr {round($::env(CORE_PERIOD_NS) * 1000)}]
+set source [open $::env(FLOW)/abc.script]
+set abc_script [string map [list "{D}" $period_ps] [read $source]]
+close $source
+set copy [open $build/abc_filled.script w]
+puts -nonewline $copy $abc_script
+close $copy
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D $period_ps -script $build/abc_filled.script
 
 splitnets
 opt_clean -purge

@@ -29,7 +29,15 @@ synth -top mstx
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
-abc -liberty $cell_lib {*}$dont_use -D [expr {round($::env(CORE_PERIOD_NS) * 1000)}] -script $::env(FLOW)/abc.script
+# ABC reads its script from a file and fills in no period there, so the flow writes a copy with {D} replaced.
+set period_ps [expr {round($::env(CORE_PERIOD_NS) * 1000)}]
+set source [open $::env(FLOW)/abc.script]
+set abc_script [string map [list "{D}" $period_ps] [read $source]]
+close $source
+set copy [open $build/abc_filled.script w]
+puts -nonewline $copy $abc_script
+close $copy
+abc -liberty $cell_lib {*}$dont_use -D $period_ps -script $build/abc_filled.script
 opt_clean -purge
 
 tee -o $build/synth_units.rpt stat -liberty $cell_lib -top mstx
