@@ -7,7 +7,7 @@ merge sublayers of port 0 (1000BASE-T1) and ports 1 to 4 (100BASE-T1), each with
 preemptable channel. Keys come from the key store over a port on the notch, and software reaches the
 registers over AHB-Lite on a second clock. The die is an L of 2,339.52 x 1,799.28 um less its northeast
 corner (818.9 x 718.2 um), where the key store sits. The outline has kept its size from the RTL freeze, and
-the cells and macros of the current RTL fill 50.8% of the L-shaped core at the floorplan. Signals and
+the cells and macros of the current RTL fill 50.0% of the L-shaped core at the floorplan. Signals and
 registers are specified in the Caura-MSTX interface document, the function in the Caura-MSTX specification.
 These notes give what the chip top must provide and what it can rely on.
 

@@ -783,9 +783,10 @@ from synthesis) and the macros, 50% utilization needs a core of 2 x 1,741,600 = 
 1 - 0.35 x 0.40 = 0.86 of its bounding box, so the box is 4,050,000 um2 and, at 1.3:1, about 2,295 x 1,765
 um of core. With the core margin and row rounding the flow draws a die of 2,339.5 x 1,799.3 um with a notch
 of 818.9 x 718.2 um and an L-shaped core of 3,496,200 um2 (49.8% used at the floorplan). This outline is
-fixed since the RTL freeze (468 rows, 4,810 sites); the last RTL revision brought the standard cells to
-1,242,300 um2, so the same core started at 50.8%, and the output FIFO change after it to 1,252,300 um2
-and 51.1%, one tenth of a point past the floorplan check's allowance of one point. The stack of the SA
+fixed since the RTL freeze (468 rows, 4,810 sites). The last RTL revision and the output FIFO change after
+it brought the standard cells to 1,252,300 um2 (51.1%, past the floorplan check's allowance of one point)
+with the mapper used until then. ABC's ``&nf`` mapper maps the same RTL to 1,214,000 um2, so the core starts
+at 50.0% again. The stack of the SA
 store (118.8 + 480 + 118.8 um) reaches from the north edge down to the height of the notch corner, and the
 FIFO rows with their channel fit below it with an open band between them for the scheduler, the hash unit
 and the output unit.
