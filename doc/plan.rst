@@ -410,11 +410,15 @@ scheduler logic behind them survive into the netlist. In revision A both outputs
 
 The FRAGMENT registers show both output unit counts. The counts lag the MAC channel by two cycles.
 
-Revision B computes, for port p:
+Revision B samples two conditions for port p into flops in every cycle:
 
-- ``suspend_ok[p]`` is high when neither ``preemptable_started[p]`` nor ``preemptable_closing[p]`` is set,
-  or when ``pfrag_out`` is at least 64 and ``preemptable_remaining`` is at least 48;
-- ``resume_ok[p]`` is high when ``express_active[p]`` is low or ``pfrag_out`` is not zero.
+- the rule holds: neither ``preemptable_started[p]`` nor ``preemptable_closing[p]`` is set, or
+  ``pfrag_out`` is at least 64 and ``preemptable_remaining`` is at least 48;
+- ``pfrag_out`` is not zero.
+
+``suspend_ok[p]`` is high when the rule held in either of the two previous cycles. ``resume_ok[p]`` is
+high when ``express_active[p]`` is low or ``pfrag_out`` was not zero in the previous cycle. The margin
+below explains why samples that old are safe.
 
 Bytes left
 ~~~~~~~~~~
@@ -436,33 +440,78 @@ all blocks accepted the remaining count is zero, so the gate stays closed for th
 Margin
 ~~~~~~
 
-The gate is combinational, because the choice is registered and made again in every cycle until the lane
-accepts the operation. The last read is therefore one cycle before the acceptance. With g the cycle of the
-last read, the frame's position moves as follows.
+The rule's two bounds are its only margins: 64 bytes of the current fragment out, and 64 bytes not
+produced where the lane stops (48 data bytes and the ICV). The flops in front of the gate add none, as
+derived here.
 
-.. list-table:: From the gate to the MAC merge sublayer
+The gate's inputs come from the scheduler's frame counters and from the output unit's fragment counts, up
+to 1.3 mm away, and in revision A none of them has a timing endpoint. A combinational gate puts those nets
+in front of the scheduler's choice, which a trial ECO missed by 1.0 ns at placement, so the rule is
+sampled into flops. The choice is registered and made again in every cycle until the lane accepts the
+operation, and a choice made in a cycle in which the lane accepts an operation is dropped. A choice at
+cycle g reads the sample of cycle g-1, or of g-2 while the gate is held open (see below). With s the cycle
+of the sample, the frame's position moves as follows.
+
+.. list-table:: From the sample to the MAC merge sublayer
    :header-rows: 1
 
    * - cycle
      - step
-   * - g
-     - choice made; ``preemptable_remaining`` counts every accepted operation of the frame, the one in
-       rounds included, and no operation is accepted in this cycle
-   * - g+1
-     - the lane accepts the express operation, or aborts the preemptable operation in rounds and accepts
-       the express operation after the choice is made again
-   * - g+2
+   * - s
+     - rule sampled; ``preemptable_remaining`` counts every operation of the frame accepted before s
+   * - s+1 or s+2
+     - express operation chosen from the sample, and no operation accepted in that cycle
+   * - a
+     - the lane accepts the express operation in the next cycle, or one cycle later after aborting the
+       preemptable operation in rounds; while an express operation holds the rounds stage the choice is
+       made again from newer samples, and the lane accepts nothing else
+   * - a+1
      - header release registered at the FIFO controller
-   * - g+6 or g+7
+   * - a+5 or a+6
      - first express beat valid at the MAC channel, decision of the sublayer
-   * - g+11
-     - earliest next acceptance, one operation time (10 cycles) after g+1
+   * - a+10
+     - earliest next acceptance, one operation time (10 cycles) after a
 
-An aborted operation is taken back and only adds to the bytes not produced. No operation of the frame is
-accepted between g and the sublayer's decision, so the remaining count at the gate is the count the
-sublayer meets, and the condition needs no margin. The bytes out only grow over the same window. A count
-of the bytes left by the MAC channel would need the 16-byte margin of its eight unseen beats, and would
-still miss the frame whose MAC channel is far behind the lane.
+Between s and a the counts can change as follows:
+
+- ``preemptable_remaining`` falls by 16 when the lane accepts an operation of the frame, and
+  ``preemptable_started`` rises when it accepts the frame's first. The lane accepts at most one operation
+  in two cycles, so at most one operation of the frame that the sample does not count is accepted, in s or
+  s+1. It is still in its rounds
+  when the express operation reaches the lane, because an operation takes 10 cycles, and the express
+  frame's first DATA operation aborts it. The aborted operation is taken back, so at a the count is the
+  sampled one again, and a frame sampled out of the lane is out of it again.
+- ``preemptable_remaining`` rises by 16 when an aborted operation is taken back, which only adds to the
+  bytes not produced.
+- ``preemptable_started`` falls and ``preemptable_closing`` rises in the same cycle, when the J0 operation
+  is accepted. All blocks are taken by then, so the gate is closed before and after. When the J0 operation
+  leaves the rounds stage, the gate opens one cycle later than the rule would allow.
+- ``pfrag_out`` grows by at most two bytes a cycle, which the sample understates. It restarts at every
+  express beat of the port, but it stays zero while an express frame is sent, and the port's next express
+  frame is chosen only after the previous one's ICV is written, tens of cycles after its first beat.
+
+No operation of the frame is accepted from a to the sublayer's decision either, so the sampled counts are
+the counts the sublayer meets, and the bounds need no margin. A count of the bytes left by the MAC channel
+would need the 16-byte margin of its eight unseen beats, and would still miss the frame whose MAC channel
+is far behind the lane.
+
+The gate stays open for one cycle after the rule stops holding, because the abort above takes back the
+very operation that closes the gate. Without the hold, an express operation chosen from a sample taken
+before the lane accepted an operation of the frame aborts that operation, and the next sample, which counts
+it, closes the gate. The express operation drops out of the choice, the aborted operation is accepted again
+one cycle before the gate reopens, and the lane repeats the pair without end, either with 48 to 63 data
+bytes left or on a frame's first operation. With the hold the express operation is chosen again in
+the cycle of the abort and accepted in the next. An express operation that first asks in the held cycle can
+still abort once and drop out. It then asks in every cycle and is chosen from the first sample after the
+operation is accepted again, which the hold covers.
+
+The bytes out also restart when the next frame's descriptor word is written. Until then they hold the
+previous frame's count, while the next frame may already be in the lane, and a sample can show that count
+for two cycles after the word. If the frame's first operation is done and its header reaches the MAC
+channel ahead of the express header, the sublayer meets a fragment of a few bytes and waits at the lane's
+stop point until the frame is resumed. The combinational gate had the same exposure in the cycle of the
+write. It needs the frame's header held behind the express header of its own port and the express
+operation held in the lane until the word is written, and no bench run aims at it.
 
 Resume bar
 ~~~~~~~~~~
@@ -477,6 +526,11 @@ frame's J0 operation is accepted or the sublayer returns to the preemptable fram
 the start of an express frame, a preemptable frame resumed under an active express frame never holds that
 express frame up.
 
+The bar reads the bytes out from a flop, one cycle later than the count, and ``express_active`` directly.
+It therefore takes effect three cycles after the sublayer's first express beat instead of two, which adds a
+cycle to the stretch before that beat in which the frame may resume anyway, and it is lifted a cycle later,
+which only holds the frame back.
+
 The sublayer is expected to decide at the first express beat. If it holds the express beat longer than
 the next lane acceptance and no express operation waits meanwhile, the frame may resume and fall under 64
 unproduced bytes before the sublayer decides.
@@ -484,8 +538,10 @@ unproduced bytes before the sublayer decides.
 Cost
 ~~~~
 
-The ECO adds no flop. The comparisons and the bar are inside ``mstx_sched_suspend``, whose inputs revision A
-already drives.
+The ECO adds the comparisons, the bar and 15 flops, three for each port (the rule's two samples and the
+sample of the bytes out), all inside ``mstx_sched_suspend``, whose inputs revision A already drives. The
+flops take ``core_clk`` and the scheduler's reset at the instance's boundary and need places on the clock
+leaves that are kept free beside the suspend gate.
 
 .. list-table:: Synthesis of ``mstx_sched_suspend`` (flow synthesis, digit 16)
    :header-rows: 1
@@ -495,15 +551,15 @@ already drives.
      - revision B
    * - cells
      - 11 (a tie cell and ten buffers)
-     - 89
-   * - flops
+     - 110
+   * - of which flops
      - 0
-     - 0
+     - 15
 
-The whole design maps to 67,603 cells without the hook's new inputs, 68,387 with them and 68,072 with the
-ECO, each with 15,285 flops and 253 clock gates. The scheduler is the same RTL in the last two, so the
-mapping of unchanged logic moves by a few hundred cells from one run to the next, and the hook's own cost
-(five 11-bit subtractions in the scheduler) is not visible in these totals.
+The whole design maps to 70,731 cells in revision A and 70,776 in revision B, with 15,330 and 15,345 flops
+and 253 clock gates each. The rest of the netlist is the same RTL, so the mapping of unchanged logic moves by
+a few dozen cells from one run to the next, and the hook's own cost (five 11-bit subtractions in the
+scheduler) is not visible in these totals.
 
 An express frame also waits while the port's MAC channel is still sending the stream's previous preemptable
 frame, because the lane's current frame has no bytes out until then. On port 0 the 384-byte hold-back of
@@ -546,6 +602,12 @@ for timing. Only the nets whose pins changed are routed again, and the stage sto
 changed or if more than 200 cells were added or moved. On a placed trial database of revision A the stage
 removed 20 cells (a tie cell and a buffer for each output), added 89 and moved none, and 204 nets were
 touched.
+
+That trial had the combinational gate. The stage joins every new pin to the net that revision A connects at
+the boundary, which for the clock pins of the 15 flops is ``core_clk`` at the port, ahead of the tree, and
+the placement then pulls the flops toward the clock pins of that net. It swaps in no scan flop either. The
+stage must take the flops to a clock leaf beside the gate, and put them on a scan chain or list them as
+unscanned, before it can take the registered gate.
 
 Clocks, modes and resets
 ------------------------
