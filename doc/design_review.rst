@@ -251,17 +251,24 @@ Bench runs are named by their plusargs; the testbench is ``tb/mstx_tb.sv``.
        aborts it, the count rises again, the gate closes, the op is accepted again, and the lane loops between
        the two without end.
      - high
-     - Open for revision B. The gate must count an op in the cycle it is accepted, or an express choice made
-       with the gate open must hold until accepted (62 + 16 = 78 bytes still remain). Listed in
-       ``signoff/pending``.
+     - Fixed in revision B's patch. The loop needs a gate that reads the remaining count a cycle late. The
+       combinational gate drops an express choice made in a cycle of acceptance, and a directed sweep of
+       express arrivals around that op (not in the bench) showed no loop on it. The registered gate of R4-4
+       without a hold looped there (accept and abort every five cycles with 48 data bytes left). The gate
+       now stays open one cycle past its sample, so the express op is chosen again after aborting the op
+       and is accepted next; the sweep passes. The derivation is in the specification's margin.
      - to add: revision B bench case with 48 to 63 data bytes left when the express block arrives
    * - R4-2
      - Revision B: a preemptable frame counts as started while its first DATA op is still in rounds, so behind
        a long previous frame of the port (port 1: up to 1,614 bytes, about 17,200 cycles) the gate stays shut
        for an express frame that revision A would serve in 29 cycles.
      - medium
-     - Open for revision B, with R4-9: taking the frame as started at its header release would let the first
-       op be aborted without a suspension. Listed in ``signoff/pending``.
+     - Open. The change is outside the rule as specified, which counts a frame from the acceptance of its
+       first op, and outside the patch, since ``preemptable_started`` comes from the scheduler. Counting from
+       the header release would also be unsafe as worded: a first op that finishes in the cycle the express
+       op is accepted releases its header, so the frame would have to count from the last cycle in which the
+       express op can still abort it, which the suspend decision cannot see. The registered gate opens for a
+       first op accepted after its sample only. Listed in ``signoff/pending``.
      - revision B bench, ``test=express`` (express_latency from the offer, 1,035 cycles)
    * - R4-3
      - The express bound has no margin against a preemptable header of the same port that has just started:
@@ -276,10 +283,13 @@ Bench runs are named by their plusargs; the testbench is ``tb/mstx_tb.sv``.
        counts, up to 1.3 mm away) are neither placed nor buffered for the path that revision B makes live into
        the scheduler's choice.
      - medium
-     - Open for revision B: trial ECO on run t1 read -1.004 ns through the new cells after resizing them. A
-       registered gate (two flops, margin derived again for one cycle) or budgets on the gate's pins are the
-       candidates. Listed in ``signoff/pending``.
-     - revision B ECO trial on t1 (``flow/eco_revb.tcl``)
+     - Registered gate in revision B's patch: the rule and the bar's test of the bytes out are sampled into
+       15 flops (three a port), so every gate input ends at a flop inside the suspend decision and only flop
+       outputs reach the choice. The specification derives why samples one and two cycles old need no
+       margin. Not timed yet: the layout ECO stage joins the flops' clock pins to ``core_clk`` at the port
+       and swaps in no scan flop, and revision A has no routed database for it. The trial on t1
+       (-1.004 ns) had the combinational gate. Listed in ``signoff/pending``.
+     - revision B ECO trial on t1 (``flow/eco_revb.tcl``), to be repeated with the registered gate
    * - R4-5
      - Nothing in the flow stops a register with its own enable behind a hand-instantiated gate from getting a
        second, synthesized gate, and synthesized gates could keep their test pin tied low.
