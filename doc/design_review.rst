@@ -267,8 +267,9 @@ Bench runs are named by their plusargs; the testbench is ``tb/mstx_tb.sv``.
        first op, and outside the patch, since ``preemptable_started`` comes from the scheduler. Counting from
        the header release would also be unsafe as worded: a first op that finishes in the cycle the express
        op is accepted releases its header, so the frame would have to count from the last cycle in which the
-       express op can still abort it, which the suspend decision cannot see. The registered gate opens for a
-       first op accepted after its sample only. Listed in ``signoff/pending``.
+       express op can still abort it, which the suspend decision cannot see. With the registered gate an
+       express op can still abort a first op accepted in the one or two cycles that its sample does not
+       see, and no later one. Listed in ``signoff/pending``.
      - revision B bench, ``test=express`` (express_latency from the offer, 1,035 cycles)
    * - R4-3
      - The express bound has no margin against a preemptable header of the same port that has just started:

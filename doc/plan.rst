@@ -589,6 +589,9 @@ It checks that blocks complete in order and exactly once, that J0 completes afte
 that the in-flight count matches the lane, and that a header is released once and only with its frame's
 first block in the lane or done. Both models run in a few seconds.
 
+Neither model has the gate's flops. The preemption model applies the rule in one step, and the lane model,
+whose rounds are shortened, has no gate, so the timing of the samples rests on the margin above.
+
 Layout ECO
 ~~~~~~~~~~
 
