@@ -79,8 +79,9 @@ gate closed and no abort::
 The scheduler leaves the cycle after every accept empty, so the express choice made in the accept cycle is
 dropped and made again one cycle later on the updated count. With a combinational gate, every choice that
 the lane uses was made on a count that includes the operation in the rounds, and an express operation that
-aborts one is accepted in the next cycle. The loop of R4-1 does not occur on this RTL. The finding stays open in the review record until its owner decides. The
-windows stay in the bench so that any change to the gate is run through them.
+aborts one is accepted in the next cycle. The loop of R4-1 does not occur on this RTL. R4-1 is still
+listed as open in the review record, and the windows stay in the bench so that any change to the gate is
+run through them.
 
 The watchdog was seen to fail on a gate that counts one cycle late. We replaced the suspend decision in a
 scratch copy with the rule of the specification registered by one flop. All 10 windows then loop and are
@@ -135,7 +136,7 @@ Runs
      - result
    * - ``make revb-sources``
      - both patches apply, no fuzz, offset or reject
-   * - ``signoff run signoff/mstx_revb.toml -j 2 --only lock,design,bench --out build/signoff-c2``
+   * - ``signoff run signoff/mstx_revb.toml -j 2 --only lock,design,bench --out build/signoff-c3``
      - lock 1 of 1, design 14 of 14, bench 16 of 16, ``bench_express_latency_allowed=30``
    * - ``signoff run signoff/mstx_revb.toml -j 2 --only coverage,mutants --out build/signoff-c2cm``
      - coverage 3 of 3 (lines 99.76%, branches 99.27%), mutants 100%, control 19 of 20 (the equivalent
@@ -151,8 +152,10 @@ The run list of the patched bench has rows REVB-9 and REVB-10 for the two groups
 Not checked
 -----------
 
-- R4-1 was not reproduced, so its cases pass on the RTL they were written against. They have not been
-  seen to fail on revision B itself, only on the scratch gate above.
+- R4-1 was not reproduced. Its cases pass on the current revision B and have been seen to fail only on
+  the scratch gate above.
+- Coverage and mutants ran on the patch before its last change, which touched a comment of the generator
+  and no vector.
 - The windows are placed from the lane's schedule on an idle engine, which the probe measured (block 8
   about 100 cycles after the first beat). A change that moves that schedule by more than a few operation
   times would move the windows off the condition. The GATE lines show whether both outcomes still occur.
