@@ -309,8 +309,9 @@ Bench runs are named by their plusargs; the testbench is ``tb/mstx_tb.sv``.
      - The plan keeps leaves of six sinks and a density cap in the context channel for revision B's two flops,
        while revision B adds none.
      - low
-     - Leaves of six stay, since leaves of eight gained nothing (run B, ``runs/clock_tree.rst``); the text
-       says revision B adds no flop.
+     - Leaves of six stay, since leaves of eight gained nothing (run B, ``runs/clock_tree.rst``). Revision B
+       now registers its gate and adds fifteen flops, three for each port, which the leaves of six keep room
+       for.
      - clock tree runs
    * - R4-8
      - The reset budget takes the clock spread of run c2 (0.83 ns), where run g4 showed 1.14 ns; the budget is

@@ -198,18 +198,20 @@ in such a case.
 
 Both revisions ship, each with its own layout and views. The split of the rule awaits the acceptance of the
 MAC merge owner, and revision B is the one to take if it is accepted, revision A otherwise. Both are free of
-deadlock in the protocol model, and revision B relies on the progress rule. Revision B has three open review
-findings: an operation accepted in the cycle the gate opens can be aborted and accepted again without end
-(R4-1), a frame counts as started while its first operation is still in rounds, which keeps the gate shut
-behind the port's previous preemptable frame for up to about 17,200 cycles on port 1 (R4-2), and the gate's
-paths missed by 1.004 ns in the trial ECO at placement parasitics (R4-4).
+deadlock in the protocol model, and revision B relies on the progress rule. Revision B registers its gate,
+with a one-cycle hold so that an operation accepted as the gate opens is not aborted and accepted again
+(review findings R4-1 and R4-4). A frame counts as started while its first operation is still in rounds, so
+an express frame can wait behind the port's previous preemptable frame (R4-2: 2,186 to 2,194 cycles from the
+offer in the bench case on port 1, where revision A takes 27). That follows the rule as specified and is not
+changed.
 
 Revision A is what ``make`` builds from the RTL. Revision B is a patch to the suspend decision alone, with a
 patch of its own to the testbench, applied to a copy of the sources. It is synthesized by the same flow, and a
 functional ECO replaces the suspend decision's cells in revision A's final database. No other cell moves, and
-macros, pins, supply grid, clock tree and scan order stay as in revision A. The decision grows from 11 to 89
-cells and adds no flop, and a trial of the ECO on a placed database of revision A added 89 cells, removed 20
-and moved none. The make targets are ``revb-sources``, ``revb-synth``, ``revb-eco`` and ``revb-views``, and
+macros, pins, supply grid, clock tree and scan order stay as in revision A. The decision grows from 11 to 75
+cells, 15 of them flops (run m3's synthesis). An earlier trial of the ECO, on a placed database of revision A
+and with the combinational gate, added 89 cells, removed 20 and moved none; the stage does not yet place the
+new flops on clock leaves or stitch them into the scan chains. The make targets are ``revb-sources``, ``revb-synth``, ``revb-eco`` and ``revb-views``, and
 they build into ``build/mstx_revb/``.
 
 Express latency
@@ -341,13 +343,11 @@ row                                              figure
 ``mstx:antenna``                                 run s3: one net at a ratio of 202.8 against 200
 ``mstx_revb:goals:bench_max_express_latency``    the locked limit counts from the offer, revision B's bound from
                                                  the allowed suspension (testbench: 1,035 and 30 cycles)
-``revb_gate_loop``                               review finding R4-1, not fixed
-``revb_started_in_rounds``                       review finding R4-2, not fixed
-``revb_gate_timing``                             review finding R4-4, -1.004 ns through the new cells in the
-                                                 trial ECO at placement parasitics
+``revb_started_in_rounds``                       review finding R4-2, not changed: 2,186 to 2,194 cycles from
+                                                 the offer behind a long frame, the rule as specified met
+``revb_gate_timing``                             review finding R4-4: the gate is registered, not yet timed in a
+                                                 layout
 ``clock_tree_targets``                           mean insertion and spread at slow not met
-``floorplan_check``                              starting utilization 51.1% and 14 lane registers outside the
-                                                 SA channel on the current RTL and flow
 ``eco_routing``                                  the ECO stage's router does not finish on a routed database
 ===============================================  ==============================================================
 

@@ -551,13 +551,13 @@ leaves that are kept free beside the suspend gate.
      - revision B
    * - cells
      - 11 (a tie cell and ten buffers)
-     - 110
+     - 75
    * - of which flops
      - 0
      - 15
 
-The whole design maps to 70,731 cells in revision A and 70,776 in revision B, with 15,330 and 15,345 flops
-and 253 clock gates each. The rest of the netlist is the same RTL, so the mapping of unchanged logic moves by
+The whole design maps to 59,947 cells in revision A and 60,025 in revision B (run m3), with 15,330 and 15,345
+flops and 253 clock gates each. The rest of the netlist is the same RTL, so the mapping of unchanged logic moves by
 a few dozen cells from one run to the next, and the hook's own cost (five 11-bit subtractions in the
 scheduler) is not visible in these totals.
 
@@ -777,7 +777,7 @@ six sinks at most and 50 um across. Liberty limits every pin of the kit to a fan
 too, and the builder can leave a buffer driving more where a gated branch's registers lie close together,
 so every clock net of more than eight loads is then split into groups of eight, one buffer each. Leaves of
 eight gained nothing in a trial, and six keep room beside the suspend decision, which the floorplan check
-measures after the tree (revision B itself adds no flop).
+measures after the tree (revision B adds fifteen flops there, three for each port).
 
 We aim at a mean insertion of at most 2.0 ns and a spread of register arrivals of at most 0.35 ns within
 each clock at the slow corner. The spread is taken from the stage budget: a launch register that sees its

@@ -60,11 +60,38 @@ that trial passed (frozen 9 of 9, equiv 15,329 registers). The worst setup path 
 -1.004 ns at placement parasitics after resizing them (review R4-4). No routed revision A database of the
 current RTL existed for the stage's routing part.
 
+Registered gate
+---------------
+
+For R4-4 the gate is now registered: each port samples the rule one and two cycles back and whether its
+bytes-out count was above zero one cycle back, 15 flops in all, and suspension is allowed when either sample
+allows it. Registered without the hold, the gate loops as R4-1 describes (accept and abort every 5 cycles with
+48 data bytes left, a gap in valid at byte 668 of frame 118); with the hold the accept and abort windows of
+``runs/revb_bench.rst`` pass. On the combinational gate the loop did not form, because the scheduler drops
+the choice made in the cycle after an accept. The specification's revision B section derives why a sample
+one or two cycles old needs no more margin.
+
+``signoff run signoff/mstx_revb.toml -D revb=build/m3_revb -D reva=build/m3 --only
+lock,design,bench,coverage,mutants -j 2`` on the patched copy of commit 5a355e9 (run m3's sources)::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 255 s
+    PASS  coverage     3 of 3 items passed, 272 s
+    PASS  mutants      2 of 2 items passed, 977 s
+    figures: ... bench_express_latency=1036 bench_express_latency_allowed=29
+
+Each accept and abort window still shows both outcomes (port 2: 19 express offers served within 32 cycles,
+13 after the frame; port 0: 21 and 11), so the windows still reach the condition. The flow's synthesis
+(``make revb-synth``, &nf mapper) gives the suspend decision 75 cells, 15 of them flops, and the whole design
+60,025 cells against revision A's 59,947.
+
 Open
 ----
 
-Review findings R4-1 (an accept and abort loop of the lane with 48 to 63 data bytes left), R4-2 (a first
-op in rounds counts as started) and R4-4 (timing of the gate's paths) are not fixed (``signoff/pending``).
+R4-2 (a first op in rounds counts as started) follows the rule as specified and is not changed. R4-4 is
+fixed in the RTL but not timed in a layout: the layout ECO has not run on a routed database, and
+``flow/eco_revb.tcl`` does not yet put new flops on clock leaves or into the scan chains
+(``signoff/pending``).
 The check for a fragment shorter than 64 bytes and the dry-channel check of the MAC merge model were not
 seen to fail.
 
