@@ -30,10 +30,14 @@ global_route -congestion_iterations 60 -congestion_report_file $build/global_rou
 # capacitance are repaired on the router's lengths, then setup. The repairs do not keep the router's
 # incremental state: in run m1 its edge usage overflowed during the setup repair (GRT-0228, usage 65483 on
 # one edge, the sign of a count below zero), so the whole design is routed again after them, which takes
-# about two minutes.
+# about two minutes. Setup repair here only sizes, swaps and clones: in run m3 its buffering left a chain of
+# twelve sg13g2_buf_1 within 40 um on a MAC ready path (1.45 ns), which read -0.307 ns once routed again. Hold
+# is repaired on the router's lengths too, since the clock nets' routed delays moved hold by up to 0.3 ns
+# against the tree stage's estimate (m3: -0.289 ns at fast).
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_utilization 80
+repair_timing -setup -setup_margin 0.0 -max_utilization 80 -skip_buffering
+repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement
 global_route -congestion_iterations 60 -congestion_report_file $build/global_route_repaired.rpt -verbose
 
