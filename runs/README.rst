@@ -6,7 +6,7 @@ placement parasitics for placement runs, propagated clocks and placement parasit
 the router's lengths for global route runs, and extracted parasitics once routed. Setup is at the slow
 corner, hold at the fast corner. Cells are placed instances (fill excluded). Runs c1 to s2 and fp0 to
 fp7 use the RTL of commit 8fbdd03; t1 the last revision without the output unit's follow-ups, m1, b1 to b5
-and k1 to k5 the RTL of commit 0448541, m2 and m2k that of commit 2c8dde2 (output FIFO turns).
+and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (output FIFO turns).
 
 .. list-table::
    :header-rows: 1
@@ -503,12 +503,32 @@ and k1 to k5 the RTL of commit 0448541, m2 and m2k that of commit 2c8dde2 (outpu
      - routing check 95 spacing markers and 47 shorts, DRC 59, LVS 18 shorts, one antenna net
      - not read
      - not read
+   * - m3
+     - RTL of commit 2c8dde2, &nf mapper, lane registers held in the SA channel (commit 56d4bd9), eight threads from an empty folder
+     - global route
+     - -0.307
+     - -1.154
+     - -0.289
+     - 0
+     - not run
+     - 84,145
+     - 1,874,422
+   * - m3 (second global route)
+     - m3's tree database, global route stage repairing setup without buffering and hold on routed lengths
+     - global route
+     - -0.384
+     - -1.203
+     - -0.269
+     - 0
+     - not run
+     - 84,582
+     - 1,882,008
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g4, m1 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, the ECO stage and its probes),
+``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, the ECO stage and its probes),
 ``signoff.rst`` (whole sign-off runs), ``revision_b.rst`` (revision B's patches, bench and ECO trial).
 
 ``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make

@@ -170,3 +170,36 @@ is 1,084,071 of 2,673,309 (40.6%, m1 36.2%), and every macro channel stays withi
 0.519 ns for trial k3 at the tree stage's placement parasitics on m1's placement, so the copies' gain at
 the tree stage is not seen at global route. Whether m2's overflow would come back in a run from an empty
 folder with the copies was not tried.
+
+Run m3
+------
+
+Run m3 is ``make global-route`` at eight threads from an empty folder with the RTL of commit 2c8dde2, the
+&nf mapper and the lane registers held between the SA macro ends (commit 56d4bd9). The floorplan check
+passes on its placed database (starting utilization 50.0%, 2 lane registers moved back, 0 outside), and
+placement ends at +0.054 ns. Its first global route (``global_route/m3_first_global_route.rpt``) had no
+overflow but read::
+
+    setup, slow           worst slack  -0.307 ns  TNS    -1.154 ns
+    hold, slow            worst slack  -0.355 ns  TNS    -3.841 ns
+    hold, fast            worst slack  -0.289 ns  TNS   -13.126 ns
+
+The setup repair on the router's lengths had reported +0.001 ns, but it had strung twelve ``sg13g2_buf_1``
+(``rebuffer43323`` to ``rebuffer43334``) within about 40 um on the path from ``mac0_p_ready`` into a FIFO
+controller's ``reserved`` register (``global_route/m3_first_chain.txt``): 1.45 ns of buffers, and -0.307 ns
+once the design was routed again. Hold had last been repaired at the tree stage on placement parasitics, and
+the routed clock nets moved it by up to 0.3 ns. The stage now repairs setup on the routed lengths without
+buffering (sizing, pin swaps and cloning) and repairs hold there too, with the tree stage's margin of
+0.05 ns. The second global route (commit of the stage change, ``global_route/m3_global_route.rpt``)::
+
+    setup, slow           worst slack  -0.384 ns  TNS    -1.203 ns
+    hold, slow            worst slack  -0.113 ns  TNS    -0.113 ns
+    hold, fast            worst slack  -0.269 ns  TNS    -3.183 ns
+    core_clk              15127 registers, clock arrival 2.511 to 3.472 ns, mean 2.775 ns
+
+Hold at the fast corner fell from -13.1 to -3.2 ns of TNS with 486 more hold buffers (1,539). The worst
+setup path (``global_route/m3_worst_setup.txt``, ``ct_stream[0]`` to ``u_aes.op_hold``) has 0.60 ns of clock
+skew against it (launch 3.248 ns, capture 2.646 ns); the worst hold path (``u_aes.round_key_sa[3]`` to
+``hk_sa[2]``) is a short path between branches of the tree. Both come from the tree's spread of 0.96 ns, the
+open clock tree target. Every macro channel stays within 90% of its tracks, the worst cut at 86.9% on Metal4
+in the corridor to the notch (``global_route/m3_channels.txt``; m2k 74.7%).

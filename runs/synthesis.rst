@@ -90,3 +90,49 @@ restart, revision B hook) synthesizes to 69,717 cells (run m1, ``make synth``), 
 macros, 15,330 flops and 253 clock gates from synthesis, none of them clocked by another. Against commit
 8fbdd03 that is 3,005 cells (4.5%) and 2% of area more, most of it in the output unit (about 2,250 cells of
 next-state logic for its registered turns and requests) and the front end's express header buffer.
+
+Mapper
+------
+
+After the output FIFO change (commit 2c8dde2) the flat netlist held 1,252,300 um2 of standard cells, 51.1% of
+the outline fixed at the freeze, and the floorplan check failed its one-point allowance. The mapping step was
+tried with four ABC scripts on that RTL, each a whole ``flow/synth.tcl`` run at digit 16 (the ABC figures are
+its own, after ``stime -p``, with no wire load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - gates
+     - logic area (um2)
+     - ABC delay (ns)
+     - whole netlist (um2, macros included)
+   * - ``dch``, ``map -B 0.9``, sizing (the script until then)
+     - 55,107
+     - 493,199
+     - 13.79
+     - 1,786,936
+   * - ``dc2`` ahead of that
+     - 55,242
+     - 494,433
+     - 8.25
+     - 1,788,169
+   * - ``map -a`` in place of the delay map
+     - 53,152
+     - 482,553
+     - 11.36
+     - stopped: ABC left buffers
+   * - ``&fraig -x``, ``dc2``, ``&dch -f``, ``&nf``, sizing
+     - 43,908
+     - 456,333
+     - 8.14
+     - 1,750,070
+   * - ``&st``, ``&dch``, ``&nf``, sizing
+     - 44,334
+     - 454,740
+     - 7.37
+     - 1,748,476
+
+The last is now the flow's script (``flow/abc.script``). It gives 59,947 cells with the macros (``make synth``,
+run m3) and 50.0% at the floorplan, and run m3 placed with +0.054 ns of setup at placement parasitics.
+The three middle rows were not carried past synthesis.

@@ -22,11 +22,10 @@ was seen to fail.
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest sign-off run,
 s3, judged run m1's route stage database (RTL of commit 0448541, floorplan fp6) without the ECO stage,
 which could not route on it, and ended SIGNOFF OPEN (every failing check is on the pending list). The figures below name their runs. The RTL has
-changed once since (output FIFO turns, below), so s3 is of the RTL before that change. Run m2 of the
-current RTL and flow stopped at global route, and m2k, its placement with the clock gates copied, is the
-newest global route (setup -0.306 ns). CI ran in clean clones of commits 800cd44 and 57b2e2a: 5 of its 6 steps
-passed in each, and the floorplan check failed on the same two rules (listed under Open); the commits after
-57b2e2a change records and this file only.
+changed once since (output FIFO turns, below), so s3 is of the RTL before that change. Run m3 builds the
+current RTL and flow from an empty folder: its second global route reads -0.384 ns of setup (TNS -1.2 ns)
+and -0.269 ns of hold at fast, without overflow, and its detailed route is running. CI passed all six steps
+in a clean clone of commit 56d4bd9.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -83,16 +82,16 @@ the ECO routing of revision A is not working yet. Three review findings on it ar
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | s3: -2.214 ns at slow (654 endpoints, TNS -219.7 ns), no repair after detailed route; m2k (current RTL and flow) at global route: -0.306 ns (TNS -1.3 ns) | s3 (`runs/signoff.rst`), m2k (`runs/global_route.rst`) |
-| hold | 50 ps, slow and fast | s3: -0.135 ns at slow (13 endpoints), -0.122 ns at fast (106 endpoints); m2k at global route: -0.140 ns at fast, 969 hold buffers | s3, m2k |
+| core clock | 7.5 ns at slow | s3: -2.214 ns at slow (654 endpoints, TNS -219.7 ns), no repair after detailed route; m3 (current RTL and flow) at global route: -0.384 ns (TNS -1.2 ns) | s3 (`runs/signoff.rst`), m3 (`runs/global_route.rst`) |
+| hold | 50 ps, slow and fast | s3: -0.135 ns at slow (13 endpoints), -0.122 ns at fast (106 endpoints); m3 at global route: -0.269 ns at fast (TNS -3.2 ns), -0.113 ns at slow, 1,539 hold buffers | s3, m3 |
 | clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m1 extracted: mean 2.652 ns, spread 0.662 ns; k3 at the tree stage: 2.655 ns and 0.519 ns; m2k at global route: 2.860 ns and 0.786 ns; s3: 7 clock pins over 150 ps at typical (worst 229.8 ps); not met | m1, k3 (`runs/clock_tree.rst`), s3 |
-| macro channels after global route | at most 90% of tracks | m2k: worst cut 74.7% (corridor to the notch, Metal4); m1: 79.7% | m2k, m1 |
+| macro channels after global route | at most 90% of tracks | m3: worst cut 86.9% (corridor to the notch, Metal4); m2k: 74.7% | m3, m2k |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
 | express latency | at most 32 cycles | 32 worst (R3-4 under load), 29 over the R2-6 sweep | bench, test=express |
-| revision B express latency | at most 32 cycles from the cycle suspension is allowed | 30 (`express_latency_allowed`); 1,035 from the offer behind port 0's hold-back (the locked goal counts from the offer, pending) | revision B bench |
+| revision B express latency | at most 32 cycles from the cycle suspension is allowed | 29 (`express_latency_allowed`); 1,036 from the offer behind port 0's hold-back (the locked goal counts from the offer, pending) | revision B bench on m3's sources |
 | size | about 31,000 placed cells (planned) | 69,700 synthesized, 93,525 at global route placed: the plan is corrected, see the record | m1, `runs/synthesis.rst` |
-| utilization | 50% at the first floorplan | 49.8% at the freeze, 50.8% with the revised RTL in the same outline, 60.8% placed (m1), 61.4% (b4) | m1, b4 |
+| utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops | m1, floorplan check |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
 | routing, DRC, LVS, antennas, IR | clean; 3% per rail | s3: routing check 95 spacing markers and 47 shorts, DRC 59 markers (M2.b 53, M3.b 6; density not checked), LVS 18 shorts, one antenna net (ratio 202.8), IR passes | s3 (`runs/signoff.rst`) |
@@ -108,22 +107,19 @@ Open:
   only the 179 nets with markers gave 5,718 (probe e3, `runs/route.rst`). Until this works there is no
   incremental ECO, so neither the closing repairs after detailed route nor revision B's layout ECO can run.
 - m2's global route ended with three overflowing edges on one net at the west end of the context store's
-  channel (GRT-0116), so the stage stopped; m2k, the same placement with the clock gates copied, routed
-  without overflow.
-- The floorplan check fails on the current RTL and flow (CI, commit 800cd44): the starting utilization is
-  51.1% against 50% within one point, because the output FIFO change added 10,000 um2 of cells to the
-  outline fixed at the freeze, and 14 of the lane's 512 state and key registers are placed outside the SA
-  channel since the fanout buffering by gain. Both stay as listed misses.
+  channel (GRT-0116), so the stage stopped; m2k, the same placement with the clock gates copied, and m3,
+  the current flow from an empty folder, routed without overflow.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met; with gate copies the free registers'
   own tree (1,225 registers, seven or eight levels) sets the spread, and 0.5 ns of the mean is the clock
   port's wire to the root.
 - `make signoff` from an empty build folder has not been run on the current RTL; its time is not yet
   measured.
-- Revision B: review findings R4-1 (an accept/abort loop of the lane with 48 to 63 data bytes left), R4-2
-  (a first op in rounds counts as started, so an express frame can wait behind the port's previous
-  preemptable frame) and R4-4 (the gate's paths have no timing endpoint in revision A; trial -1.0 ns) are
-  not fixed. The locked goal on express latency counts from the offer, which the specification does not do
-  for revision B.
+- Revision B: the gate is now registered, with a one-cycle hold against the accept and abort loop of
+  review finding R4-1 (R4-4 fixed in the RTL, not yet timed in a layout). R4-2 (a first op in rounds counts as
+  started, so an express frame waits behind the port's previous preemptable frame: 2,186 to 2,194 cycles
+  from the offer in the bench case) follows the rule as specified and is not changed. The layout ECO stage
+  does not yet put the gate's 15 new flops on clock leaves or into scan chains. The locked goal on express
+  latency counts from the offer, which the specification does not do for revision B.
 - A control mutant survives: `available_open` stuck at 1 in port 0's preemptable channel. The read count
   cannot pass the written frontier, so the compare is always true in operation and no test can kill it;
   signoff's equivalence proof of mutants does not settle it, and no proof of our own was written.
