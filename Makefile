@@ -13,7 +13,7 @@ export CORE_PERIOD_NS := 7.5
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth units floorplan place cts global-route route views signoff check-floorplan ci-place clean FORCE
+.PHONY: synth units floorplan place cts global-route route views port-arcs signoff check-floorplan ci-place clean FORCE
 
 # CONTENT STAMPS
 # A stage depends on a checksum of its scripts and sources, rewritten only when their content changes, so a
@@ -149,6 +149,12 @@ $(BUILD)/views/mstx_fast.lib: $(BUILD)/views/mstx_typ.lib
 $(BUILD)/final.gds: $(BUILD)/views/mstx.spef $(STAMPS)/gds.sum
 	@date +"%T $@"
 	sh flow/stream_gds.sh $(BUILD)/views/mstx.def $@
+
+# The models' port arcs against the functional SDC's port budgets. ARRIVALS gives each clock's mean register
+# arrival of the run, for all corners (core_clk=2.527) or for one (fast:core_clk=1.168). The views are not
+# rebuilt, so that a kept or read-only build folder can be checked.
+port-arcs:
+	python3 scripts/port_arcs.py $(BUILD)/views $(addprefix --arrival=,$(ARRIVALS))
 
 # SIGN-OFF
 # Rebuilds what changed in both revisions, up to the hand-off views, then runs signoff and the project's
