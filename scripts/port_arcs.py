@@ -647,18 +647,18 @@ class Constraints:
 # write_timing_model leaves out the clock uncertainty and the derates, so the uncertainty U is taken from the
 # SDC here and the derates are not applied on either side.
 #
-#   input setup   A + D(max) + S + U(setup) <= T
-#   input hold    A + D(min) - H - U(hold) >= 0
-#   output max    C(max) + D(max) + U(setup) <= T + A
-#   output min    C(min) - D(min) - U(hold) >= A
-def slack(side, arc_value, delay, period, arrival, uncertainty):
+#   input setup   S <= T - U(setup) - A - D(max)
+#   input hold    H <= A + D(min) - U(hold)
+#   output max    C <= T + A - D(max) - U(setup)
+#   output min    C >= A + U(hold) - D(min)
+def limit(side, delay, period, arrival, uncertainty):
     if side == "setup":
-        return period - arrival - delay - arc_value - uncertainty
+        return period - uncertainty - arrival - delay
     if side == "hold":
-        return arrival + delay - arc_value - uncertainty
+        return arrival + delay - uncertainty
     if side == "max":
-        return period + arrival - delay - uncertainty - arc_value
-    return arc_value - delay - uncertainty - arrival
+        return period + arrival - delay - uncertainty
+    return arrival + uncertainty - delay
 
 
 def arrivals_from(entries, clocks):
@@ -710,8 +710,9 @@ def compare(models, constraints, arrivals):
                     edges = [value for arc in arcs for value in (arc.rise, arc.fall) if value is not None]
                     value = min(edges) if side == "min" else max(edges)
                     uncertainty = constraints.uncertainty.get((budget.clock, "hold" if side in ("hold", "min") else "setup"), 0.0)
-                    margin = slack(side, value, budget.delays[bound], clock["period"], arrival, uncertainty)
-                    rows.append((corner, budget.interface, budget.clock, port, side, value, budget.delays[bound], margin))
+                    allowed = limit(side, budget.delays[bound], clock["period"], arrival, uncertainty)
+                    margin = value - allowed if side == "min" else allowed - value
+                    rows.append((corner, budget.interface, budget.clock, port, side, value, allowed, margin))
 
         # Ports that the model times but the SDC does not budget.
         budgeted = set(constraints.inputs) | set(constraints.outputs)
@@ -733,7 +734,7 @@ def compare(models, constraints, arrivals):
 def worst(rows):
     found = {}
     for row in rows:
-        corner, interface, clock, port, side, value, delay, margin = row
+        corner, interface, clock, port, side, value, allowed, margin = row
         key = (corner, interface, clock, side)
         if key not in found or margin < found[key][-1]:
             found[key] = row
@@ -741,6 +742,10 @@ def worst(rows):
 
 
 # REPORT
+def bound(side, allowed):
+    return f"{'>=' if side == 'min' else '<='} {allowed:6.3f}"
+
+
 def bus_names(ports, model):
     names = []
     for port in sorted(ports, key=list(model.directions).index):
@@ -779,7 +784,7 @@ def report(models, constraints, arrivals, rows, problems, unloaded, every_port, 
           f"not in the model: {', '.join(f'{side} {kind} {value}' for (side, kind), value in sorted(constraints.derates.items())) or 'none'}",
           file=out)
     print(file=out)
-    header = f"{'corner':6s} {'interface':40s} {'clock':8s} {'check':12s} {'worst port':16s} {'arc':>7s} {'delay':>6s} {'slack':>7s}"
+    header = f"{'corner':6s} {'interface':40s} {'clock':8s} {'check':12s} {'worst port':16s} {'arc':>7s} {'allows':>9s} {'slack':>7s}"
     print(header, file=out)
     print("-" * len(header), file=out)
     order = {}
@@ -787,9 +792,9 @@ def report(models, constraints, arrivals, rows, problems, unloaded, every_port, 
         order.setdefault((interface, clock), len(order))
     for key, row in sorted(worst(rows).items(), key=lambda item: (CORNERS.index(item[0][0]), order[item[0][1:3]],
                                                                     list(SIDE_NAMES).index(item[0][3]))):
-        corner, interface, clock, port, side, value, delay, margin = row
+        corner, interface, clock, port, side, value, allowed, margin = row
         flag = "" if margin >= 0 else "  BREAKS"
-        print(f"{corner:6s} {interface[:40]:40s} {clock:8s} {SIDE_NAMES[side]:12s} {port:16s} {value:7.3f} {delay:6.2f} {margin:7.3f}{flag}",
+        print(f"{corner:6s} {interface[:40]:40s} {clock:8s} {SIDE_NAMES[side]:12s} {port:16s} {value:7.3f} {bound(side, allowed)} {margin:7.3f}{flag}",
               file=out)
     print(file=out)
     for port, (value, section) in sorted(constraints.max_delay_ports.items()):
@@ -805,8 +810,8 @@ def report(models, constraints, arrivals, rows, problems, unloaded, every_port, 
     breaks = [row for row in rows if row[-1] < 0]
     print(f"{len(rows)} port checks over {len(models)} corners, {len(breaks)} break their budget, "
           f"{len(problems)} ports or arcs without a counterpart", file=out)
-    for corner, interface, clock, port, side, value, delay, margin in (rows if every_port else breaks):
-        print(f"{'BREAKS' if margin < 0 else 'meets':8s} {corner} {port} {SIDE_NAMES[side]} arc {value:.3f} delay {delay:.2f} slack {margin:.3f}", file=out)
+    for corner, interface, clock, port, side, value, allowed, margin in (rows if every_port else breaks):
+        print(f"{'BREAKS' if margin < 0 else 'meets':8s} {corner} {port} {SIDE_NAMES[side]} arc {value:.3f} allows {bound(side, allowed).strip()} slack {margin:.3f}", file=out)
     for problem in problems:
         print(f"MISMATCH {problem}", file=out)
 
