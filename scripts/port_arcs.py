@@ -145,13 +145,11 @@ class Model:
         if library.attributes.get("capacitive_load_unit") != ["1", "pF"]:
             raise Fail(f"{path}: capacitance unit is not 1 pF")
         self.path = path
-        self.name = library.args[0]
         self.templates = {template.args[0]: template.attributes.get("variable_1")
                           for template in library.children("lu_table_template")}
         self.directions = {}
         self.capacitances = {}
         self.arcs = {}
-        self.clock_pins = set()
         self.insertion = {}
         self.other_arcs = []
         pins = cells[0].children("pin")
@@ -164,8 +162,6 @@ class Model:
         name = pin.args[0]
         self.directions[name] = pin.attributes.get("direction")
         self.capacitances[name] = float(pin.attributes.get("capacitance", "0"))
-        if pin.attributes.get("clock") == "true":
-            self.clock_pins.add(name)
         arcs = self.arcs.setdefault(name, [])
         for timing in pin.children("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
