@@ -309,6 +309,12 @@ written in a session of its own, because with several corners loaded the fast mo
 clock-to-output. There is no model of ``shift``. The SDC files read the sign-off command's SDC helper for
 ``at_mean_arrival``, so a tool that reads them needs the installed ``signoff``.
 
+``make port-arcs`` compares each model's port arcs with the functional SDC's budgets, taking the clocks' mean
+register arrivals at each corner as inputs (``runs/port_arcs.rst``). The models carry no derate and no
+uncertainty, and each output has only its latest clock-to-output arc, so the minimum output check reads that
+arc and is optimistic. On run m1's views every arc meets its budget, the tightest by 0.144 ns (MAC ready
+setup at slow); with sign-off's 5% derates that margin may be gone, which was not checked.
+
 The newest views are run s3's: ``make views`` on run m1's route stage database (RTL of commit 0448541,
 revision A only), taken without the ECO stage, whose router did not finish on it. They are of the RTL before
 the output FIFO change, which alters no port and no register. Revision B has no views, because its layout

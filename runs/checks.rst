@@ -94,3 +94,7 @@ clock-pin slew at typical (150 ps) is judged by the sign-off's clocks check.
    * - ``flow/eco_revb.tcl`` (ECO size)
      - the size limit set to 50 on run t1's database
      - ``89 instances added or moved, more than 50``, stage stopped
+   * - ``scripts/port_arcs.py`` (``make port-arcs``, timing models against port budgets)
+     - run m1's views with the MAC ready inputs' maximum delay raised from 3.8 to 4.0 ns; the key port's
+       output delays removed
+     - ``BREAKS slow mac4_p_ready ... slack -0.056`` and three ``MISMATCH`` lines, exit 1 both times
