@@ -8,9 +8,7 @@ source $::env(FLOW)/timing.tcl
 source $::env(FLOW)/eco_wires.tcl
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $build/eco_before.spef
+extract_keeping_wires $build/eco_before.spef
 read_spef -corner slow $build/eco_before.spef
 read_spef -corner fast $build/eco_before.spef
 report_worst_slack -max -digits 3
@@ -153,8 +151,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   # pins' names, but not its pins' shapes.
   set touched [dict create]
   set default_rule 0
-  set extended [extended_nets]
-  puts "eco: [dict size $extended] nets with an extended point"
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -171,10 +167,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
     if {!$changed && [lsearch -exact -sorted $marked_nets $name] >= 0} { set changed 1 }
-    if {!$changed && [dict exists $extended $name]} {
-      set changed 1
-      reconnect $net
-    }
     if {$changed} {
       dict set touched $name 1
       set wire [$net getWire]
@@ -211,31 +203,39 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   # net that has guides, and its first three passes skip nets that have a wire, so the tracks assigned to
   # kept nets stay on top of their wires as shorts (ECO 4: 303,029 vertical track wires and 1,477,606
   # markers after the first pass). Kept nets therefore lose their guides, and only the touched nets are
-  # routed (probe of the ECO route in the run records: 24 vertical track wires for 8 touched nets).
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    $net clearGuides
-    incr cleared
-  }
+  # routed. The kept wires are the route stage's own, since extraction put them back (EXTRACTION WITH THE
+  # ROUTER'S WIRES in eco_wires.tcl).
+  set cleared [clear_kept_guides]
   puts "eco: guides taken off $cleared kept nets"
   check_wires $before $touched
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
+  route_touched $build/eco_drc.rpt
   # Saved before the antenna round, so that a stop in that round keeps the routed database.
   write_db $build/eco_drt.odb
+  set moved [rerouted $before [census] $touched]
+  puts "eco: after the router [dict size $touched] nets routed again, [llength $moved] other nets with a changed wire (first: [lrange $moved 0 9])"
   check_antennas -report_file $build/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     remove_fillers
+    set diodes [instance_names]
     # One iteration: with the detailed router's wires as its source, a second iteration fell back to wires
     # drawn from the global routes (ECO 3).
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
+    set repaired [diode_nets $diodes]
+    foreach name $repaired { dict set touched $name 1 }
+    puts "eco: [llength $repaired] nets with new diodes routed again, guides taken off [clear_kept_guides] nets with a wire"
+    route_touched $build/eco_drc.rpt
     check_antennas -report_file $build/eco_antenna.rpt
   }
   set moved [rerouted $before [census] $touched]
   puts "eco: [dict size $touched] nets routed again, [llength $moved] other nets with a changed wire (first: [lrange $moved 0 9])"
+
+  # TIMING AFTER ROUTING
+  extract_keeping_wires $build/eco_after.spef
+  read_spef -corner slow $build/eco_after.spef
+  read_spef -corner fast $build/eco_after.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  puts "eco: after routing setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 }
 
 global_connect

@@ -370,7 +370,6 @@ if {[dict size $resized] > 0} {
 # Nets whose pins changed or moved, and nets removed with revision A's cells. A resized cell keeps its place and its pins' names, but not its pins'
 # shapes.
 set touched [dict create]
-set extended [extended_nets]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -385,10 +384,6 @@ foreach net [$block getNets] {
         break
       }
     }
-  }
-  if {!$changed && [dict exists $extended $name]} {
-    set changed 1
-    reconnect $net
   }
   if {$changed} {
     dict set touched $name 1
@@ -418,29 +413,25 @@ if {$routed} {
       incr unwired
     }
   }
-  puts "eco_revb: $unwired nets without their wire after the global route, [dict size $extended] nets with an extended point"
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    $net clearGuides
-    incr cleared
-  }
-  puts "eco_revb: guides taken off $cleared kept nets"
+  puts "eco_revb: $unwired nets without their wire after the global route"
+  puts "eco_revb: guides taken off [clear_kept_guides] kept nets"
   set now [census]
   set changed [rerouted $before $now $touched]
   if {[llength $changed] > 0} {
     error "eco_revb: [llength $changed] kept nets with a changed wire before the router (first: [lrange $changed 0 4])"
   }
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $revb/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
+  route_touched $revb/eco_drc.rpt
   write_db $revb/eco_drt.odb
   check_antennas -report_file $revb/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     remove_fillers
+    set diodes [instance_names]
     # One iteration, as in the closing ECO: a second one fell back to wires drawn from the global routes.
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    detailed_route -output_drc $revb/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
+    set repaired [diode_nets $diodes]
+    foreach name $repaired { dict set touched $name 1 }
+    puts "eco_revb: [llength $repaired] nets with new diodes routed again, guides taken off [clear_kept_guides] nets with a wire"
+    route_touched $revb/eco_drc.rpt
     check_antennas -report_file $revb/eco_antenna.rpt
   }
 } else {
@@ -480,9 +471,7 @@ if {$routed} {
   if {[llength $changed] > 0} { error "eco_revb: kept nets with a changed wire (first: [lrange $changed 0 9])" }
 
   # TIMING AFTER ROUTING
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-  write_spef $revb/eco_after.spef
+  extract_keeping_wires $revb/eco_after.spef
   read_spef -corner slow $revb/eco_after.spef
   read_spef -corner fast $revb/eco_after.spef
   set path [through_new $new_names]
