@@ -2,7 +2,8 @@
 # Segments, vias and patches of a wire, each with its layer, wire type and rule. A segment carries the
 # extension of each end (-1 for the default), a via and a patch the point they sit on. The same pieces come
 # out of the detailed router's encoding (one path for each piece) and of the ordered encoding that
-# extraction leaves (paths with turns, junctions and terminal marks).
+# extraction leaves (paths with turns, junctions and terminal marks), except the patches, which the
+# ordered encoding drops.
 proc wire_pieces {wire} {
   set pieces {}
   set decoder [odb::dbWireDecoder]
@@ -39,11 +40,13 @@ proc wire_pieces {wire} {
       set here [list $x $y]
       set extension $ext
     } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      # A via is kept without the layer it was entered from, which the ordered encoding may reverse.
+      # A via is kept without the layer it was entered from, which the ordered encoding may reverse, and
+      # without a rule, which the router writes on the vias of a net with a non-default rule when it
+      # writes that net back (439 kept clock nets in the ECO round of run m1, shapes unchanged).
       if {$op == $odb::dbWireDecoder_VIA} {
-        lappend pieces [list via NULL $type $rule {*}$here [$decoder getVia]]
+        lappend pieces [list via NULL $type NULL {*}$here [$decoder getVia]]
       } else {
-        lappend pieces [list techvia NULL $type $rule {*}$here [$decoder getTechVia]]
+        lappend pieces [list techvia NULL $type NULL {*}$here [$decoder getTechVia]]
       }
       set layer [$decoder getLayer]
       set extension -1
@@ -187,8 +190,8 @@ proc diode_nets {before} {
 }
 
 # DETAILED ROUTE
-# Four passes: the first three cover the whole die (about 17 minutes each at four threads on run m1), the
-# later ones only the tiles around markers, and the touched nets are few.
+# Passes 0 to 4. On run m1 at four threads they took 18, 16, 12, 12 and 11 minutes after 18 minutes of
+# pin access, and the last one took the markers from 1,666 to 1,613.
 proc route_touched {report} {
   set ordered 0
   foreach net [[ord::get_db_block] getNets] {

@@ -442,3 +442,145 @@ The next attempt should route again only the extended nets that the reader fails
 DRT-1010 names, or those within reach of a touched net), or rewrite their wires without the extension.
 
 Run m1's route stage database therefore went to sign-off as it was (run s3, ``signoff.rst``).
+
+ECO routing probes
+------------------
+
+The ECO stage reads the routed database, extracts it, repairs, and then routes only the nets whose pins
+changed or moved. Its router stopped with DRT-1010 on nets it had not touched, or, once those were routed
+again too, ended its first pass with about 1.55 million markers. Both come from the extraction at the
+start of the stage, not from the router's handling of kept wires.
+
+``extract_parasitics`` rewrites every signal net's wire in ordered form (93,703 nets of m1's
+``route_drt.odb``), and the router cannot take that form back:
+
+- The router's patches are gone: 169,424 patch rectangles before the extraction, none after it. This fits
+  the 374,385 minimum-area markers of e2's first pass. Its 719,201 shorts on Metal3 were not traced
+  further.
+- Where a path turns into a point with an end extension, the router's reader does not end the segment at
+  the turn, since it looks ahead for a turn only at points without an extension. It joins both legs into
+  one diagonal and stops. On the route stage's wires no net has such a turn, and after the extraction
+  1,216 nets have one.
+
+The wire of ``net468`` as the route stage wrote it and as the extraction left it (opcodes of the wire
+decoder: path 0, junction 1, point 4, point with extension 5, via 7, terminal 9)::
+
+    before  0 5(2116800 133850 0) 4(2116800 136800) 0 4(2116800 136800) 4(2120640 136800) 0 ...
+    after   0 4(2120160 212520) 9 7 4(2120640 212520) 4(2120640 136800) 4(2116800 136800) 5(2116800 133850 0) 9
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2116.8, 133.85) end=(2120.64, 136.8), layer Metal2 on net net468
+
+The reader passes over the turn at (2116.8, 136.8) and takes (2120.64, 136.8) to (2116.8, 133.85) as one
+segment. The antenna round of run m1 and probe e3 ran in sessions without an extraction, which is why
+neither stopped, while e2, e4 and the third and fourth ECO starts extracted first.
+
+The stages now copy each wire aside as the net's global wire before the extraction and put it back after
+it (``extract_keeping_wires`` in ``flow/eco_wires.tcl``), which takes about two seconds. The wire census,
+now taken over each wire's segments, vias and patches whatever the encoding, finds none of the 93,786
+nets changed by the round trip. The nets with extended points are no longer routed again, and before
+each router run every net that has a wire loses its guides. The router is not started while any wire is
+still in ordered form.
+
+Probe p1 (``scripts/probe_eco_order.tcl``, four threads, on a copy of ``route_drt.odb``) extracted with
+the wires kept aside, resized four buffers at SRAM inputs and four elsewhere, moved two inverters, and
+routed the 20 touched nets with the router stopped after its first pass. It read the stored access points
+(``-no_pin_access``) to save the 18 minutes of pin access::
+
+    probe: after extraction 0 ordered nets, 0 misread, 169424 patches, 0 nets with other pieces
+    [INFO DRT-0184] Done with 89 vertical wires in 7 frboxes and 111 horizontal wires in 5 frboxes.
+        Completing 100% with 2646 violations.
+    [ERROR DRT-0206] checkConnectivity error.
+
+No DRT-1010, and 2,646 markers after the first pass. The session then stopped because three touched nets
+had a pin that their new wire did not reach, one of them ``u_fifo1.u_mem/A_DIN[16]`` (the SRAM pin we
+looked at had no stored access point), so the kept wires were not counted in p1 and the stages keep pin
+access.
+
+Run x1, ECO stage
+-----------------
+
+``flow/eco.tcl`` of this section on a copy of m1's ``route.odb`` and its ``route_drc.rpt``, at four
+threads, with the flow's other scripts of the same commit except ``flow/timing.tcl``, which was taken from
+m1's commit 0f933c9: the 1.0 ns transition limit added since then would have the stage repair 3,145 slew
+misses that m1 was not built for (probe e1 stopped in the legalizer on them). The stage's own lines::
+
+    eco: setup -1.562 ns, hold -0.191 ns, 95 electrical misses
+    eco: 270 router markers on 109 nets
+    eco: 765 nets changed, with markers or without their wire after the global route (2), 33 clock nets taken to the default rule
+    eco: 93199 nets keep their wires, none of the 765 nets to route again has one
+    [INFO DRT-0199]   Number of violations = 8316.      pass 0
+    [INFO DRT-0199]   Number of violations = 1613.      pass 4
+    eco: after the router 765 nets routed again, 439 other nets with a changed wire (first: _052139_ ...)
+    [INFO ANT-0002] Found 4 net violations.
+    eco: 4 nets with new diodes routed again, guides taken off 93836 nets with a wire
+
+The repair resized 126 cells, swapped pins on 60, added 58 buffers and 120 hold buffers. The 439 kept nets
+with a changed wire are all clock nets with the tree builder's rule: the router wrote them back with the
+rule on their vias as well, and their segments, vias and patches are the same as before (a comparison of
+both databases' pieces, collinear segments merged). The census now leaves the rule of a via out. So every
+kept wire kept its shapes.
+
+The router ended with 1,613 markers, against the route stage's 270:
+
+- 505 name a net that was routed again, 405 of them shorts on Metal2.
+- 1,108 name kept nets only: 546 spacing on Metal2, 537 spacing on Metal1 and 25 on Metal3. 801 of them
+  name a clock net, mostly the root nets with the tree builder's spacing rule.
+
+A router started in a new session counts such markers on wires it did not lay (probe e3: 1,017 of its
+5,718, 679 of them at clock nets), and it cannot clear them, since the kept nets have no guides. The
+antenna round that followed (4 nets, 5 diodes) was stopped in its pin access when the session's time ran
+out, so the stage's own timing after routing was not reached. Extracted timing of ``eco_drt.odb``, the
+database saved after the first router run, in a session of its own with the same timing script::
+
+    worst slack max -1.414
+    worst slack min 0.009
+    tns max -48.800
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - nets routed
+     - after pass 0
+     - at the end
+     - kept wires changed
+     - router time, four threads
+   * - e2
+     - 3,409
+     - 1,552,329
+     - first pass only
+     - not counted
+     - 32 min for pass 0
+   * - e3
+     - 179
+     - 5,718
+     - first pass only
+     - not counted
+     - 15 min pin access, 9 min pass 0 (six threads)
+   * - e4
+     - 825
+     - stopped, DRT-1010
+     - not reached
+     - not counted
+     - not reached
+   * - p1
+     - 20
+     - 2,646
+     - first pass only, then DRT-0206
+     - not counted
+     - 18 min for pass 0, no pin access
+   * - x1
+     - 765
+     - 8,316
+     - 1,613 after pass 4 (route stage 270)
+     - 0 in shape (439 rewritten with their rule)
+     - 18 min pin access, 69 min passes 0 to 4
+
+Setup went from -1.562 to -1.414 ns and hold from -0.191 to +0.009 ns, although the repair's estimate
+after its setup round was -0.351 ns. The round took 1 hour 34 minutes to the first router's end, so not
+within an hour: pin access alone takes 18 minutes, and the first two passes cover the whole die however
+few nets are routed.
+
+Not done: the antenna round of x1 and the stage's timing after it, and a round with the flow's current
+1.0 ns transition limit. The markers on kept nets keep the end count above the route stage's; routing the
+nets that a new session's first check names, or taking the tree builder's rule off kept clock nets for
+the ECO router, are the next candidates, and neither was tried.
