@@ -580,6 +580,13 @@ after its setup round was -0.351 ns. The round took 1 hour 34 minutes to the fir
 within an hour: pin access alone takes 18 minutes, and the first two passes cover the whole die however
 few nets are routed.
 
+The wire guard's probe (``scripts/probe_eco_guard.tcl`` on x1's copy of ``route.odb``, now with the fill
+taken out ahead of its antenna repair, which had no room for a diode) ran with the new census: the good
+input passed, and both bad inputs stopped the guard::
+
+    probe case 1 stopped: eco: 3 kept nets with a changed wire (first: _000001_ _000008_ net31561), ...
+    probe: 2 of 2 bad inputs stopped the guard
+
 Not done: the antenna round of x1 and the stage's timing after it, and a round with the flow's current
 1.0 ns transition limit. The markers on kept nets keep the end count above the route stage's; routing the
 nets that a new session's first check names, or taking the tree builder's rule off kept clock nets for

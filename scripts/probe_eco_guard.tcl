@@ -25,6 +25,8 @@ puts "probe case 0 passed"
 set one [$block findNet _000001_]
 set eight [$block findNet _000008_]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The route stage's fill leaves no room for the repair's diodes.
+remove_fillers
 global_route -start_incremental
 odb::dbWire_destroy [$one getWire]
 odb::dbWire_destroy [$eight getWire]
