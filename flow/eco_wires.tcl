@@ -119,11 +119,10 @@ proc rerouted {before after touched} {
 
 # EXTRACTION WITH THE ROUTER'S WIRES
 # Extraction rewrites every wire in ordered form, and the detailed router cannot take that form back. It
-# drops the router's patches (169,424 on the route stage's database, so minimum-area markers on every
-# kept net), and where a path turns into a point with an end extension (a pin access at an SRAM or block
-# pin, 1,216 nets) the router's reader does not end the segment at the turn, joins both legs into one
-# diagonal and stops with DRT-1010. Each wire is therefore copied aside as the net's global wire before
-# extraction and put back after it.
+# drops the router's patches (169,424 on run m1's route database), and where a path turns into a point
+# with an end extension (1,216 nets of m1) the router's reader does not end the segment at the turn, joins
+# both legs into one diagonal and stops with DRT-1010. Each wire is therefore copied aside as the net's
+# global wire before extraction and put back after it.
 proc extract_keeping_wires {spef} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
