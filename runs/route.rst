@@ -587,7 +587,20 @@ input passed, and both bad inputs stopped the guard::
     probe case 1 stopped: eco: 3 kept nets with a changed wire (first: _000001_ _000008_ net31561), ...
     probe: 2 of 2 bad inputs stopped the guard
 
+Probe n1 read x1's ``eco_drt.odb`` again, took the tree builder's rule off all 643 nets that still
+carried it, cleared every guide, routed one two-pin net and stopped after the first pass (four threads, 19
+minutes of pin access, 9 minutes for the pass)::
+
+    [INFO DRT-0199]   Number of violations = 491.
+    Metal Spacing  Metal2 57  Metal3 7  Metal5 2
+    Short          Metal2 406 Metal3 17 Metal4 2
+
+490 of the 491 markers name a net that x1 routed. The 537 spacing markers on Metal1 and nearly all of the
+kept nets' markers are gone, so the markers that a new session counts on kept wires come from the tree
+builder's rule on the clock nets. What is left are x1's own shorts on Metal2, which five passes did not
+clear.
+
 Not done: the antenna round of x1 and the stage's timing after it, and a round with the flow's current
-1.0 ns transition limit. The markers on kept nets keep the end count above the route stage's; routing the
-nets that a new session's first check names, or taking the tree builder's rule off kept clock nets for
-the ECO router, are the next candidates, and neither was tried.
+1.0 ns transition limit. The next round should take the tree builder's rule off the kept clock nets for
+the ECO router (their wires stay as laid, but new wires may then pass them at the default spacing) and give
+the router more passes for the touched nets' shorts. Neither was tried in a full round.
