@@ -523,6 +523,36 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - not run
      - 84,582
      - 1,882,008
+   * - p1
+     - probe on a copy of m1's route_drt.odb: 20 touched nets, wires kept aside through extraction, router stopped after its first pass
+     - ECO probe
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2,646 router markers after the first pass (e2: 1,552,329)
+     - not read
+     - not read
+   * - x1
+     - ECO stage of the merged ECO routing fix on a copy of m1's route.odb (m1's flow constraints), four threads
+     - ECO, router's end (antenna round stopped for time)
+     - -1.414
+     - -48.8
+     - +0.009
+     - 0
+     - 1,613 router markers after pass 4 (route stage 270), 765 nets routed, every kept wire unchanged
+     - not read
+     - not read
+   * - n1 (ECO)
+     - x1's eco_drt.odb with the clock tree's spacing rule taken off 643 nets, one net routed, one pass
+     - ECO probe
+     - not read
+     - not read
+     - not read
+     - 0
+     - 491 router markers, 490 on nets that x1 routed
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),
