@@ -553,12 +553,22 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 491 router markers, 490 on nets that x1 routed
      - not read
      - not read
+   * - m3 (route)
+     - m3's second global route, route stage at eleven threads (commit 3c18cf6)
+     - detailed route and antenna round
+     - -0.456 (before the antenna round)
+     - -6.620
+     - -0.050
+     - 0
+     - 58 router markers after the antenna round (53 before it), 5 antenna nets
+     - 84,582
+     - 1,882,008
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, the ECO stage and its probes),
+``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, the ECO stage and its probes),
 ``signoff.rst`` (whole sign-off runs), ``revision_b.rst`` (revision B's patches, bench and ECO trial).
 
 ``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make

@@ -604,3 +604,30 @@ Not done: the antenna round of x1 and the stage's timing after it, and a round w
 1.0 ns transition limit. The next round should take the tree builder's rule off the kept clock nets for
 the ECO router (their wires stay as laid, but new wires may then pass them at the default spacing) and give
 the router more passes for the touched nets' shorts. Neither was tried in a full round.
+
+Run m3, route stage
+-------------------
+
+Run m3's route stage (``make build/m3/route.odb`` at eleven threads, from its second global route) ran from
+17:18 to 19:39. The router's passes counted::
+
+    63985, 27586, 25991, 1676, 285, 87, 54, 53, 53
+
+in 1 h 30 min (pin access 4 min), against m1's 546 after the same nine passes. The antenna check then found 84
+nets; after the round of diodes the router's passes counted 5,299 down to 90, and 58 after post-processing,
+and 5 antenna nets were left (``ANT-0002``). The final marker report (``scripts/route_markers.py``): 44
+spacing and 10 shorts on Metal2, 3 spacing and 1 short on Metal3, with the most in the 100 um tile at x 400,
+y 1,400 um (20), west of the SA channel, and clock roots of gate copies among the nets named most often.
+
+``flow/report_stage.tcl`` (STAGE=route_drt) on the database before the antenna round, extracted::
+
+    setup, slow           worst slack  -0.456 ns  TNS    -6.620 ns
+    hold, slow            worst slack  -0.078 ns  TNS    -0.203 ns
+    hold, fast            worst slack  -0.050 ns  TNS    -0.169 ns
+    core_clk              15127 registers, clock arrival 2.139 to 2.927 ns, mean 2.393 ns
+
+Against m1 after its route stage this is setup -0.456 against -2.214 ns in sign-off (s3) and a tenth of the
+markers. The worst setup paths run from the scheduler's preemptable choice (``preemptable_taken_onehot``) into
+the lane's state and ``op_hold``; slew misses at slow are on SRAM data and address pins of the FIFO macros
+(worst 0.87 ns against 0.60 ns), and four repair buffers drive 12 to 20 loads against the fanout limit of 8.
+The picture is ``route/m3_route_drt.png``.

@@ -7,9 +7,10 @@ each with an express and a preemptable channel. Express blocks take the cipher l
 frame is suspended at a block boundary and resumed later. The block is one flat level, `mstx`, in IHP
 SG13G2 at 7.5 ns, with nine SRAM macros, an AHB-Lite register port on a second clock and full scan.
 
-![routed layout of run m1](runs/route/m1_route_drt.png)
+![routed layout of run m3](runs/route/m3_route_drt.png)
 
-The picture is run m1's layout after its ninth detailed route pass (RTL of commit 0448541, floorplan fp6):
+The picture is run m3's layout after its ninth detailed route pass, before the antenna round (RTL of commit
+2c8dde2, flow of commit 3c18cf6):
 the SA store's two macros around the cipher lane at the top left, the context store under the notch, the
 five FIFO macros in the south. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
