@@ -59,7 +59,7 @@ foreach gate $gates {
     foreach pin {GATE SCE CLK} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block clkgate_clone_$clones]
+    set net [odb::dbNet_create $block clkgate_clone_${clones}_gclk]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     foreach load $group {

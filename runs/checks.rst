@@ -98,3 +98,6 @@ clock-pin slew at typical (150 ps) is judged by the sign-off's clocks check.
      - run m1's views with the MAC ready inputs' maximum delay raised from 3.8 to 4.0 ns; the key port's
        output delays removed
      - ``BREAKS slow mac4_p_ready ... slack -0.056`` and three ``MISMATCH`` lines, exit 1 both times
+   * - ``scripts/rename_clone_nets.tcl`` (nets named like an instance)
+     - run m3's placed database with net ``_00100_`` renamed to the instance name ``_42776_``
+     - ``Error: rename_clone_nets.tcl, 18 nets named like an instance: _42776_``, no database written
