@@ -315,10 +315,9 @@ uncertainty, and each output has only its latest clock-to-output arc, so the min
 arc and is optimistic. On run m1's views every arc meets its budget, the tightest by 0.144 ns (MAC ready
 setup at slow); with sign-off's 5% derates that margin may be gone, which was not checked.
 
-The newest views are run s3's: ``make views`` on run m1's route stage database (RTL of commit 0448541,
-revision A only), taken without the ECO stage, whose router did not finish on it. They are of the RTL before
-the output FIFO change, which alters no port and no register. Revision B has no views, because its layout
-ECO needs the same incremental routing.
+The newest views are run s5's: the commands of ``make views`` on run m3's route stage database (RTL of
+commit 2c8dde2, revision A only) with the gate copies' nets renamed, taken without the ECO stage. Revision B
+has no views, because its layout ECO has not run.
 
 Sign-off state
 --------------
@@ -331,32 +330,37 @@ insertion and spread, TopMetal2 and LEF pins). Revision B's configuration holds 
 as frozen outside the suspend decision and adds two goals, at most 200 cells added or moved and the express
 bound of 32 cycles from the allowed suspension.
 
-``make signoff`` has not run on the current RTL. The last whole run, s3, was ``signoff run`` on run m1's
-route stage database and views (revision A, RTL of commit 0448541, no repair after detailed route) and
-ended in SIGNOFF OPEN. The pending list holds these rows:
+``make signoff`` has not run in one piece on the current RTL. The last whole run, s5, was ``signoff run``
+on run m3's route stage database and views (revision A, RTL of commit 2c8dde2, no repair after detailed
+route). The pending list holds these rows:
 
 ===============================================  ==============================================================
 row                                              figure
 ===============================================  ==============================================================
-``mstx:slack``                                   run s3: setup -2.214 ns at slow on 654 endpoints, hold
-                                                 -0.135 ns at slow and -0.122 ns at fast
-``mstx:electrical``                              run s3: 79 pins over the slew limit and 26 over the
-                                                 capacitance limit at slow, one SRAM data pin's slew at typical
-``mstx:clocks``                                  run s3: 7 clock pins over 150 ps at typical, worst 229.8 ps
-``mstx:routing``                                 run s3: 95 spacing markers and 47 shorts
-``mstx:lvs``                                     run s3: 18 shorts
-``mstx:drc``                                     run s3: 59 markers (M2.b 53, M3.b 6), density not checked
-``mstx:antenna``                                 run s3: one net at a ratio of 202.8 against 200
+``mstx:slack``                                   run s5: setup -0.922 ns at slow on 280 endpoints, hold
+                                                 -0.081 ns at slow and -0.050 ns at fast
+``mstx:electrical``                              run s5: 38 pins over the slew limit (SRAM pins of the FIFO
+                                                 macros) and 7 over the capacitance limit at slow
+``mstx:clocks``                                  run s5: 23 clock pins over 150 ps at typical, worst 251.0 ps
+``mstx:routing``                                 run s5: 1 spacing marker and 2 shorts
+``mstx:lvs``                                     run s5: 1 short
+``mstx:drc``                                     run s3: 59 markers; s5's DRC had not ended at
+                                                 this commit
+``mstx:antenna``                                 run s5: 5 nets, worst ratio 329.0 against 200
 ``mstx_revb:goals:bench_max_express_latency``    the locked limit counts from the offer, revision B's bound from
-                                                 the allowed suspension (testbench: 1,035 and 30 cycles)
+                                                 the allowed suspension (testbench: 1,036 and 29 cycles)
 ``revb_started_in_rounds``                       review finding R4-2, not changed: 2,186 to 2,194 cycles from
                                                  the offer behind a long frame, the rule as specified met
 ``revb_gate_timing``                             review finding R4-4: the gate is registered, not yet timed in a
                                                  layout
-``clock_tree_targets``                           mean insertion and spread at slow not met
-``eco_routing``                                  the ECO stage's router does not finish on a routed database
+``clock_tree_targets``                           mean insertion and spread at slow not met (m3: 2.401 and
+                                                 0.783 ns)
+``suspend_leaves``                               one clock buffer near the suspend decision drives 7 sinks
+                                                 against 6
+``eco_routing``                                  the ECO stage keeps the routed wires but ends with more
+                                                 router markers than the route stage (x1: 1,613 against 270)
 ===============================================  ==============================================================
 
-Recovery, removal, the constrained scan ports, equivalence, gate-level simulation and IR drop pass in s3.
+Recovery, removal, the constrained scan ports, equivalence, gate-level simulation and IR drop pass in s5.
 The clock tree targets are not met (see Clocks), and one control mutant survives, which cannot be killed
 because its compare is always true in operation.

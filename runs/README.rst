@@ -563,6 +563,26 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 58 router markers after the antenna round (53 before it), 5 antenna nets
      - 84,582
      - 1,882,008
+   * - s4
+     - signoff of run m3's route database without the ECO stage (eight cores)
+     - sign-off, stopped after eleven minutes
+     - not read
+     - not read
+     - not read
+     - 0
+     - netlist checks stopped: a gate copy and its output net had one name; 475 nets without parasitics
+     - 84,582
+     - 1,882,008
+   * - s5
+     - s4 on m3's route database with the gate copies' nets renamed (eleven cores)
+     - sign-off
+     - -0.922
+     - -57.3
+     - -0.050
+     - 0
+     - routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets; DRC not ended at this commit
+     - 84,582
+     - 1,882,008
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),

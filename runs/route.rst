@@ -631,3 +631,13 @@ markers. The worst setup paths run from the scheduler's preemptable choice (``pr
 the lane's state and ``op_hold``; slew misses at slow are on SRAM data and address pins of the FIFO macros
 (worst 0.87 ns against 0.60 ns), and four repair buffers drive 12 to 20 loads against the fanout limit of 8.
 The picture is ``route/m3_route_drt.png``.
+
+Run m3e, ECO stage on m3
+------------------------
+
+The ECO stage of the merged routing fix (``flow/eco.tcl``, three threads, beside sign-off run s5) started on
+a copy of m3's route database at 19:39. Before its repairs it read setup -0.462 ns, hold -0.078 ns and 400
+electrical misses against the flow's 1.0 ns transition limit; it then marked 656 nets to route again (2 of
+them without a wire after the incremental global route, 9 clock nets taken to the default rule) and kept the
+wires of 84,276. Its router counted 15,335 markers after the first pass and 4,506 after the second, where
+x1 on m1 had 8,316 after its first. The run had not ended at this commit.

@@ -1,6 +1,85 @@
 Sign-off runs
 =============
 
+Runs s4 and s5
+--------------
+
+Both judge run m3's route stage database (RTL of commit 2c8dde2, the flow of commit 3c18cf6 built from an
+empty folder, ``runs/route.rst``), taken as ``final.odb`` without the ECO stage, with its views and GDS
+written by the commands of ``make views`` and ``signoff run signoff/mstx.toml --record``. Revision B was not
+built.
+
+s4 (eight cores) stopped its netlist checks at once::
+
+    ERROR rtl          0 of 1 items passed, 25 s
+            error run: yosys exited with 1: .../layout/final.v:261709: ERROR: Cannot add cell
+            `\clkgate_clone_0' because a signal with the same name was already created at .../final.v:77338.7-77338.22!
+
+and its parasitics check found 475 nets without parasitics, all of them gate copies' outputs. The tree stage
+had given each gate copy and its output net the same name, which Verilog does not allow. The stage now names
+the net ``clkgate_clone_N_gclk``, and ``scripts/rename_clone_nets.tcl`` renamed the 493 nets of m3's route
+database, which is otherwise unchanged. s4 was stopped after eleven minutes; s5 is the same run on the renamed
+database at eleven cores.
+
+s5's summary lines at 21:19, in the tool's order, with drc still running (three of its six extra decks had
+ended without a marker)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  bench        15 of 15 items passed, 57 s
+    PASS  placement    3 of 3 items passed, 76 s
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 160 s
+    OPEN  antenna      0 of 1 items passed, 207 s
+    PASS  crossings    7 of 7 items passed, 294 s
+    PASS  equiv        6 of 6 items passed, 319 s
+    PASS  coverage     3 of 3 items passed, 419 s
+    PASS  parasitics   3 of 3 items passed, 459 s
+    OPEN  electrical   9 of 19 items passed, 473 s
+    PASS  corners      12 of 12 items passed, 508 s
+    OPEN  slack        35 of 42 items passed, 508 s
+    PASS  macros       15 of 15 items passed, 527 s
+    PASS  exceptions   3 of 3 items passed, 965 s
+    OPEN  clocks       14 of 16 items passed, 968 s
+    PASS  constrained  19 of 19 items passed, 969 s
+    PASS  sdc          21 of 21 items passed, 979 s
+    PASS  power        4 of 4 items passed, 1163 s
+    PASS  gatesim      22 of 22 items passed, 1661 s
+    PASS  ir           2 of 2 items passed, 1693 s
+    PASS  mutants      2 of 2 items passed, 1783 s
+    OPEN  lvs          11 of 12 items passed, 2100 s
+    OPEN  routing      4 of 7 items passed, 2152 s
+    PASS  rtl          6 of 6 items passed, 2212 s
+
+The misses by class:
+
+- setup at slow: -0.922 ns on 280 endpoints (TNS -57.3 ns), from the scheduler's preemptable choice
+  (``u_sched.preemptable_taken_onehot[1]``) into the lane's state. The choice reaches its loads through a
+  tree of eight ``sg13g2_buf_1`` and ``_2`` (3.5 ns), and a ``sg13g2_buf_2`` then drives 392 fF at a slew of
+  1.0 ns into a ``nor2_1`` (1.35 ns). The flow's own extraction read -0.456 ns on the same wires before the
+  antenna round: sign-off takes the maximum RC as 1.12 times the rules' nominal capacitance, and the flow
+  does not.
+- hold: -0.081 ns at slow (3 endpoints) and -0.050 ns at fast (17 endpoints, TNS -0.25 ns), scan data pins
+  of FIFO controller registers; s3 had -0.135 and -0.122 ns.
+- electrical: 38 pins over the slew limit at slow, SRAM data and address pins of the FIFO macros (worst
+  ``u_fifo2.u_mem/A_DIN[29]`` 0.975 ns against 0.595 ns), 4 of them at typical; 7 over the capacitance limit
+  at slow (worst ``place38822/X`` 381.5 fF, ``u_aes.first_key[14]`` 359.4 fF against 300 fF).
+- clocks: 23 register clock pins over 150 ps at typical, worst 251.0 ps at ``u_sched.g_stream[5].last0``,
+  behind gate copies, whose single strength drives its sinks directly.
+- antenna: 5 nets over the ratio, each at a gate copy's GATE or SCE pin (worst 329.0 against 200).
+
+Recovery and removal, the constrained scan ports, equivalence, crossings, structure, parasitics and the
+bench pass.
+
+The project's own checks on the same folder: scan shift through every chain of the final netlist, the
+four-state simulation, TopMetal2, the hand-off LEF pins and the macro channels pass. The floorplan check
+fails one rule, ``clock buffers within 50 um of the suspend decision drive at most 6 sinks (86 buffers,
+largest 7)``, and the clock tree check reads a mean insertion of 2.401 ns and a spread of 0.783 ns at slow
+(limits 2.00 and 0.35).
+
 Run s3
 ------
 

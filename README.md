@@ -21,12 +21,13 @@ was seen to fail.
 ## Status
 
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest sign-off run,
-s3, judged run m1's route stage database (RTL of commit 0448541, floorplan fp6) without the ECO stage,
-which could not route on it, and ended SIGNOFF OPEN (every failing check is on the pending list). The figures below name their runs. The RTL has
-changed once since (output FIFO turns, below), so s3 is of the RTL before that change. Run m3 builds the
-current RTL and flow from an empty folder: its second global route reads -0.384 ns of setup (TNS -1.2 ns)
-and -0.269 ns of hold at fast, without overflow, and its detailed route is running. CI passed all six steps
-in a clean clone of commit 56d4bd9.
+s5, judges run m3's route stage database: the RTL of commit 2c8dde2 and the flow of commit 3c18cf6, built by
+the make targets from an empty folder to detailed route, taken without the ECO stage, with the gate copies'
+output nets renamed (`scripts/rename_clone_nets.tcl`, since the tree stage named them like the copies; it now
+names them apart). Its figures are below and in `runs/signoff.rst`; every failing check is on the pending
+list. The ECO stage now routes only the nets it touches and keeps every other wire, but no ECO database has
+gone to sign-off yet. CI passed all six steps in a clean clone of commit 64c2062, and the commits after it
+change records, this file and the pending list only.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -59,7 +60,7 @@ Outline: die 2,339.52 x 1,799.28 um (bounding box 4,209,452 um2), L-shaped core 
 size of the first freeze (`flow/floorplan.tcl`). The SA store stands around a 480 um channel that holds the
 whole cipher lane, 250 um west of the notch (runs fp0 to fp7, `runs/floorplan.rst`).
 
-Flow changes of this revision, each judged at placement, the tree or global route:
+Flow changes since the freeze, each judged at placement, the tree or global route:
 
 - Fanout buffering by gain before global placement, and a 1.0 ns transition limit in the flow's own
   constraints: the placer's fanout repair had built chains of `sg13g2_buf_1`, and cells that the kit has
@@ -69,52 +70,69 @@ Flow changes of this revision, each judged at placement, the tree or global rout
   free registers' tree aligned with the gated ones. Trial k3 after the tree stage, placement parasitics:
   mean insertion 2.655 ns (was 2.900), spread 0.519 ns (was 0.657), 1,126 hold buffers (was 2,044); an own
   H-tree trunk (t0 to t8) did no better (`runs/clock_tree.rst`).
-- One antenna repair iteration on routed wires, and the ECO stages made to route nets that lose their wire
-  in the incremental global route and nets with end-extended points, which this router cannot read back
-  (`runs/route.rst`). The ECO stage has still not finished a route: on m1's database its router counted
-  1,559,499 markers after its first pass.
+- Synthesis maps with ABC's `&nf` after `&dch`: 44,300 gates and 454,700 um2 of logic against 55,100 and
+  493,200 um2 with `map -B 0.9`, so the current RTL starts at 50.0% in the fixed outline
+  (`runs/synthesis.rst`). Lane registers that the placer draws past the SA macro ends move back before scan
+  stitching.
+- The global route stage repairs setup on routed lengths without buffering (its buffering had strung twelve
+  `sg13g2_buf_1` on one path) and repairs hold there too (m3: hold TNS at fast -13.1 to -3.2 ns,
+  `runs/global_route.rst`).
+- The tree stage names each gate copy's output net apart from the copy, since one name for both made the
+  written netlist illegal (sign-off run s4).
+- One antenna repair iteration on routed wires. The ECO stages keep the routed wires through extraction,
+  which had rewritten them in a form this router reads as diagonals (DRT-1010), and route only the nets
+  they touch (`runs/route.rst`, ECO routing probes).
 
-Revision B is built as a patch to the suspend decision (`eco/revb/`), with its own bench patch, now rebased
-onto the bench with the release check (signoff on the patched copy: bench 16 of 16, `FIGURE
-express_latency_allowed` 30, coverage 99.8/99.3%, mutants 30 of 30; `runs/revision_b.rst`), make targets
+Revision B is built as a patch to the suspend decision (`eco/revb/`), which now registers the gate with a
+one-cycle hold, and its own bench patch with the accept and abort windows of review finding R4-1 and the
+case of R4-2 (signoff on the patched copy of m3's sources: bench 16 of 16, `FIGURE express_latency_allowed`
+29, coverage 99.8/99.3%, mutants 30 of 30; `runs/revision_b.rst`, `runs/revb_bench.rst`), make targets
 `revb-sources`, `revb-synth`, `revb-eco`, `revb-views`, a layout ECO stage (`flow/eco_revb.tcl`) and its own
-sign-off configuration (`signoff/mstx_revb.toml`). Its layout ECO has not run on a routed database, since
-the ECO routing of revision A is not working yet. Three review findings on it are open.
+sign-off configuration (`signoff/mstx_revb.toml`). Its layout ECO has not run on a routed database: the
+stage does not yet put the registered gate's 15 flops on clock leaves or into scan chains.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | s3: -2.214 ns at slow (654 endpoints, TNS -219.7 ns), no repair after detailed route; m3 (current RTL and flow) at global route: -0.384 ns (TNS -1.2 ns) | s3 (`runs/signoff.rst`), m3 (`runs/global_route.rst`) |
-| hold | 50 ps, slow and fast | s3: -0.135 ns at slow (13 endpoints), -0.122 ns at fast (106 endpoints); m3 at global route: -0.269 ns at fast (TNS -3.2 ns), -0.113 ns at slow, 1,539 hold buffers | s3, m3 |
-| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m1 extracted: mean 2.652 ns, spread 0.662 ns; k3 at the tree stage: 2.655 ns and 0.519 ns; m2k at global route: 2.860 ns and 0.786 ns; s3: 7 clock pins over 150 ps at typical (worst 229.8 ps); not met | m1, k3 (`runs/clock_tree.rst`), s3 |
+| core clock | 7.5 ns at slow | s5: -0.922 ns at slow (280 endpoints, TNS -57.3 ns), no repair after detailed route; the flow's own extraction read -0.456 ns | s5 (`runs/signoff.rst`), m3 (`runs/route.rst`) |
+| hold | 50 ps, slow and fast | s5: -0.081 ns at slow (3 endpoints), -0.050 ns at fast (17 endpoints) | s5 |
+| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m3 final, extracted: mean 2.401 ns, spread 0.783 ns; s5: 23 clock pins over 150 ps at typical (worst 251.0 ps); not met after three attempts | m3 (`scripts/check_clock_tree.tcl`), s5, `runs/clock_tree.rst` |
 | macro channels after global route | at most 90% of tracks | m3: worst cut 86.9% (corridor to the notch, Metal4); m2k: 74.7% | m3, m2k |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
 | express latency | at most 32 cycles | 32 worst (R3-4 under load), 29 over the R2-6 sweep | bench, test=express |
 | revision B express latency | at most 32 cycles from the cycle suspension is allowed | 29 (`express_latency_allowed`); 1,036 from the offer behind port 0's hold-back (the locked goal counts from the offer, pending) | revision B bench on m3's sources |
-| size | about 31,000 placed cells (planned) | 69,700 synthesized, 93,525 at global route placed: the plan is corrected, see the record | m1, `runs/synthesis.rst` |
+| size | about 31,000 placed cells (planned) | 59,947 synthesized with the macros, 84,582 placed at global route: the plan is corrected, see the record | m3, `runs/synthesis.rst` |
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
-| scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops | m1, floorplan check |
+| scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s3: routing check 95 spacing markers and 47 shorts, DRC 59 markers (M2.b 53, M3.b 6; density not checked), LVS 18 shorts, one antenna net (ratio 202.8), IR passes | s3 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s5: routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets (worst ratio 329.0), IR passes; DRC still running at this commit (s3: 59 markers) | s5 (`runs/signoff.rst`) |
 
 Open:
 
-- Timing: s3 misses setup by 2.214 ns; its worst paths run from the scheduler's choice to the lane's state, through
-  a single-strength gate that drives the lane's inputs across the die. The flow changes above address this
-  class but have not been carried through detailed route.
-- ECO routing: the ECO stage's router, started in a new session on m1's routed database with the kept
-  nets' guides cleared, counts about 1.55 million markers after its first pass when the repairs' nets and
-  the 2,595 nets with end-extended points are routed again (probes e2 and the fourth ECO start); routing
-  only the 179 nets with markers gave 5,718 (probe e3, `runs/route.rst`). Until this works there is no
-  incremental ECO, so neither the closing repairs after detailed route nor revision B's layout ECO can run.
-- m2's global route ended with three overflowing edges on one net at the west end of the context store's
-  channel (GRT-0116), so the stage stopped; m2k, the same placement with the clock gates copied, and m3,
-  the current flow from an empty folder, routed without overflow.
-- Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met; with gate copies the free registers'
-  own tree (1,225 registers, seven or eight levels) sets the spread, and 0.5 ns of the mean is the clock
-  port's wire to the root.
-- `make signoff` from an empty build folder has not been run on the current RTL; its time is not yet
-  measured.
+- Timing: s5 misses setup by 0.922 ns on 280 endpoints. The worst paths run from the scheduler's
+  preemptable choice into the lane's state: the choice reaches its loads through a tree of eight weak
+  buffers (3.5 ns), and a `sg13g2_buf_2` then drives 392 fF. The flow's own extraction read -0.456 ns on the
+  same wires, since sign-off takes the maximum RC as 1.12 times the rules' capacitance and the flow does not.
+  Copies of the choice registers for the lane (an RTL change after the freeze) and the flow's RC taken as
+  sign-off's are the next steps. Hold misses by 0.081 ns at slow and 0.050 ns at fast on 20 endpoints.
+- Electrical: 38 SRAM data and address pins of the FIFO macros over their slew limit at slow, 7 nets over
+  the capacitance limit; no repair ran after detailed route.
+- ECO stage: it now keeps the routed wires (extraction had rewritten them, `runs/route.rst`), and run x1
+  routed 765 nets on m1's database with every other wire unchanged, but ended with 1,613 router markers
+  against the route stage's 270 and took 1 h 34 min. No ECO database has gone to sign-off, so neither the
+  closing repairs after detailed route nor revision B's layout ECO are signed off.
+- Routing and layout (s5): 1 spacing marker and 2 shorts in the routing check, 1 LVS short, 5 antenna nets
+  at gate copies' enable pins, DRC as in the table.
+- Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
+  settings, an own H-tree trunk, gate copies by region); m3 reads 2.401 ns and 0.783 ns. The free
+  registers' own tree and the clock port's wire to the root set the mean, and 23 register clock pins behind
+  single-strength gate copies are over 150 ps at typical.
+- The floorplan check's rule for revision B's room at the suspend decision fails on m3's final database:
+  one clock buffer within 50 um of it drives 7 sinks against 6.
+- `make signoff` from an empty build folder has not been run in one piece: m3 ran its make targets to
+  detailed route (synthesis to global route 48 minutes at eight threads, the second global route 18
+  minutes, detailed route and antennas 2 h 21 min at eleven threads), and s5's views and sign-off were run by
+  hand on it.
 - Revision B: the gate is now registered, with a one-cycle hold against the accept and abort loop of
   review finding R4-1 (R4-4 fixed in the RTL, not yet timed in a layout). R4-2 (a first op in rounds counts as
   started, so an express frame waits behind the port's previous preemptable frame: 2,186 to 2,194 cycles
