@@ -344,8 +344,7 @@ row                                              figure
 ``mstx:clocks``                                  run s5: 23 clock pins over 150 ps at typical, worst 251.0 ps
 ``mstx:routing``                                 run s5: 1 spacing marker and 2 shorts
 ``mstx:lvs``                                     run s5: 1 short
-``mstx:drc``                                     run s3: 59 markers; s5's DRC had not ended at
-                                                 this commit
+``mstx:drc``                                     run s5: 1 marker (M2.b), density not checked
 ``mstx:antenna``                                 run s5: 5 nets, worst ratio 329.0 against 200
 ``mstx_revb:goals:bench_max_express_latency``    the locked limit counts from the offer, revision B's bound from
                                                  the allowed suspension (testbench: 1,036 and 29 cycles)

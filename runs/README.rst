@@ -580,7 +580,7 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - -57.3
      - -0.050
      - 0
-     - routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets; DRC not ended at this commit
+     - routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets, DRC 1 (M2.b); SIGNOFF OPEN
      - 84,582
      - 1,882,008
 

@@ -640,4 +640,7 @@ a copy of m3's route database at 19:39. Before its repairs it read setup -0.462 
 electrical misses against the flow's 1.0 ns transition limit; it then marked 656 nets to route again (2 of
 them without a wire after the incremental global route, 9 clock nets taken to the default rule) and kept the
 wires of 84,276. Its router counted 15,335 markers after the first pass and 4,506 after the second, where
-x1 on m1 had 8,316 after its first. The run had not ended at this commit.
+x1 on m1 had 8,316 after its first. After its fifth pass it had 3,800 markers, and its wire guard found
+1,503 kept nets with a changed wire (first ``_42460_`` to ``_42469_``), so on m3 the router did move wires of
+nets it was not asked to route. The antenna round had routed 20 nets with new diodes when the run was stopped
+at 22:20, 2 h 41 min in, as not converging; no final database was written.

@@ -21,8 +21,8 @@ the net ``clkgate_clone_N_gclk``, and ``scripts/rename_clone_nets.tcl`` renamed 
 database, which is otherwise unchanged. s4 was stopped after eleven minutes; s5 is the same run on the renamed
 database at eleven cores.
 
-s5's summary lines at 21:19, in the tool's order, with drc still running (three of its six extra decks had
-ended without a marker)::
+s5 ran 8,238 s, most of it in the kit's decks, and ended in ``SIGNOFF OPEN``: every check that failed is on
+the pending list. The tool's summary lines, in its order::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -53,6 +53,12 @@ ended without a marker)::
     OPEN  lvs          11 of 12 items passed, 2100 s
     OPEN  routing      4 of 7 items passed, 2152 s
     PASS  rtl          6 of 6 items passed, 2212 s
+    OPEN  drc          3 of 4 items passed, 8238 s
+    N/A   levels       no macro is a hardened block with a gds a
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.c
+    SIGNOFF OPEN mstx (not signed off): 22 passed; open: routing
 
 The misses by class:
 
@@ -70,6 +76,11 @@ The misses by class:
 - clocks: 23 register clock pins over 150 ps at typical, worst 251.0 ps at ``u_sched.g_stream[5].last0``,
   behind gate copies, whose single strength drives its sinks directly.
 - antenna: 5 nets over the ratio, each at a gate copy's GATE or SCE pin (worst 329.0 against 200).
+- routing and LVS: 1 spacing marker and 2 shorts on Metal2 (a gate copy's clock root
+  ``clknet_0_clkgate_clone_33`` against ``u_sched.entry_data[481]`` at x 325, y 1,657 um, and
+  ``clknet_0__42515_`` against ``net33149`` at x 156, y 1,390 um); LVS finds the same short.
+- drc: one M2.b marker (Metal2 space or notch) at x 156.42, y 1,389.96 um, the routing check's spacing
+  marker; the other decks are clean (density not checked, the tool's note). s3 had 59.
 
 Recovery and removal, the constrained scan ports, equivalence, crossings, structure, parasitics and the
 bench pass.

@@ -24,8 +24,8 @@ Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS coun
 s5, judges run m3's route stage database: the RTL of commit 2c8dde2 and the flow of commit 3c18cf6, built by
 the make targets from an empty folder to detailed route, taken without the ECO stage, with the gate copies'
 output nets renamed (`scripts/rename_clone_nets.tcl`, since the tree stage named them like the copies; it now
-names them apart). Its figures are below and in `runs/signoff.rst`; every failing check is on the pending
-list. The ECO stage now routes only the nets it touches and keeps every other wire, but no ECO database has
+names them apart). It ended SIGNOFF OPEN (22 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical
+open, every one on the pending list), and its figures are below and in `runs/signoff.rst`. The ECO stage now routes only the nets it touches and keeps every other wire, but no ECO database has
 gone to sign-off yet. CI passed all six steps in a clean clone of commit 64c2062, and the commits after it
 change records, this file and the pending list only.
 
@@ -105,7 +105,7 @@ stage does not yet put the registered gate's 15 flops on clock leaves or into sc
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s5: routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets (worst ratio 329.0), IR passes; DRC still running at this commit (s3: 59 markers) | s5 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s5: routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets (worst ratio 329.0), IR passes, DRC 1 marker (M2.b, at the routing check's spacing marker; density not checked) | s5 (`runs/signoff.rst`) |
 
 Open:
 
@@ -121,8 +121,8 @@ Open:
   routed 765 nets on m1's database with every other wire unchanged, but ended with 1,613 router markers
   against the route stage's 270 and took 1 h 34 min. No ECO database has gone to sign-off, so neither the
   closing repairs after detailed route nor revision B's layout ECO are signed off.
-- Routing and layout (s5): 1 spacing marker and 2 shorts in the routing check, 1 LVS short, 5 antenna nets
-  at gate copies' enable pins, DRC as in the table.
+- Routing and layout (s5): 1 spacing marker and 2 shorts in the routing check, 1 LVS short, 1 DRC marker
+  (M2.b) at the spacing marker, 5 antenna nets at gate copies' enable pins.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
   settings, an own H-tree trunk, gate copies by region); m3 reads 2.401 ns and 0.783 ns. The free
   registers' own tree and the clock port's wire to the root set the mean, and 23 register clock pins behind
