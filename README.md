@@ -119,7 +119,8 @@ Open:
   the capacitance limit; no repair ran after detailed route.
 - ECO stage: it now keeps the routed wires (extraction had rewritten them, `runs/route.rst`), and run x1
   routed 765 nets on m1's database with every other wire unchanged, but ended with 1,613 router markers
-  against the route stage's 270 and took 1 h 34 min. No ECO database has gone to sign-off, so neither the
+  against the route stage's 270 and took 1 h 34 min. On m3's database (m3e) it had 3,800 markers after five
+  passes and 1,503 kept nets with a changed wire, and was stopped. No ECO database has gone to sign-off, so neither the
   closing repairs after detailed route nor revision B's layout ECO are signed off.
 - Routing and layout (s5): 1 spacing marker and 2 shorts in the routing check, 1 LVS short, 1 DRC marker
   (M2.b) at the spacing marker, 5 antenna nets at gate copies' enable pins.
