@@ -583,13 +583,24 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets, DRC 1 (M2.b); SIGNOFF OPEN
      - 84,582
      - 1,882,008
+   * - rb1
+     - revision B's ECO stage with clock leaves, scan chains and scan hold cells, on a copy of run m3's final database, cut before routing, two threads
+     - ECO placement and connection (touched nets not routed)
+     - -0.012 (placement parasitics), +2.335 through the new cells
+     - not read
+     - -0.073, +0.051 on the new scan links
+     - not routed
+     - not run
+     - 84,770
+     - 1,884,341
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
 ``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, the ECO stage and its probes),
-``signoff.rst`` (whole sign-off runs), ``revision_b.rst`` (revision B's patches, bench and ECO trial).
+``signoff.rst`` (whole sign-off runs), ``revision_b.rst`` (revision B's patches, bench, ECO trial and run
+rb1).
 
 ``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make
 signoff``) writes each recorded run's main figures to it, a row per figure, named by the run's

@@ -85,12 +85,147 @@ Each accept and abort window still shows both outcomes (port 2: 19 express offer
 (``make revb-synth``, &nf mapper) gives the suspend decision 75 cells, 15 of them flops, and the whole design
 60,025 cells against revision A's 59,947.
 
+Clock leaves and scan chains
+----------------------------
+
+The registered gate adds 15 flops, three per port, and ``flow/eco_revb.tcl`` now builds them into revision
+A's clock tree and scan chains. Each flop is created as the scan flop that the flow swaps in after synthesis
+(``sg13g2_sdfrbpq_1``). Its clock, reset and scan enable pins stay open while the new cells are placed, so
+the places follow the data nets alone. Before, the clock pins sat on ``core_clk`` ahead of the tree and
+pulled the flops toward the clock port.
+
+After placement each open pin joins the buffer tree that revision A grew from its boundary net:
+
+- A clock pin takes a leaf, a net reached from ``core_clk`` through buffers only that drives register clock
+  pins and no further buffer. The flop thus stays on the free branch and shares the leaf's insertion delay.
+- Reset and scan enable pins take any net of the ``sched_rst_n`` and ``scan_en`` trees. Their roots drive
+  buffers only, and 15 more loads there would break the fanout limit.
+- A net takes a pin only while it has fewer than 8 sinks (the Liberty fanout, antenna diodes included).
+  The nearest such net whose driver lies within 50 um of a new cell is taken, else the nearest one.
+
+Each flop then goes into the chain that holds the nearest flop of revision A, beside that flop on the side
+that adds the least wire. The chains are traced in the database and must match revision A's chain report.
+The stage writes revision B's own report (``scan_chains.rpt`` in the revision B folder) and stops if the
+chains of one clock end up more than 10% apart. A new link is a bare wire, and the flop after it is often
+clocked later, so at placement parasitics 10 of the 15 links out of a new flop missed hold, by up to
+0.129 ns. Every scan data pin at either end of a new flop that is short of the flow's 0.05 ns margin now
+gets a delay cell (``sg13g2_dlygate4sd3_1``) in front of it, as the flow's hold repair gave revision A's
+links.
+
+The stage's timing of the new cells looked them up with one ``get_cells`` on a list of names, which misses
+escaped names such as ``g_port\[0\]``, so the flops were left out. The names now go one at a time. The
+worst setup path through the new cells is the same either way.
+
+Run rb1
+~~~~~~~
+
+We tested the stage on a copy of run m3's final database, with its netlist, chain report and stamps, and
+with revision B's netlist from ``make BUILD=build/y revb-synth``, which is identical to the one of
+``build/m3_revb``. The run used a copy of the stage cut after the database that it writes before routing
+(``eco_placed.odb``), because the ECO router is being reworked. It took 4 minutes at two threads::
+
+    eco_revb: 75 cells of revision B created, 15 of them scan flops
+    eco_revb: 45 pins of 15 flops joined to their trees (list in build/y_revb/eco_leaves.rpt)
+    eco_revb: worst setup slack through the new cells 2.335 ns
+    eco_revb: 12 delay cells on new scan links, worst hold slack of the links 0.051 ns
+    eco_revb: 87 instances added, 20 removed, 0 moved before routing (list in build/y_revb/eco_cells.rpt)
+
+The slacks below are at placement parasitics with propagated clocks, setup at slow and hold at fast. Both
+columns come from the same estimate, on the copy of m3 and on the stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A (m3)
+     - revision B (rb1)
+   * - cells of the suspend decision
+     - 20
+     - 87 (75 and 12 delay cells)
+   * - instances added and moved
+     - none
+     - 87 and 0
+   * - placed cells, cell area (um2)
+     - 84,703, 1,882,667
+     - 84,770, 1,884,341
+   * - scan flops, all on chains
+     - 15,330
+     - 15,345
+   * - chains 3 and 4
+     - 1,891 and 1,891
+     - 1,895 and 1,902
+   * - core chains
+     - 1,890 to 1,891
+     - 1,890 to 1,902
+   * - setup, hold through the new cells (ns)
+     - no path
+     - +2.335, +0.051
+   * - design setup, hold WNS (ns)
+     - -0.012, -0.073
+     - -0.012, -0.073
+
+The 15 clock pins went to six leaves of the free branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - sinks in revision A
+     - new flops
+     - sinks after
+   * - ``clknet_leaf_56_core_clk_regs``
+     - 3
+     - 3
+     - 6
+   * - ``clknet_leaf_63_core_clk_regs``
+     - 2
+     - 5
+     - 7
+   * - ``clknet_leaf_67_core_clk_regs``
+     - 5
+     - 3
+     - 8
+   * - ``clknet_leaf_68_core_clk_regs``
+     - 6
+     - 2
+     - 8
+   * - ``clknet_leaf_69_core_clk_regs``
+     - 4
+     - 1
+     - 5
+   * - ``clknet_leaf_99_core_clk_regs``
+     - 6
+     - 1
+     - 7
+
+From each flop to the nearest pin of its net the distance is 62 um on average and 108 um at most for the
+clock, 25 and 84 um for the reset and 57 and 110 um for the scan enable. The new cells spread from (504,
+344) to (856, 881) um, and every chosen net's driver lies within 50 um of one of them. The latest clock
+arrival at the new flops is 2.62 to 2.74 ns.
+
+Checks on rb1:
+
+- With the limit set to 10 in a copy of the stage, it stopped with ``87 instances added or moved before
+  routing, more than 10``.
+- ``scripts/scan_flush.sh`` on the netlist written from ``eco_placed.odb`` with revision B's chain report
+  passed all nine chains. With revision A's report, chains 3 and 4 failed (1,891 reported, 1,895 and 1,902
+  measured). Revision B's scan flush in the sign-off script must therefore read revision B's report, and it
+  still reads revision A's.
+- ``scripts/check_floorplan.tcl`` on ``eco_placed.odb`` found nine chains from port to port, core chains
+  within 10% and every scan flop on a chain (15,345). Its rule that clock buffers within 50 um of the
+  suspend decision drive at most 6 sinks failed (92 buffers, largest 8). The rule keeps room in revision A,
+  and the stage fills leaves up to the fanout limit.
+
+The touched nets were not routed, so neither the wires of the new links and leaves nor the hold of the links
+after extraction were measured. We ran no sign-off check on rb1 (``frozen`` with its ``clock_tree`` item and
+``equiv`` would be next), and no timing in the shift mode's SDC.
+
 Open
 ----
 
 R4-2 (a first op in rounds counts as started) follows the rule as specified and is not changed. R4-4 is
-fixed in the RTL but not timed in a layout: the layout ECO has not run on a routed database, and
-``flow/eco_revb.tcl`` does not yet put new flops on clock leaves or into the scan chains
+fixed in the RTL but not timed in a routed layout. The layout ECO now puts the new flops on clock leaves
+and into the scan chains (run rb1 below), but it has not routed its nets on any database
 (``signoff/pending``).
 The check for a fragment shorter than 64 bytes and the dry-channel check of the MAC merge model were not
 seen to fail.
