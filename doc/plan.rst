@@ -606,11 +606,14 @@ changed or if more than 200 cells were added or moved. On a placed trial databas
 removed 20 cells (a tie cell and a buffer for each output), added 89 and moved none, and 204 nets were
 touched.
 
-That trial had the combinational gate. The stage joins every new pin to the net that revision A connects at
-the boundary, which for the clock pins of the 15 flops is ``core_clk`` at the port, ahead of the tree, and
-the placement then pulls the flops toward the clock pins of that net. It swaps in no scan flop either. The
-stage must take the flops to a clock leaf beside the gate, and put them on a scan chain or list them as
-unscanned, before it can take the registered gate.
+The registered gate's 15 flops are created as scan flops. After placement each clock pin goes on the
+nearest leaf of the free ``core_clk`` branch that drives fewer than eight sinks, preferring leaves within
+50 um of the suspend decision, and the reset and scan enable pins join their buffer trees under the same
+fanout limit. Each flop is stitched into the chain of its nearest revision A flop, the chain report is
+written again for revision B, and the stage stops if the chains of one clock differ by more than 10%. A new
+scan link short of 0.05 ns of hold gets a delay cell. On a copy of run m3's final database (run rb1, up to
+connection, not routed) the stage added 87 instances (75 cells of the patch and 12 delay cells) and moved
+none; chains 3 and 4 grew to 1,895 and 1,902 flops.
 
 Clocks, modes and resets
 ------------------------

@@ -46,11 +46,12 @@ revb_verdict=$(verdict "$own/signoff_revb.log")
 for revision in a b; do
   if [ "$revision" = a ]; then folder=$build; rtl=rtl; else folder=$revb; rtl=$revb/src/rtl; fi
   step "revision $revision: scan shift through every chain of the final netlist" scan_flush_$revision \
-    sh scripts/scan_flush.sh "$folder/views/mstx.v" "$build/scan_chains.rpt" "$folder/scan_flush"
+    sh scripts/scan_flush.sh "$folder/views/mstx.v" "$folder/scan_chains.rpt" "$folder/scan_flush"
   step "revision $revision: four-state simulation after reset" xcheck_$revision \
     env XCHECK_DIR="$folder/xcheck" bash scripts/xcheck.sh --rtl "$rtl"
   step "revision $revision: floorplan, utilization, scan chains, clock gates and clock leaves" floorplan_$revision \
-    env CHECK_DB="$folder/final.odb" BUILD="$build" openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+    env CHECK_DB="$folder/final.odb" BUILD="$build" REVISION=$revision openroad -no_init -no_splash -exit -threads 4 \
+    scripts/check_floorplan.tcl
   step "revision $revision: clock insertion and register spread at slow" clock_tree_$revision \
     env CHECK_DB="$folder/final.odb" SPEF="$folder/views/mstx.spef" openroad -no_init -no_splash -exit -threads 4 \
     scripts/check_clock_tree.tcl
