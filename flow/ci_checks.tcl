@@ -27,7 +27,7 @@ verdict [expr {![llength $unmatched]}] "$mode: every object query in the SDC mat
 
 # UNCONSTRAINED ENDPOINTS
 # Ideal clocks and placement parasitics, as the design stands after global placement.
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 estimate_parasitics -placement
 set unconstrained {}
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {

@@ -1,7 +1,7 @@
 set build $::env(BUILD)
 read_db $build/placed.odb
 source $::env(FLOW)/liberty.tcl
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 source $::env(FLOW)/timing.tcl
 
 # CLOCK GATES BY REGION
@@ -78,6 +78,127 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
+# FANOUT TREES
+# Electrical repair meets the fanout limit of 8 by chaining its smallest buffer: in run m3 each of the
+# scheduler's choice registers drove its 230 loads through nine to thirteen levels of sg13g2_buf_1 (3.5 ns,
+# the worst setup path in s5). A net whose buffer tree is deeper than needed is rebuilt: the loads are
+# halved along the longer side of their box down to groups of eight within 100 um, each group gets a buffer
+# at its centre, and the buffers are grouped by count until the driver has eight loads at most, with one
+# strong buffer beside the driver where the tree spans more than 200 um. SRAM input and port buffers stay
+# as loads.
+proc load_groups {pins {limit 8} {span 0}} {
+  if {[llength $pins] <= 1} { return [list $pins] }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $limit && ($span == 0 || $width + $height <= $span)} { return [list $pins] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $pin] }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [load_groups [lrange $sorted $half end] $limit $span]]
+}
+proc tree_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sram_in_* [$inst getName]]
+    && ![regexp {^(input|output)[0-9]} [$inst getName]]}
+}
+proc tree_of {net buffers_name loads_name} {
+  upvar $buffers_name buffers $loads_name loads
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_buffer $inst]} {
+      lappend buffers [$inst getName]
+      tree_of [[$inst findITerm X] getNet] buffers loads
+    } else {
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+proc tree_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_buffer $inst]} {
+      set depth [expr {max($depth, 1 + [tree_depth [[$inst findITerm X] getNet]])}]
+    }
+  }
+  return $depth
+}
+proc centre {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}] \
+    [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]]
+}
+set deep {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![tree_buffer [$iterm getInst]] && [tree_depth $net] >= 3} { lappend deep $iterm }
+  }
+}
+set rebuilt 0
+set tree_buffers 0
+foreach output $deep {
+  set driver [$output getInst]
+  set net [$output getNet]
+  set depth [tree_depth $net]
+  set buffers {}
+  set loads {}
+  tree_of $net buffers loads
+  set needed [expr {int(ceil(log([llength $loads]) / log(8)))}]
+  if {[llength $loads] <= 8 || $depth <= $needed + 1} continue
+  remove_buffers {*}$buffers
+  set net_name [[$output getNet] getName]
+  set level [get_pins -of_objects [sta::find_net $net_name] -filter "direction==input"]
+  set cell sg13g2_buf_4
+  set span [expr {100 * [$block getDefUnits]}]
+  while {[llength $level] > 8} {
+    set next {}
+    foreach group [load_groups $level 8 $span] {
+      set name tree_${rebuilt}_$tree_buffers
+      set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net $net_name] -load_pins $group \
+        -location [lrange [centre $group] 0 1] -buffer_name $name -net_name $name]
+      lappend next [get_pins -of_objects $buffer -filter "direction==input"]
+      incr tree_buffers
+    }
+    set level $next
+    set span 0
+    set cell [expr {$cell eq "sg13g2_buf_4" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  }
+  if {[lindex [centre $level] 2] > 200} {
+    set name tree_${rebuilt}_$tree_buffers
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [sta::find_net $net_name] -load_pins $level \
+      -buffer_name $name -net_name $name -location [list [expr {[[$driver getBBox] xMin] / double([$block getDefUnits])}] \
+      [expr {[[$driver getBBox] yMin] / double([$block getDefUnits])}]]
+    incr tree_buffers
+  }
+  incr rebuilt
+}
+puts "cts: $rebuilt fanout trees rebuilt with $tree_buffers buffers"
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
 # CLOCK TREE
 # Liberty allows a fanout of 8 on every pin, clock buffers too. Leaves take six sinks everywhere, so that the
 # leaves around the suspend decision keep two free places for the minimum-fragment change (DR-14) without a
@@ -99,23 +220,6 @@ clock_tree_synthesis \
 # root buffer of the ICV register's gate). Such a net is split into groups of at most eight loads by
 # halving the loads along the longer side of their box, with one buffer for each group. Every load of
 # the net then sits one buffer deeper, so the branch stays balanced within itself.
-proc load_groups {pins} {
-  if {[llength $pins] <= 8} { return [list $pins] }
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed {}
-  foreach pin $pins x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $pin] }
-  set sorted {}
-  foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
-}
 set split 0
 foreach net [get_nets -hierarchical clknet_*] {
   set loads [get_pins -of_objects $net -filter "direction==input"]
@@ -128,6 +232,71 @@ foreach net [get_nets -hierarchical clknet_*] {
 }
 puts "cts: $split buffers split clock nets of more than eight loads"
 estimate_parasitics -placement
+detailed_placement
+
+# FAR SINKS
+# The builder clusters a gated branch's registers by distance alone, so a leaf can take a register from
+# the far side of an SRAM. In run m3 clkbuf_2_1__f_clkgate_clone_93 sat in the lane and clocked a register
+# 246 um away below the SA store, and that pin reached 251 ps of slew at typical in s5 (limit 150). Register
+# and SRAM sinks more than 100 um from their leaf buffer get a buffer of their own group at their centroid.
+set far_buffers 0
+foreach net [get_nets -hierarchical clknet_*] {
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq ""} continue
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set sink [[sta::sta_to_db_pin $pin] getInst]
+    if {[regexp {^sg13g2_(buf|slgcp)_} [[$sink getMaster] getName]]} continue
+    lassign [$sink getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * [$block getDefUnits]} { lappend far $pin }
+  }
+  if {[llength $far] == 0} continue
+  foreach group [load_groups $far] {
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $group \
+      -buffer_name clkfar_$far_buffers -net_name clkfar_$far_buffers]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    set iterms {}
+    foreach pin $group { lappend iterms [sta::sta_to_db_pin $pin] }
+    place_at_centroid $buffer $iterms
+    incr far_buffers
+  }
+}
+puts "cts: $far_buffers buffers for sinks far from their leaf"
+
+# LEAVES AT THE SUSPEND DECISION
+# Clock buffers within 50 um of the suspend decision keep two free places for the minimum-fragment change.
+# One that drives more than six sinks has its loads halved between two new buffers.
+set decision {}
+foreach net [$block getNets] {
+  if {![regexp {^u_sched\.(suspend_ok|suspended)\\?\[} [$net getName]]} continue
+  foreach iterm [$net getITerms] { lappend decision [$iterm getInst] }
+}
+proc near_decision {inst decision} {
+  set reach [expr {50 * [[ord::get_db_block] getDefUnits]}]
+  set box [$inst getBBox]
+  foreach cell $decision {
+    set other [$cell getBBox]
+    set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+    set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+    if {hypot($dx, $dy) <= $reach} { return 1 }
+  }
+  return 0
+}
+set suspend_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![near_decision $inst $decision]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads [get_pins -of_objects [sta::find_net [$net getName]] -filter "direction==input"]
+  if {[llength $loads] <= 6} continue
+  foreach group [load_groups $loads 6] {
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
+      -load_pins $group -buffer_name clkbuf_suspend_$suspend_splits -net_name clkbuf_suspend_${suspend_splits}_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    incr suspend_splits
+  }
+}
+puts "cts: $suspend_splits buffers split leaves at the suspend decision"
 detailed_placement
 
 # GATES AT THEIR BRANCH ROOTS

@@ -1,7 +1,7 @@
 set build $::env(BUILD)
 read_db $build/pdn.odb
 source $::env(FLOW)/liberty.tcl
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 source $::env(FLOW)/timing.tcl
 
 # PIN-EDGE REGISTERS

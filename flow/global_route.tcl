@@ -1,7 +1,7 @@
 set build $::env(BUILD)
 read_db $build/cts.odb
 source $::env(FLOW)/liberty.tcl
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
 
@@ -10,6 +10,30 @@ source $::env(FLOW)/timing.tcl
 # carry chains), and the reset tree misses recovery. One more setup pass before routing mends both.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_utilization 80
+detailed_placement
+
+# DIODES AT GATE COPIES
+# A gate copy's enable and scan enable come from far away, and its input gate is small (0.18 um2). The route
+# stage's antenna round left five such nets over the ratio in run m3 (s5, worst 329 against 200), so every
+# copy gets a diode beside each of the two pins before the guides are made.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set gate_diodes 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  lassign [$gate getLocation] x y
+  foreach pin {GATE SCE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    set diode [odb::dbInst_create $block $diode_master gate_diode_$gate_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr gate_diodes
+  }
+}
+puts "global route: $gate_diodes diodes at gate copies"
+global_connect
 detailed_placement
 
 # ROUTING RESOURCES

@@ -1,7 +1,7 @@
 set build $::env(BUILD)
 read_db $build/placed.odb
 source $::env(FLOW)/liberty.tcl
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 read_sdc constraints/mstx.func.sdc
 estimate_parasitics -placement
 

@@ -2,7 +2,7 @@ set build $::env(BUILD)
 set stage $::env(STAGE)
 read_db $build/$stage.odb
 source $::env(FLOW)/liberty.tcl
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/mstx.func.sdc
 

@@ -11,4 +11,4 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Cells that the kit has in one strength only (sg13g2_nand4_1, o21ai_1) drove clock gate enables and lane
 # inputs at slews of 2 to 4 ns, within Liberty's 2.51 ns or just over it, and repair left them alone. The
 # flow's own limit makes repair buffer such nets (trial b4). Sign-off keeps the Liberty limits.
-set_max_transition 1.0 [current_design]
+set_max_transition 0.8 [current_design]
