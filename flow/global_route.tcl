@@ -5,17 +5,12 @@ source $::env(FLOW)/rc.tcl
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
 
-# SETUP AFTER HOLD
-# Hold buffers and the legalizer after them cost some setup paths up to 1.4 ns (the frame counters'
-# carry chains), and the reset tree misses recovery. One more setup pass before routing mends both.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -max_utilization 80
-detailed_placement
-
 # DIODES AT GATE COPIES
 # A gate copy's enable and scan enable come from far away, and its input gate is small (0.18 um2). The route
 # stage's antenna round left five such nets over the ratio in run m3 (s5, worst 329 against 200), so every
-# copy gets a diode beside each of the two pins before the guides are made.
+# copy gets a diode beside each of the two pins before the guides are made. They go in ahead of the first
+# parasitics estimate: cells created after it left the estimator inconsistent for the global route's
+# estimate (EST-0104).
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set gate_diodes 0
@@ -34,6 +29,13 @@ foreach gate [$block getInsts] {
 }
 puts "global route: $gate_diodes diodes at gate copies"
 global_connect
+detailed_placement
+
+# SETUP AFTER HOLD
+# Hold buffers and the legalizer after them cost some setup paths up to 1.4 ns (the frame counters'
+# carry chains), and the reset tree misses recovery. One more setup pass before routing mends both.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_utilization 80
 detailed_placement
 
 # ROUTING RESOURCES
