@@ -77,12 +77,14 @@ global_placement -density $density -timing_driven
 # CIPHER LANE BETWEEN THE SA MACROS
 # The plan puts the lane's state and key registers in the channel between the SA pin edges, the outermost
 # data bits up to 40 um past the macro ends. The timing-driven placer drew some state bits up to 54 um past
-# the east end, towards the hash unit. Such a register moves back to 20 um past the end, at its own height,
-# before scan stitching and legalization; the logic around it stays where the placer put it.
+# the east end, towards the hash unit. Such a register moves back to the end of the macros, at its own
+# height, before scan stitching and legalization; the logic around it stays where the placer put it. Moved
+# to 20 um past the end, registers stacked on one spot and the legalizer spread three of them past 40 um
+# (run m4).
 set sa_lo [[$block findInst u_sa_lo.u_mem] getBBox]
 set sa_hi [[$block findInst u_sa_hi.u_mem] getBBox]
-set lane_west [expr {[$sa_lo xMin] - 20 * $dbu}]
-set lane_east [expr {[$sa_lo xMax] + 20 * $dbu}]
+set lane_west [$sa_lo xMin]
+set lane_east [$sa_lo xMax]
 set lane_bottom [expr {[$sa_lo yMax] + $halo}]
 set lane_top [expr {[$sa_hi yMin] - $halo}]
 set pulled 0

@@ -26,9 +26,11 @@ buffer_ports
 
 # SRAM INPUT DRIVERS
 # Sign-off run s5 found 38 SRAM data and address pins over their 0.595 ns slew limit at slow (worst 0.975 ns),
-# on nets that the global route had estimated at 0.62 ns at most. Every switching SRAM input gets its own
-# buffer a few microns outside the pin edge, so the pin sees a short wire whatever way the net is routed.
-# Pins that share a net on one macro (the mask bits) share a buffer.
+# on nets that the global route had estimated at 0.62 ns at most. Every switching SRAM input whose driver
+# stands more than 50 um from the pin gets its own buffer a few microns outside the pin edge, so the pin sees
+# a short wire whatever way the net is routed. Pins that share a net on one macro (the mask bits) share a
+# buffer. Flops held at the pin edges keep driving their pins directly: buffers beside them crowded the rows
+# at the SA pin edges and pushed three lane state registers out of the channel in run m4.
 set sram_buffers 0
 foreach macro [[ord::get_db_block] getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -38,13 +40,14 @@ foreach macro [[ord::get_db_block] getInsts] {
     if {![$iterm isInputSignal] || [$iterm isClocked]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driven 0
+    set far 0
+    set box [$iterm getBBox]
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-        set driven 1
-      }
+      if {![$other isOutputSignal] || [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} continue
+      lassign [[$other getInst] getLocation] x y
+      if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 50 * [$block getDefUnits]} { set far 1 }
     }
-    if {$driven || [llength [$net getBTerms]]} { dict lappend pins_by_net [$net getName] $iterm }
+    if {$far || [llength [$net getBTerms]]} { dict lappend pins_by_net [$net getName] $iterm }
   }
   dict for {net_name iterms} $pins_by_net {
     set xs {}
