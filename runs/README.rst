@@ -523,6 +523,16 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - not run
      - 84,582
      - 1,882,008
+   * - m4 (second global route)
+     - m3's synthesis and floorplan; flow of commits a1be87d and 6befa39 (RC per corner as sign-off, fanout trees rebuilt, SRAM input buffers, far clock sinks, gate-copy diodes, slew limit 0.8 ns), eight threads to placement, six to global route
+     - global route
+     - -0.156 (per-corner RC; m3's database read the same way -0.958)
+     - -1.236
+     - -0.073
+     - 0
+     - not run
+     - 92,642
+     - 2,012,723
    * - p1
      - probe on a copy of m1's route_drt.odb: 20 touched nets, wires kept aside through extraction, router stopped after its first pass
      - ECO probe

@@ -203,3 +203,57 @@ skew against it (launch 3.248 ns, capture 2.646 ns); the worst hold path (``u_ae
 ``hk_sa[2]``) is a short path between branches of the tree. Both come from the tree's spread of 0.96 ns, the
 open clock tree target. Every macro channel stays within 90% of its tracks, the worst cut at 86.9% on Metal4
 in the corridor to the notch (``global_route/m3_channels.txt``; m2k 74.7%).
+
+Run m4
+------
+
+Run m4 takes m3's synthesis and floorplan (same RTL, same scripts) through global placement, placement,
+the tree and global route at eight and six threads with the flow of commits a1be87d and 6befa39. Its
+changes answer what sign-off run s5 found on m3:
+
+- The flow's wire RC is taken per corner as sign-off takes it: 1.12 times the platform's layer and wire
+  values at slow, 0.88 times at fast, and the technology LEF's 20 ohms per Via1 to Via4 cut
+  (``flow/rc.tcl``). m3's own extraction had read -0.456 ns where sign-off read -0.922 ns.
+- The tree stage rebuilds every fanout tree deeper than its load count needs. Electrical repair had met the
+  fanout limit of 8 by chaining ``sg13g2_buf_1``: each of the scheduler's choice registers reached its 230
+  loads through nine to thirteen levels (3.5 ns in s5's worst path), the core resets through up to
+  thirteen. The loads are now halved by location into groups of at most eight within 100 um, each with a
+  ``sg13g2_buf_4`` at its centre, the buffers grouped again with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` up to
+  the driver, and a ``sg13g2_buf_16`` beside a driver whose tree spans more than 200 um. 261 trees were
+  rebuilt with 9,947 buffers. On m3's tree database the choice register's tree went from 3.5 ns to 0.79 ns.
+- Every switching SRAM input gets a ``sg13g2_buf_4`` 5 um outside its pin edge (532 buffers), against s5's
+  38 pin slews over 0.595 ns.
+- Clock sinks more than 100 um from their leaf buffer get a buffer at their centroid (430 buffers; s5's
+  worst clock pin was 246 um from its leaf, across the SA store), and the four leaves within 50 um of the
+  suspend decision with more than six sinks were split.
+- Every gate copy gets a diode beside its enable and scan enable pins (1,510), against s5's five antenna
+  nets at those pins.
+- The flow's own slew limit is 0.8 ns (was 1.0): s5's worst path had a ``sg13g2_buf_2`` driving 392 fF at
+  1.02 ns into a ``nor2_1`` (1.35 ns).
+
+The stage stopped twice on the global route's parasitics estimate (``EST-0104 inconsistent parasitics
+state``) because the diodes were created after the first placement estimate. A three-thread trial on the
+tree database without the setup pass ran clean with and without diodes; the diodes now go in before the
+first estimate (commit 6befa39), and the third start ran through.
+
+Setup at placement was +0.060 ns and +0.054 ns after the tree's repair (scaled RC, from -1.118 ns before
+it). The first global route read -1.393 ns (``ct_valid``), which sizing and pin swaps took to 0.000 ns. After
+the second global route (``global_route/m4_global_route.rpt``)::
+
+    setup, slow           worst slack  -0.156 ns  TNS    -1.236 ns
+    hold, slow            worst slack   0.037 ns  TNS     0.000 ns
+    hold, fast            worst slack  -0.073 ns  TNS    -0.334 ns
+    core_clk              15127 registers, clock arrival 2.452 to 3.385 ns, mean 2.819 ns
+
+Read with the same per-corner RC, m3's second global route database gives -0.958 ns (TNS -30.0 ns), so the
+changes gained about 0.8 ns at global route. The worst path (``global_route/m4_worst_setup.txt``) ends at a
+gate copy's enable: launched at 2.856 ns, its gate is clocked at 1.849 ns, so a gate high in the tree costs
+1.0 ns of the period. m4 has 92,642 cells (m3 84,582), 1,093 hold buffers (m3 1,539) and no overflow; every
+macro channel is within 90% of its tracks, the worst cut 84.6% on Metal4 in the corridor to the notch
+(``global_route/m4_channels.txt``).
+
+The floorplan check fails one rule on m4's placed database: three lane state registers stand 40 to 45 um
+past the east end of the SA macros, since the move back to 20 um past the end stacked them on one spot and
+the legalizer spread them. CI failed on the same rule. The move now goes to the macro end (commit
+12815c9); on m4's placement database moved that way and placed again, the check passes. m4 itself keeps
+the three registers outside, and its own checks list the miss.
