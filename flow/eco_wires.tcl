@@ -200,3 +200,273 @@ proc route_touched {report} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter 4 -verbose 1
 }
+
+# HELD ROUTE
+# The detailed router rips up and reroutes neighbours of the nets it is asked to route, whatever their
+# wire type (run m3e: 1,503 kept nets changed). The touched nets are therefore routed in a scratch session
+# read from a DEF, in which every other signal net is special and carries its wire as special wiring, so
+# that the router sees it only as fixed shapes. Only the touched nets' new wires come back.
+set ::eco_wires_file [file normalize [info script]]
+
+# Rectangles of a wire, each as a layer or a via with its coordinates.
+proc wire_boxes {wire} {
+  set boxes {}
+  foreach piece [wire_pieces $wire] {
+    lassign $piece kind layer type rule
+    switch $kind {
+      segment {
+        lassign [lrange $piece 4 end] x1 y1 e1 x2 y2 e2
+        if {$rule ne "NULL"} { set width [$rule getWidth] } else { set width [$layer getWidth] }
+        set half [expr {$width / 2}]
+        if {$e1 < 0} { set e1 $half }
+        if {$e2 < 0} { set e2 $half }
+        if {$x1 > $x2 || $y1 > $y2} {
+          lassign [list $x2 $y2 $e2 $x1 $y1 $e1] x1 y1 e1 x2 y2 e2
+        }
+        if {$y1 == $y2} {
+          lappend boxes [list layer $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 - $half + $width}]]
+        } elseif {$x1 == $x2} {
+          lappend boxes [list layer $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 - $half + $width}] [expr {$y2 + $e2}]]
+        } else {
+          error "eco: diagonal segment in [[$wire getNet] getName]"
+        }
+      }
+      via - techvia {
+        lassign [lrange $piece 4 end] x y via
+        lappend boxes [list $kind $via $x $y]
+      }
+      rect {
+        lassign [lrange $piece 4 end] x y dx1 dy1 dx2 dy2
+        lappend boxes [list layer $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Every signal net that is not touched becomes special, its wire turned into special wiring. The router
+# reads a special box as a path along its longer side with square ends, which needs an even width: a box
+# that is odd both ways goes in as two boxes one unit narrower that overlap.
+proc hold_kept_nets {touched} {
+  set held 0
+  set boxes 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach box [wire_boxes $wire] {
+        lassign $box kind item
+        if {$kind ne "layer"} {
+          odb::dbSBox_create $swire $item {*}[lrange $box 2 3] COREWIRE
+          incr boxes
+          continue
+        }
+        lassign [lrange $box 2 end] x1 y1 x2 y2
+        if {($x2 - $x1) % 2 == 1 && ($y2 - $y1) % 2 == 1} {
+          odb::dbSBox_create $swire $item $x1 $y1 [expr {$x2 - 1}] $y2 COREWIRE
+          odb::dbSBox_create $swire $item [expr {$x1 + 1}] $y1 $x2 $y2 COREWIRE
+          incr boxes 2
+        } else {
+          odb::dbSBox_create $swire $item $x1 $y1 $x2 $y2 COREWIRE
+          incr boxes
+        }
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+  return [list $held $boxes]
+}
+
+proc special_boxes {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach swire [$net getSWires] { incr count [llength [$swire getWires]] }
+  }
+  return $count
+}
+
+# The router writes back only the nets it routed, so the special wiring must be as it was.
+proc check_special_boxes {expected} {
+  set count [special_boxes]
+  if {$count != $expected} { error "eco: $expected special boxes before the router, $count after" }
+}
+
+# The scratch session. It reads the DEF with the kit's LEFs, holds the kept nets, routes the touched
+# ones from its own global route and writes its database for the main session to take their wires from.
+# The global router counts special wiring of supply nets only, so its guides ignore the held wires and the
+# detailed router finds its way around them.
+proc held_session {folder lefs passes} {
+  set start [clock seconds]
+  foreach lef $lefs { read_lef $lef }
+  read_def $folder/held.def
+  puts "eco: scratch session read its DEF in [expr {[clock seconds] - $start}] s"
+  set f [open $folder/touched.txt]
+  set touched [dict create]
+  foreach name [split [string trim [read $f]] "\n"] { dict set touched $name 1 }
+  close $f
+
+  set start [clock seconds]
+  lassign [hold_kept_nets $touched] held boxes
+  set fixed [special_boxes]
+  puts "eco: scratch session holds $held nets as $boxes special boxes ([expr {[clock seconds] - $start}] s), $fixed special boxes in all"
+
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.35
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4 0.05
+  set_global_routing_layer_adjustment Metal5 0.15
+  global_route -allow_congestion -verbose
+  set start [clock seconds]
+  detailed_route -output_drc $folder/held_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
+  puts "eco: scratch router [expr {[clock seconds] - $start}] s"
+
+  check_special_boxes $fixed
+  write_db $folder/held_routed.odb
+}
+
+# Pieces of a wire by name, comparable between databases.
+proc wire_keys {wire} {
+  return [lsort [lmap piece [wire_pieces $wire] { join [lmap item [piece_key $piece] { object_name $item }] }]]
+}
+
+# Copies a wire from another database, with its layers, vias and rules found again by name.
+proc copy_wire {source target} {
+  set block [$target getBlock]
+  set tech [[$block getDataBase] getTech]
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $source
+  $encoder begin $target
+  set junctions [dict create]
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+      set layer [$tech findLayer [[$decoder getLayer] getName]]
+      set type [$decoder getWireType]
+      set rule NULL
+      if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+        $decoder next
+        set name [[[$decoder getRule] getNonDefaultRule] getName]
+        set rule [[$block findNonDefaultRule $name] getLayerRule $layer]
+      }
+      if {$op == $odb::dbWireDecoder_PATH} {
+        if {$rule eq "NULL"} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
+      } else {
+        set junction [dict get $junctions [$decoder getJunctionValue]]
+        if {$rule eq "NULL"} { $encoder newPath $junction $type } else { $encoder newPath $junction $type $rule }
+      }
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+      dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y ext
+      dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $ext]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$block findVia [[$decoder getVia] getName]]
+      if {$via eq "NULL"} { error "eco: via [[$decoder getVia] getName] not in the database" }
+      dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$tech findVia [[$decoder getTechVia] getName]]
+      dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      $encoder addRect {*}[lmap step {0 1 2 3} { $source getData [expr {$index + $step}] }]
+    } else {
+      error "eco: wire opcode $op of [[$source getNet] getName] not copied"
+    }
+  }
+  $encoder end
+}
+
+# Nets named by the markers of a router's report.
+proc report_nets {file} {
+  set f [open $file]
+  set text [read $f]
+  close $f
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+
+proc scratch_route {touched folder passes} {
+  set f [open $folder/touched.txt w]
+  puts $f [join [dict keys $touched] "\n"]
+  close $f
+  write_def $folder/held.def
+  set lefs [list $::env(PLATFORM)/lef/sg13g2_tech.lef $::env(PLATFORM)/lef/sg13g2_stdcell.lef]
+  foreach master $::macro_masters { lappend lefs $::env(SRAM_VIEWS)/lef/$master.lef }
+  set f [open $folder/held.tcl w]
+  puts $f [list source $::eco_wires_file]
+  puts $f [list held_session $folder $lefs $passes]
+  close $f
+  set start [clock seconds]
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(THREADS) \
+                -log $folder/held.log $folder/held.tcl > /dev/null 2>@1} message]} {
+    error "eco: scratch session stopped, see $folder/held.log: $message"
+  }
+  puts "eco: scratch session [expr {[clock seconds] - $start}] s"
+}
+
+# Routes the touched nets in a scratch session and brings their wires back. A held wire that lies on the
+# only access to a touched pin (a resized cell's new pin under a Metal2 wire) leaves a short that the
+# router cannot mend, since it may not move that wire. Each net named by a marker of the scratch router,
+# kept or touched, is therefore routed again in one more scratch round, with every other wire held, the
+# new ones included, at most three rounds in all. Returns the touched nets, those kept nets added.
+proc route_held {touched folder passes} {
+  file mkdir $folder
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  set block [ord::get_db_block]
+  set routing $touched
+  for {set round 1} {1} {incr round} {
+    scratch_route $routing $folder $passes
+    file copy -force $folder/held_drc.rpt $folder/held_drc_$round.rpt
+    copy_routed $routing $folder/held_routed.odb
+    set marked [dict create]
+    set kept 0
+    foreach name [report_nets $folder/held_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set marked $name 1
+      if {![dict exists $touched $name]} { incr kept }
+    }
+    puts "eco: scratch round $round routed [dict size $routing] nets, [dict size $marked] nets with markers, $kept of them kept"
+    if {[dict size $marked] == 0 || $round == 3} break
+    dict for {name value} $marked {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      dict set touched $name 1
+    }
+    set routing $marked
+  }
+  return $touched
+}
+
+# Copies the wires of the routed nets from the scratch session's database.
+proc copy_routed {routing file} {
+  set scratch [odb::dbDatabase_create]
+  odb::read_db $scratch $file
+  set source_block [[$scratch getChip] getBlock]
+  set block [ord::get_db_block]
+  set copied 0
+  set bare {}
+  foreach name [dict keys $routing] {
+    set net [$block findNet $name]
+    set source [[$source_block findNet $name] getWire]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$source eq "NULL"} {
+      if {[$net getITermCount] + [$net getBTermCount] > 1} { lappend bare $name }
+      continue
+    }
+    set wire [odb::dbWire_create $net]
+    copy_wire $source $wire
+    if {[wire_keys $wire] ne [wire_keys $source]} { error "eco: wire of $name differs from the scratch session's" }
+    incr copied
+  }
+  odb::dbDatabase_destroy $scratch
+  puts "eco: $copied wires copied from the scratch session, [llength $bare] routed nets without a wire (first: [lrange $bare 0 4])"
+  if {[llength $bare] > 0} { error "eco: [llength $bare] routed nets left without a wire" }
+}
