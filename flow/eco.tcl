@@ -199,16 +199,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   puts "eco: [dict size $touched] nets changed, with markers or without their wire after the global route ($unwired), $default_rule clock nets taken to the default rule"
 
   # ROUTING THE TOUCHED NETS
-  # A router started in a new session reads every net's wire back, but its track assignment works on every
-  # net that has guides, and its first three passes skip nets that have a wire, so the tracks assigned to
-  # kept nets stay on top of their wires as shorts (ECO 4: 303,029 vertical track wires and 1,477,606
-  # markers after the first pass). Kept nets therefore lose their guides, and only the touched nets are
-  # routed. The kept wires are the route stage's own, since extraction put them back (EXTRACTION WITH THE
-  # ROUTER'S WIRES in eco_wires.tcl).
-  set cleared [clear_kept_guides]
-  puts "eco: guides taken off $cleared kept nets"
+  # Routed in this session, the detailed router also rips up and reroutes kept nets next to the touched
+  # ones (run m3e: 1,503 kept nets with a changed wire after five passes). The touched nets are routed in a
+  # scratch session that holds every kept wire as a fixed shape (HELD ROUTE in eco_wires.tcl), and only
+  # their new wires come back. Kept nets that the scratch router's markers name are routed again too.
   check_wires $before $touched
-  route_touched $build/eco_drc.rpt
+  set touched [route_held $touched $build/eco_held 8]
+  file copy -force $build/eco_held/held_drc.rpt $build/eco_drc.rpt
   # Saved before the antenna round, so that a stop in that round keeps the routed database.
   write_db $build/eco_drt.odb
   set moved [rerouted $before [census] $touched]
@@ -220,14 +217,23 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
     # One iteration: with the detailed router's wires as its source, a second iteration fell back to wires
     # drawn from the global routes (ECO 3).
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    set repaired [diode_nets $diodes]
-    foreach name $repaired { dict set touched $name 1 }
-    puts "eco: [llength $repaired] nets with new diodes routed again, guides taken off [clear_kept_guides] nets with a wire"
-    route_touched $build/eco_drc.rpt
+    set repaired [dict create]
+    foreach name [diode_nets $diodes] { dict set repaired $name 1 }
+    puts "eco: [dict size $repaired] nets with new diodes routed again"
+    foreach name [dict keys [route_held $repaired $build/eco_antenna_held 8]] { dict set touched $name 1 }
+    file copy -force $build/eco_antenna_held/held_drc.rpt $build/eco_drc.rpt
     check_antennas -report_file $build/eco_antenna.rpt
   }
   set moved [rerouted $before [census] $touched]
   puts "eco: [dict size $touched] nets routed again, [llength $moved] other nets with a changed wire (first: [lrange $moved 0 9])"
+  if {[llength $moved] > 0} { error "eco: [llength $moved] kept nets with a changed wire" }
+
+  # WHOLE-DIE CHECK
+  # The scratch router counts no marker between two held wires, so the merged database is checked whole
+  # (about seven minutes at four threads on m3).
+  drt::check_drc -output_file $build/eco_check_drc.rpt
+  lassign [marker_nets $build/eco_check_drc.rpt] markers marked_nets
+  puts "eco: $markers markers on the whole die, on [llength $marked_nets] nets"
 
   # TIMING AFTER ROUTING
   extract_keeping_wires $build/eco_after.spef

@@ -424,6 +424,7 @@ proc route_held {touched folder passes} {
   for {set round 1} {1} {incr round} {
     scratch_route $routing $folder $passes
     file copy -force $folder/held_drc.rpt $folder/held_drc_$round.rpt
+    file copy -force $folder/held.log $folder/held_$round.log
     copy_routed $routing $folder/held_routed.odb
     set marked [dict create]
     set kept 0
