@@ -583,12 +583,32 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets, DRC 1 (M2.b); SIGNOFF OPEN
      - 84,582
      - 1,882,008
+   * - h1 (ECO)
+     - probe on a copy of m3's route.odb (gate copies' nets renamed): worst-path setup repair, 73 nets routed in a scratch session with every other wire held, four threads
+     - ECO probe
+     - -0.057
+     - -0.111
+     - -0.079 (both corners)
+     - 0
+     - 0 scratch router markers, whole-die check 3 (route database 3), 0 of 84,750 kept wires changed
+     - not read
+     - not read
+   * - m3h (ECO)
+     - ECO stage with held wires on a copy of m3's route.odb (gate copies' nets renamed), m3e's repairs, three scratch rounds, four threads
+     - ECO, router's end (eco_drt.odb)
+     - -1.764
+     - -253.0
+     - +0.020 (both corners)
+     - 0
+     - 294 scratch router markers after round 3, whole-die check 289 (route database 3); 1 h 42 min to the router's end
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, the ECO stage and its probes),
+``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them),
 ``signoff.rst`` (whole sign-off runs), ``revision_b.rst`` (revision B's patches, bench and ECO trial).
 
 ``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make

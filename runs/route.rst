@@ -644,3 +644,166 @@ x1 on m1 had 8,316 after its first. After its fifth pass it had 3,800 markers, a
 1,503 kept nets with a changed wire (first ``_42460_`` to ``_42469_``), so on m3 the router did move wires of
 nets it was not asked to route. The antenna round had routed 20 nets with new diodes when the run was stopped
 at 22:20, 2 h 41 min in, as not converging; no final database was written.
+
+ECO route with held wires
+-------------------------
+
+In the ECO session the detailed router rips up and reroutes kept nets next to the ones it is asked to route,
+whatever their wire type (m3e above). The stage now routes the touched nets in a scratch session instead
+(``route_held`` in ``flow/eco_wires.tcl``). The patched database is written as a DEF, and a second
+``openroad`` reads it with the kit's LEFs. There every other signal net is made special and its wire is
+turned into special boxes: segments with their end extensions, vias and patches. The scratch session then
+runs a global route and ``detailed_route`` on the touched nets and writes its database. The main session
+reads that database into a second ``dbDatabase`` and copies each routed net's wire with the wire encoder,
+finding layers, vias and rules again by name. We check three things on the way:
+
+- The router writes back no special net, so the scratch session stops if its count of special boxes
+  changed.
+- Each copied wire must have the same pieces as its source.
+- The wire census (``census`` and ``rerouted``) must find no kept net with a changed wire. The stage stops
+  otherwise.
+
+Two details of the router's reader matter here. It reads a special box as a path along its longer side,
+which needs an even width, so a box that is odd both ways goes in as two overlapping boxes one unit
+narrower. It extends the ends of a special box of shape NONE by half a width, so the boxes are written as
+COREWIRE, which it takes with square ends. The scratch global route counts special wiring of supply nets
+only, so its guides do not see the held wires, and the detailed router has to find its way around them.
+
+A held wire can lie on the only access to a touched pin. After a resize this is typically a kept Metal2 wire
+over the new cell's pin, and the router cannot move it and leaves a short. Every net that the scratch
+router's markers name, kept or touched, is therefore routed again in one more scratch round with all other
+wires held, the new ones included. There are at most three rounds. Kept nets taken in this way count as
+routed, not kept.
+
+The scratch router counts no marker between two held wires, so the merged database is checked whole with
+``drt::check_drc``. On m3's route database that check finds 3 markers in 399 s at four threads (1 spacing
+and 2 shorts on Metal2, the same as sign-off s5's routing check), while the route stage's router reported
+58. A first trial resized four buffers (8 nets, one round, 140 s): the scratch router left 4 shorts, and
+the whole-die check found exactly those 4 and the 3 of the route database, so the held boxes stand for
+the wires they replace.
+
+Probe h1
+~~~~~~~~
+
+``scripts/probe_eco_held.tcl`` at four threads, on a copy of m3's ``route.odb`` whose gate copies' nets
+were renamed as for s5 (``scripts/rename_clone_nets.tcl``). The edit is ``repair_timing -setup
+-repair_tns 0`` with the stage's other settings, which resized 25 cells up and swapped pins on 10. That
+touched 73 nets::
+
+    eco: scratch round 1 routed 73 nets, 16 nets with markers, 8 of them kept
+    eco: scratch round 2 routed 16 nets, 0 nets with markers, 0 of them kept
+    probe: 81 nets routed (8 kept nets added for markers), 0 kept nets with a changed wire (first: ), route 19.05 min
+    probe: 3 markers on the whole die (32.31666666666667 min)
+
+The first round's 16 markers were all Metal2 shorts between a touched pin and a held wire, in pairs. The
+second round's passes counted 84, 25, 7, 1, 1 and 0. The whole-die report is identical to the route
+database's. The first round took 852 s, of which about 6 minutes were pin access, and the second 281 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route database (m3)
+     - after probe h1
+   * - extracted setup WNS, TNS (ns)
+     - -0.457, -5.838
+     - -0.057, -0.111
+   * - extracted hold WNS, both corners (ns)
+     - -0.074
+     - -0.079
+   * - nets routed
+     - 
+     - 81 (73 touched, 8 kept taken for markers)
+   * - kept nets with a changed wire
+     - 
+     - 0 of 84,750
+   * - scratch router's markers at the end
+     - 58 (route stage's router)
+     - 0
+   * - markers of the whole-die check
+     - 3
+     - 3, the same report
+   * - time at four threads
+     - 
+     - 19 min routing, 32 min with both extractions and the check
+
+A second run (probe h1g) gave the scratch session the main session's guides from its incremental global
+route, written as a guide file and read with ``read_guides``. The markers after the first pass fell from 678
+to 347, but the first round ended on the same 16 nets and took 1,234 s on a busier machine, so the flow
+keeps its own global route. This run's bad inputs were all seen::
+
+    probe: bad input seen by the census (_00000_)
+    probe: bad input seen by the special box guard: eco: 79966 special boxes before the router, 79965 after
+    probe: wire comparison finds the copy of _00113_ equal to it and unequal to _07121_
+    probe: 3 of 3 bad inputs seen
+
+Run m3h, ECO stage with held wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -o build/x/route.odb BUILD=build/x THREADS=4 build/x/final.odb`` with the stage of this section,
+on a build folder holding the renamed copy of m3's ``route.odb``, its ``route_drc.rpt`` and its stamps.
+The ``-o`` keeps make from rebuilding the earlier stages, whose databases were not copied and whose tree
+stage stamp no longer matches (the gate copies' net names). The repairs were m3e's: 105 cells resized and
+63 buffers from the electrical repair, 25 resized and 7 pin swaps from the setup repair, 37 hold buffers.
+Each scratch round's router, markers after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - markers after passes 0 to 8
+     - time
+   * - 1
+     - 651
+     - 11,405, 3,562, 3,019, 862, 611, 522, 453, 436, 424
+     - 40 min (pin access 13 min)
+   * - 2
+     - 361
+     - 6,533, 2,090, 1,584, 415, 277, 222, 212, 190, 175
+     - 33 min
+   * - 3
+     - 75
+     - 3,986, 1,342, 999, 478, 389, 348, 337, 309, 294
+     - 23 min (pin access 8 min)
+
+The rounds moved the markers around but did not clear them. After round 1, 386 of the 436 markers of pass
+7 lay between a touched and a held net (193 held nets), 68 of the final 424 in the 100 um tile at x 1,200,
+y 1,000 um. Round 3, which routed again only the 75 nets named after round 2, ended with more markers than
+round 2 had left. The database after the router and before the antenna round (``eco_drt.odb``), checked
+whole and extracted in a session of its own (``scripts/route_markers.py`` on the check's report, then the
+stage's extraction)::
+
+    markers: 289
+         161  Short on Metal3
+          48  Short on Metal2
+          36  Short on Metal4
+          25  Short on Metal5
+         151  (1200, 1100)
+         117  (1200, 1000)
+    worst slack max -1.764
+    worst slack min 0.020
+    tns max -252.977
+
+The worst setup path runs from ``op_valid`` through three new ``sg13g2_buf_1`` fanout buffers of the
+stage's electrical repair (``fanout43808``, ``fanout43805``, ``fanout43802``), each driving 0.23 to 0.32 pF
+at slews of 1.0 to 2.0 ns, into a clock gate's enable. The setup repair had estimated +0.012 ns. How much of
+that comes from detours around held wires and how much from where the legalizer put the new buffers was not
+separated.
+
+Comparing the wire census of ``route.odb`` with that of ``eco_drt.odb`` in a separate session, 763 nets
+have another wire: 517 whose pins changed or moved, 244 named by the route stage's markers or by a scratch
+round's, and ``u_out.g_port[2].u_ctrl.hdr_take`` and ``net36913``, which fit the stage's two nets left
+without a wire by the incremental global route (m3e counted two as well, not traced by name). No other
+wire changed, so the held route kept what it was built to keep. The round as a whole did not meet its other two aims. The router's end came 1 h 42 min after the
+start (m3e: stopped after 2 h 41 min), against a limit well under an hour, and the markers (289 on the whole
+die) stand far above the route stage's (58 by its router, 3 by the whole-die check). A small edit, as in
+probe h1, routes clean in two rounds.
+
+Not done or not checked:
+
+- Antenna round and timing of ``final.odb``: see the note below on how far m3h got.
+- The probes and m3h shared the machine (load 6 to 11 on fifteen cores), so their times are high.
+- Two ideas were not tried: freeing every held net in a window around a cluster of markers rather than only
+  the nets the markers name, and keeping the wires of the round with the fewest markers.
+- ``flow/eco_revb.tcl`` still routes with ``route_touched`` in its own session.
