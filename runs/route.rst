@@ -712,10 +712,10 @@ database's. The first round took 852 s, of which about 6 minutes were pin access
      - -0.074
      - -0.079
    * - nets routed
-     - 
+     - not applicable
      - 81 (73 touched, 8 kept taken for markers)
    * - kept nets with a changed wire
-     - 
+     - not applicable
      - 0 of 84,750
    * - scratch router's markers at the end
      - 58 (route stage's router)
@@ -724,7 +724,7 @@ database's. The first round took 852 s, of which about 6 minutes were pin access
      - 3
      - 3, the same report
    * - time at four threads
-     - 
+     - not applicable
      - 19 min routing, 32 min with both extractions and the check
 
 A second run (probe h1g) gave the scratch session the main session's guides from its incremental global
@@ -795,10 +795,12 @@ Comparing the wire census of ``route.odb`` with that of ``eco_drt.odb`` in a sep
 have another wire: 517 whose pins changed or moved, 244 named by the route stage's markers or by a scratch
 round's, and ``u_out.g_port[2].u_ctrl.hdr_take`` and ``net36913``, which fit the stage's two nets left
 without a wire by the incremental global route (m3e counted two as well, not traced by name). No other
-wire changed, so the held route kept what it was built to keep. The round as a whole did not meet its other two aims. The router's end came 1 h 42 min after the
-start (m3e: stopped after 2 h 41 min), against a limit well under an hour, and the markers (289 on the whole
-die) stand far above the route stage's (58 by its router, 3 by the whole-die check). A small edit, as in
-probe h1, routes clean in two rounds.
+wire changed, so the held route kept what it was built to keep.
+
+The round as a whole did not meet its other two aims. The router's end came 1 h 42 min after the start
+(m3e: stopped after 2 h 41 min), against a limit well under an hour, and the markers (289 on the whole die)
+stand far above the route stage's (58 by its router, 3 by the whole-die check). A small edit, as in probe
+h1, routes clean in two rounds.
 
 Not done or not checked:
 
