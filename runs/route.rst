@@ -791,6 +791,22 @@ at slews of 1.0 to 2.0 ns, into a clock gate's enable. The setup repair had esti
 that comes from detours around held wires and how much from where the legalizer put the new buffers was not
 separated.
 
+The stage's own lines, from the repair to the end of its antenna round::
+
+    eco: 651 nets changed, with markers or without their wire after the global route (2), 9 clock nets taken to the default rule
+    eco: scratch round 1 routed 651 nets, 361 nets with markers, 190 of them kept
+    eco: scratch round 2 routed 361 nets, 75 nets with markers, 30 of them kept
+    eco: scratch round 3 routed 75 nets, 85 nets with markers, 26 of them kept
+    eco: after the router 871 nets routed again, 0 other nets with a changed wire (first: )
+    [INFO ANT-0002] Found 38 net violations.
+    eco: scratch round 1 routed 38 nets, 60 nets with markers, 44 of them kept
+    eco: scratch round 2 routed 60 nets, 84 nets with markers, 44 of them kept
+    eco: scratch round 3 routed 84 nets, 102 nets with markers, 30 of them kept
+    eco: 911 nets routed again, 0 other nets with a changed wire (first: )
+
+The antenna round's three scratch rounds ended with 110, 333 and 535 markers, so there too each round left
+more than the one before. It ended 2 h 37 min after the start.
+
 Comparing the wire census of ``route.odb`` with that of ``eco_drt.odb`` in a separate session, 763 nets
 have another wire: 517 whose pins changed or moved, 244 named by the route stage's markers or by a scratch
 round's, and ``u_out.g_port[2].u_ctrl.hdr_take`` and ``net36913``, which fit the stage's two nets left
@@ -804,7 +820,8 @@ h1, routes clean in two rounds.
 
 Not done or not checked:
 
-- Antenna round and timing of ``final.odb``: see the note below on how far m3h got.
+- The whole-die check and the timing of ``final.odb``, which were still running when this record was
+  written (see below).
 - The probes and m3h shared the machine (load 6 to 11 on fifteen cores), so their times are high.
 - Two ideas were not tried: freeing every held net in a window around a cluster of markers rather than only
   the nets the markers name, and keeping the wires of the round with the fewest markers.
