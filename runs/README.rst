@@ -600,7 +600,7 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - -253.0
      - +0.020 (both corners)
      - 0
-     - 294 scratch router markers after round 3, whole-die check 289 (route database 3); 1 h 42 min to the router's end
+     - 294 scratch router markers after round 3, whole-die check 289 (route database 3), 1 h 42 min to the router's end; 563 and 7 antenna nets after the antenna round, 0 kept wires changed
      - not read
      - not read
 
