@@ -595,12 +595,12 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - not read
    * - m3h (ECO)
      - ECO stage with held wires on a copy of m3's route.odb (gate copies' nets renamed), m3e's repairs, three scratch rounds, four threads
-     - ECO, router's end (eco_drt.odb)
-     - -1.764
+     - ECO, final.odb (TNS at the router's end)
+     - -1.732
      - -253.0
      - +0.020 (both corners)
      - 0
-     - 294 scratch router markers after round 3, whole-die check 289 (route database 3), 1 h 42 min to the router's end; 563 and 7 antenna nets after the antenna round, 0 kept wires changed
+     - whole-die check 563 (289 at the router's end, route database 3), 7 antenna nets, 0 kept wires changed, 2 h 48 min
      - not read
      - not read
 

@@ -807,7 +807,9 @@ The stage's own lines, from the repair to the end of its antenna round::
 The antenna round's three scratch rounds ended with 110, 333 and 535 markers, so there too each round left
 more than the one before. It ended 2 h 37 min after the start with 7 antenna nets left (38 before it), and
 the stage's whole-die check of the merged database then counted 563 markers (281 shorts on Metal3, 173 on
-Metal2), against 289 before the antenna round.
+Metal2), against 289 before the antenna round. The stage wrote ``final.odb`` 2 h 48 min after the start::
+
+    eco: after routing setup -1.732 ns, hold 0.020 ns
 
 Comparing the wire census of ``route.odb`` with that of ``eco_drt.odb`` in a separate session, 763 nets
 have another wire: 517 whose pins changed or moved, 244 named by the route stage's markers or by a scratch
@@ -822,8 +824,6 @@ h1, routes clean in two rounds.
 
 Not done or not checked:
 
-- The stage's own timing after routing, which was still running when this record was written. The
-  figures above are from ``eco_drt.odb``, before the antenna round.
 - The probes and m3h shared the machine (load 6 to 11 on fifteen cores), so their times are high.
 - Two ideas were not tried: freeing every held net in a window around a cluster of markers rather than only
   the nets the markers name, and keeping the wires of the round with the fewest markers.
