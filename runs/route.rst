@@ -811,8 +811,8 @@ Metal2), against 289 before the antenna round. The stage wrote ``final.odb`` 2 h
 
     eco: after routing setup -1.732 ns, hold 0.020 ns
 
-Comparing the wire census of ``route.odb`` with that of ``eco_drt.odb`` in a separate session, 763 nets
-have another wire: 517 whose pins changed or moved, 244 named by the route stage's markers or by a scratch
+Comparing the wire census of ``route.odb`` with that of ``eco_drt.odb`` in a separate session, 763 of the
+nets that existed before the repairs have another wire: 517 whose pins changed or moved, 244 named by the route stage's markers or by a scratch
 round's, and ``u_out.g_port[2].u_ctrl.hdr_take`` and ``net36913``, which fit the stage's two nets left
 without a wire by the incremental global route (m3e counted two as well, not traced by name). No other
 wire changed, so the held route kept what it was built to keep.
