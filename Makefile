@@ -195,7 +195,7 @@ REVB := $(BUILD)_revb
 
 $(eval $(call stamp,revb_sources,eco/revb/rtl.patch $(wildcard eco/revb/tb.patch) scripts/revb_sources.sh design.json $(RTL) $(wildcard tb/* tests/cases/*),))
 $(eval $(call stamp,revb_synth,flow/synth.tcl flow/abc.script,GHASH_DIGIT=$(GHASH_DIGIT)))
-$(eval $(call stamp,revb_eco,flow/eco_revb.tcl flow/eco_wires.tcl flow/liberty.tcl flow/timing.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,revb_eco,flow/eco_revb.tcl flow/eco_wires.tcl flow/liberty.tcl flow/rc.tcl flow/timing.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,revb_views,flow/views.tcl flow/timing_model.tcl,))
 $(eval $(call stamp,revb_gds,flow/stream_gds.sh,))
 

@@ -2,7 +2,7 @@ set ::build $::env(BUILD)
 set build $::build
 read_db $build/route.odb
 source $::env(FLOW)/liberty.tcl
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
 source $::env(FLOW)/eco_wires.tcl

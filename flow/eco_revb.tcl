@@ -2,7 +2,7 @@ set build $::env(BUILD)
 set revb $::env(REVB)
 read_db $build/final.odb
 source $::env(FLOW)/liberty.tcl
-source $::env(PLATFORM)/setRC.tcl
+source $::env(FLOW)/rc.tcl
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
 source $::env(FLOW)/eco_wires.tcl
@@ -790,7 +790,9 @@ if {$routed} {
   if {[llength $changed] > 0} {
     error "eco_revb: [llength $changed] kept nets with a changed wire before the router (first: [lrange $changed 0 4])"
   }
-  route_touched $revb/eco_drc.rpt
+  # The touched nets are routed in a scratch session that holds every kept wire, as in the closing ECO.
+  set touched [route_held $touched $revb/eco_held 8]
+  file copy -force $revb/eco_held/held_drc.rpt $revb/eco_drc.rpt
   write_db $revb/eco_drt.odb
   check_antennas -report_file $revb/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
@@ -798,10 +800,11 @@ if {$routed} {
     set diodes [instance_names]
     # One iteration, as in the closing ECO: a second one fell back to wires drawn from the global routes.
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    set repaired [diode_nets $diodes]
-    foreach name $repaired { dict set touched $name 1 }
-    puts "eco_revb: [llength $repaired] nets with new diodes routed again, guides taken off [clear_kept_guides] nets with a wire"
-    route_touched $revb/eco_drc.rpt
+    set repaired [dict create]
+    foreach name [diode_nets $diodes] { dict set repaired $name 1 }
+    puts "eco_revb: [dict size $repaired] nets with new diodes routed again"
+    foreach name [dict keys [route_held $repaired $revb/eco_antenna_held 8]] { dict set touched $name 1 }
+    file copy -force $revb/eco_antenna_held/held_drc.rpt $revb/eco_drc.rpt
     check_antennas -report_file $revb/eco_antenna.rpt
   }
 } else {
