@@ -533,6 +533,26 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - not run
      - 92,642
      - 2,012,723
+   * - m4 (route)
+     - m4's second global route, route stage at ten threads (commit 6befa39)
+     - detailed route (antenna round running)
+     - +0.094 (nominal RC, before the antenna round)
+     - 0
+     - -0.075
+     - 0
+     - 64 router markers after nine passes (m3 53), 52 antenna nets before the round
+     - 92,642
+     - 2,012,723
+   * - s6
+     - signoff without drc and mutants of m4's route database before its antenna round (eleven cores)
+     - sign-off, partial
+     - -0.239
+     - -1.90
+     - -0.074
+     - 0
+     - LVS 3 shorts, 52 antenna nets; grid and IR not judged (supply pins of late cells not yet joined in that database); routing check not ended
+     - 92,642
+     - 2,012,723
    * - p1
      - probe on a copy of m1's route_drt.odb: 20 touched nets, wires kept aside through extraction, router stopped after its first pass
      - ECO probe
@@ -629,7 +649,7 @@ Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
 ``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them),
-``signoff.rst`` (whole sign-off runs), ``revision_b.rst`` (revision B's patches, bench, ECO trial and run
+``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and run
 rb1).
 
 ``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make

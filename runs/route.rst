@@ -632,6 +632,38 @@ the lane's state and ``op_hold``; slew misses at slow are on SRAM data and addre
 (worst 0.87 ns against 0.60 ns), and four repair buffers drive 12 to 20 loads against the fanout limit of 8.
 The picture is ``route/m3_route_drt.png``.
 
+Run m4, route stage
+-------------------
+
+Run m4's route stage (``flow/route.tcl`` at ten threads, from its second global route, flow of commit
+6befa39) ran from 01:38 to 03:44 to the routed database before the antenna round; pin access and track
+assignment took 25 minutes beside other runs. The router's passes counted::
+
+    61844, 27546, 25568, 1609, 385, 178, 116, 107, 64
+
+against m3's 53 after the same passes. The 64 markers (``route/m4_markers.txt``) are 57 spacing and 7 shorts,
+all on Metal2, the most in the tiles at x 1,300, y 1,400 um (14, the east end of the lane) and x 1,100,
+y 400 um (12), and two gate copies' clock roots among the nets named most often. The antenna check found 52
+nets, and the antenna round was still running when this record was written.
+
+``flow/report_stage.tcl`` (STAGE=route_drt) on the database before the antenna round, extracted with the
+rules' nominal values (``route/m4_route_drt.rpt``)::
+
+    setup, slow           worst slack   0.094 ns  TNS     0.000 ns
+    hold, slow            worst slack   0.049 ns  TNS     0.000 ns
+    hold, fast            worst slack  -0.075 ns  TNS    -2.563 ns
+    core_clk              15127 registers, clock arrival 2.059 to 2.956 ns, mean 2.437 ns
+
+m3 read -0.456 ns of setup at the same point. Sign-off run s6 on this database (``runs/signoff.rst``) reads
+-0.239 ns at slow with its 1.12 times the nominal RC. The picture is ``route/m4_route_drt.png``.
+
+The floorplan check fails two rules on this database: the three lane registers past the SA macro ends (see
+the global route record, fixed in the flow since), and the context channel's cell density, 64.1% against
+60%, which the SRAM input buffers at the context macros' pin edges and the rebuilt fanout trees raised. The
+clock tree check reads a mean insertion of 2.437 ns and a spread of 0.896 ns (m3: 2.401 and 0.783 ns). The
+430 buffers for far sinks add a level in front of the registers they drive, which can widen the spread; how
+much of it they cause was not separated.
+
 Run m3e, ECO stage on m3
 ------------------------
 

@@ -1,6 +1,92 @@
 Sign-off runs
 =============
 
+Run s6
+------
+
+s6 judges run m4's route database before its antenna round (``route_drt.odb``, RTL of commit 2c8dde2, flow of
+commit 6befa39, ``runs/route.rst``), copied to ``final.odb`` without the ECO stage, with the views and GDS
+of ``flow/views.tcl`` and ``flow/stream_gds.sh``. It ran at eleven cores with ``--only`` every check but drc
+and mutants, for time: the decks take over two hours, and mutants judge the RTL, which is the one s5 ran
+(30 of 30 there). The antenna round was still running beside it. The tool's summary lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  placement    3 of 3 items passed, 69 s
+    PASS  bench        15 of 15 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 95 s
+    FAIL  grid         6 of 7 items passed, 168 s
+    OPEN  antenna      0 of 1 items passed, 217 s
+    PASS  crossings    7 of 7 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 336 s
+    PASS  parasitics   3 of 3 items passed, 468 s
+    FAIL  electrical   19 of 20 items passed, 469 s
+    PASS  coverage     3 of 3 items passed, 485 s
+    PASS  corners      12 of 12 items passed, 487 s
+    OPEN  slack        37 of 42 items passed, 488 s
+    PASS  macros       15 of 15 items passed, 491 s
+    PASS  exceptions   3 of 3 items passed, 952 s
+    PASS  constrained  19 of 19 items passed, 955 s
+    OPEN  clocks       14 of 16 items passed, 958 s
+    PASS  sdc          21 of 21 items passed, 973 s
+    PASS  power        4 of 4 items passed, 1126 s
+    ERROR ir           0 of 1 items passed, 1127 s
+    PASS  gatesim      22 of 22 items passed, 1513 s
+    PASS  rtl          6 of 6 items passed, 1864 s
+    OPEN  lvs          11 of 12 items passed, 1908 s
+
+The routing check had not ended when this record was written, and no verdict line was reached.
+
+Against s5 on m3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - s5 (m3, route database after its antenna round)
+     - s6 (m4, before its antenna round)
+   * - setup at slow
+     - -0.922 ns, 280 endpoints, TNS -57.3 ns
+     - -0.239 ns, 22 endpoints, TNS -1.90 ns
+   * - hold at fast
+     - -0.050 ns, 17 endpoints
+     - -0.074 ns, 71 endpoints, TNS -1.58 ns
+   * - hold at slow and typical
+     - -0.081 ns at slow, 3 endpoints
+     - met at slow, -0.012 ns at typical, 5 endpoints
+   * - electrical at every corner
+     - 38 slew and 7 capacitance misses
+     - none
+   * - clock pins over 150 ps at typical
+     - 23, worst 251.0 ps
+     - 6, worst 214.5 ps (``hk_sa[1]``)
+   * - antenna nets
+     - 5
+     - 52 (before the round)
+   * - LVS shorts
+     - 1
+     - 3, the router's (one of them with VDD)
+
+The remaining setup misses are an output FIFO controller's length count into its write turn (-0.239 ns),
+clock gate enables from the scheduler's pending SA (to -0.168 ns) and one path from the express choice
+into ``u_aes.op_hold`` (-0.153 ns). The hold misses at fast end mostly at the context store's data pins,
+from the hash unit's product and H (-0.074 ns). The electrical check has nothing left under its pending row
+and asks for the row to go, so it is removed.
+
+The grid check's failure and the IR check's error are of this database, not of the layout: the route stage
+joins the supply pins of late cells (``global_connect``) only before it writes ``route.odb``, and
+``route_drt.odb`` is written before that, so 842 cells added at global route (hold buffers among them) have
+their supply pins on no net (``307784 supply pins are on no net of their kind``; ``the current of hold63157
+... cannot be counted``). s5, on a database after that step, passed both.
+
+The project's own checks on the same folder: scan shift through every chain, the four-state simulation,
+TopMetal2, the hand-off LEF pins and the macro channels pass. The floorplan check fails the context
+channel's density (64.1% against 60%) and the three lane registers past the SA macro ends; its suspend-leaf
+rule now passes (99 buffers, largest 6). The clock tree check reads 2.437 ns mean insertion and 0.896 ns
+spread at slow.
+
 Runs s4 and s5
 --------------
 

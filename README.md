@@ -7,10 +7,10 @@ each with an express and a preemptable channel. Express blocks take the cipher l
 frame is suspended at a block boundary and resumed later. The block is one flat level, `mstx`, in IHP
 SG13G2 at 7.5 ns, with nine SRAM macros, an AHB-Lite register port on a second clock and full scan.
 
-![routed layout of run m3](runs/route/m3_route_drt.png)
+![routed layout of run m4](runs/route/m4_route_drt.png)
 
-The picture is run m3's layout after its ninth detailed route pass, before the antenna round (RTL of commit
-2c8dde2, flow of commit 3c18cf6):
+The picture is run m4's layout after its ninth detailed route pass, before the antenna round (RTL of commit
+2c8dde2, flow of commit 6befa39):
 the SA store's two macros around the cipher lane at the top left, the context store under the notch, the
 five FIFO macros in the south. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
@@ -21,13 +21,16 @@ was seen to fail.
 ## Status
 
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest sign-off run,
-s5, judges run m3's route stage database: the RTL of commit 2c8dde2 and the flow of commit 3c18cf6, built by
-the make targets from an empty folder to detailed route, taken without the ECO stage, with the gate copies'
-output nets renamed (`scripts/rename_clone_nets.tcl`, since the tree stage named them like the copies; it now
-names them apart). It ended SIGNOFF OPEN (22 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical
-open, every one on the pending list), and its figures are below and in `runs/signoff.rst`. The ECO stage now routes only the nets it touches and keeps every other wire, but no ECO database has
-gone to sign-off yet. CI passed all six steps in a clean clone of commit 64c2062, and the commits after it
-change records, this file and the pending list only.
+s6, judges run m4's route database before its antenna round: the RTL of commit 2c8dde2 (unchanged since s5)
+and the flow of commit 6befa39, run stage by stage from m3's synthesis and floorplan, without the ECO
+stage. It left out the DRC decks and the mutants for time, so it gave no verdict; its routing check had not
+ended when these figures were written. Against s5 (run m3) setup went from -0.922 ns on 280 endpoints to
+-0.239 ns on 22, every electrical limit is met, and clock pins over 150 ps fell from 23 to 6; hold at fast
+is -0.074 ns on 71 endpoints, and LVS finds 3 of the router's shorts. Figures below and in
+`runs/signoff.rst`. Two flow fixes came after m4 was placed and are not in its layout (lane registers moved
+back to the SA macro ends, no SRAM input buffer beside a near driver). CI passed all six steps in a clean
+clone of commit 12815c9; the commits after it change the ECO stages, records, this file and the pending
+list.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -82,21 +85,29 @@ Flow changes since the freeze, each judged at placement, the tree or global rout
 - One antenna repair iteration on routed wires. The ECO stages keep the routed wires through extraction,
   which had rewritten them in a form this router reads as diagonals (DRT-1010), and route only the nets
   they touch (`runs/route.rst`, ECO routing probes).
+- After sign-off run s5 (run m4, `runs/global_route.rst`): the flow's wire RC per corner as sign-off takes
+  it (1.12 and 0.88 of the platform's values, the LEF's via resistance); fanout trees that electrical
+  repair had chained from `sg13g2_buf_1` rebuilt by location in the tree stage (the scheduler's choice
+  registers: nine to thirteen levels, 3.5 ns, to three levels); a buffer at every SRAM input driven from
+  more than 50 um; clock sinks more than 100 um from their leaf on a buffer of their own; leaves at the
+  suspend decision split to six sinks; diodes at gate copies' enable pins; the flow's slew limit at 0.8 ns.
+  m4 at global route: -0.156 ns, where m3's database read with the same RC gives -0.958 ns.
 
 Revision B is built as a patch to the suspend decision (`eco/revb/`), which now registers the gate with a
 one-cycle hold, and its own bench patch with the accept and abort windows of review finding R4-1 and the
 case of R4-2 (signoff on the patched copy of m3's sources: bench 16 of 16, `FIGURE express_latency_allowed`
 29, coverage 99.8/99.3%, mutants 30 of 30; `runs/revision_b.rst`, `runs/revb_bench.rst`), make targets
 `revb-sources`, `revb-synth`, `revb-eco`, `revb-views`, a layout ECO stage (`flow/eco_revb.tcl`) and its own
-sign-off configuration (`signoff/mstx_revb.toml`). Its layout ECO has not run on a routed database: the
-stage does not yet put the registered gate's 15 flops on clock leaves or into scan chains.
+sign-off configuration (`signoff/mstx_revb.toml`). The layout ECO puts the registered gate's 15 flops on
+existing clock leaves and into the existing scan chains (run rb1, up to connection); it has not run on a
+routed database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | s5: -0.922 ns at slow (280 endpoints, TNS -57.3 ns), no repair after detailed route; the flow's own extraction read -0.456 ns | s5 (`runs/signoff.rst`), m3 (`runs/route.rst`) |
-| hold | 50 ps, slow and fast | s5: -0.081 ns at slow (3 endpoints), -0.050 ns at fast (17 endpoints) | s5 |
-| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m3 final, extracted: mean 2.401 ns, spread 0.783 ns; s5: 23 clock pins over 150 ps at typical (worst 251.0 ps); not met after three attempts | m3 (`scripts/check_clock_tree.tcl`), s5, `runs/clock_tree.rst` |
-| macro channels after global route | at most 90% of tracks | m3: worst cut 86.9% (corridor to the notch, Metal4); m2k: 74.7% | m3, m2k |
+| core clock | 7.5 ns at slow | s6: -0.239 ns at slow (22 endpoints, TNS -1.90 ns), no repair after detailed route; the flow's own extraction (nominal RC) read +0.094 ns; s5 on m3: -0.922 ns | s6 (`runs/signoff.rst`), m4 (`runs/route.rst`) |
+| hold | 50 ps, slow and fast | s6: met at slow, -0.012 ns at typical (5 endpoints), -0.074 ns at fast (71 endpoints) | s6 |
+| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m4 route database, extracted: mean 2.437 ns, spread 0.896 ns (m3: 2.401 and 0.783 ns); s6: 6 clock pins over 150 ps at typical (worst 214.5 ps); not met after three attempts | m4 (`scripts/check_clock_tree.tcl`), s6, `runs/clock_tree.rst` |
+| macro channels after global route | at most 90% of tracks | m4: worst cut 84.6% (corridor to the notch, Metal4); m3: 86.9% | m4, m3 |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
 | express latency | at most 32 cycles | 32 worst (R3-4 under load), 29 over the R2-6 sweep | bench, test=express |
@@ -105,41 +116,47 @@ stage does not yet put the registered gate's 15 flops on clock leaves or into sc
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s5: routing check 1 spacing marker and 2 shorts, LVS 1 short, 5 antenna nets (worst ratio 329.0), IR passes, DRC 1 marker (M2.b, at the routing check's spacing marker; density not checked) | s5 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s6 (before the antenna round): LVS 3 shorts, 52 antenna nets, routing check not ended, IR not judged (supply pins of late cells not joined in that database), DRC not run; s5 on m3: routing 1 spacing and 2 shorts, LVS 1 short, 5 antenna nets, IR passes, DRC 1 marker (M2.b) | s6, s5 (`runs/signoff.rst`) |
 
 Open:
 
-- Timing: s5 misses setup by 0.922 ns on 280 endpoints. The worst paths run from the scheduler's
-  preemptable choice into the lane's state: the choice reaches its loads through a tree of eight weak
-  buffers (3.5 ns), and a `sg13g2_buf_2` then drives 392 fF. The flow's own extraction read -0.456 ns on the
-  same wires, since sign-off takes the maximum RC as 1.12 times the rules' capacitance and the flow does not.
-  Copies of the choice registers for the lane (an RTL change after the freeze) and the flow's RC taken as
-  sign-off's are the next steps. Hold misses by 0.081 ns at slow and 0.050 ns at fast on 20 endpoints.
-- Electrical: 38 SRAM data and address pins of the FIFO macros over their slew limit at slow, 7 nets over
-  the capacitance limit; no repair ran after detailed route.
-- ECO stage: it now keeps the routed wires (extraction had rewritten them, `runs/route.rst`), and run x1
-  routed 765 nets on m1's database with every other wire unchanged, but ended with 1,613 router markers
-  against the route stage's 270 and took 1 h 34 min. On m3's database (m3e) it had 3,800 markers after five
-  passes and 1,503 kept nets with a changed wire, and was stopped. No ECO database has gone to sign-off, so neither the
-  closing repairs after detailed route nor revision B's layout ECO are signed off.
-- Routing and layout (s5): 1 spacing marker and 2 shorts in the routing check, 1 LVS short, 1 DRC marker
-  (M2.b) at the spacing marker, 5 antenna nets at gate copies' enable pins.
+- Timing: s6 misses setup by 0.239 ns on 22 endpoints (an output FIFO controller's length count into its
+  write turn, clock gate enables from the scheduler's pending SA, the express choice into `op_hold`) and
+  hold by 0.074 ns at fast on 71 endpoints (the context store's data pins from the hash unit) and 0.012 ns
+  at typical on 5. These are small classes for an ECO round on m4's routed database, which has not run.
+  Gate enables lose about 1.0 ns to the depth of the tree below the gate copies.
+- ECO stage: it routes the touched nets in a scratch session that holds every other wire as fixed shapes
+  and copies only their new wires back (`runs/route.rst`, ECO route with held wires). On m3's route
+  database a worst-path repair of 73 nets (probe h1) left every other wire unchanged and the whole-die
+  check at the route database's 3 markers, with setup from -0.457 to -0.057 ns in 19 minutes. The full
+  repair round of 651 nets (m3h) also kept every other wire but ended with 563 whole-die markers and 7
+  antenna nets after 2 h 48 min, with setup at -1.732 ns through new fanout buffers: routing only the
+  nets that markers name does not converge in the crowded tile east of the SA store. No ECO database has
+  gone to sign-off, so neither the closing repairs after detailed route nor revision B's layout ECO are
+  signed off.
+- Routing and layout: m4's router ended at 64 markers (m3 53), and s6 on that database before the antenna
+  round found 3 LVS shorts (one with VDD) and 52 antenna nets; the antenna round's result and the routing
+  check's were not in when this was written, and DRC did not run on m4. s5 on m3: 1 spacing and 2 shorts, 1
+  LVS short, 1 DRC marker, 5 antenna nets.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
-  settings, an own H-tree trunk, gate copies by region); m3 reads 2.401 ns and 0.783 ns. The free
-  registers' own tree and the clock port's wire to the root set the mean, and 23 register clock pins behind
-  single-strength gate copies are over 150 ps at typical.
-- The floorplan check's rule for revision B's room at the suspend decision fails on m3's final database:
-  one clock buffer within 50 um of it drives 7 sinks against 6.
-- `make signoff` from an empty build folder has not been run in one piece: m3 ran its make targets to
-  detailed route (synthesis to global route 48 minutes at eight threads, the second global route 18
-  minutes, detailed route and antennas 2 h 21 min at eleven threads), and s5's views and sign-off were run by
-  hand on it.
+  settings, an own H-tree trunk, gate copies by region); m4 reads 2.437 ns and 0.896 ns (m3 2.401 and
+  0.783 ns). The free registers' own tree and the clock port's wire to the root set the mean; 6 register
+  clock pins are over 150 ps at typical (m3 23).
+- Floorplan check on m4: the context channel's cell density is 64.1% against 60% (the SRAM input buffers at
+  the context macros and the rebuilt fanout trees), and three lane registers stand past the SA macro ends
+  (fixed in the flow after m4 was placed). The suspend-leaf rule now passes (largest leaf 6 sinks).
+- `make signoff` from an empty build folder has not been run in one piece: m4's stages were run by hand
+  from m3's synthesis (global placement to global route about 90 minutes beside other runs, the tree stage
+  with its fanout rebuild 17 minutes, detailed route 2 h 6 min at ten threads to the database before the
+  antenna round), and s6's views and sign-off by hand on it.
 - Revision B: the gate is now registered, with a one-cycle hold against the accept and abort loop of
-  review finding R4-1 (R4-4 fixed in the RTL, not yet timed in a layout). R4-2 (a first op in rounds counts as
-  started, so an express frame waits behind the port's previous preemptable frame: 2,186 to 2,194 cycles
-  from the offer in the bench case) follows the rule as specified and is not changed. The layout ECO stage
-  does not yet put the gate's 15 new flops on clock leaves or into scan chains. The locked goal on express
-  latency counts from the offer, which the specification does not do for revision B.
+  review finding R4-1 (R4-4 fixed in the RTL, not yet timed in a routed layout). R4-2 (a first op in rounds
+  counts as started, so an express frame waits behind the port's previous preemptable frame: 2,186 to 2,194
+  cycles from the offer in the bench case) follows the rule as specified and is not changed. The layout ECO
+  stage puts the gate's 15 new flops on free `core_clk` leaves and into the nearest scan chains (run rb1 on a
+  copy of m3, up to connection: 87 instances added, 0 moved), but it has not routed on a routed database
+  yet. The locked goal on express latency counts from the offer, which the specification does not do for
+  revision B.
 - A control mutant survives: `available_open` stuck at 1 in port 0's preemptable channel. The read count
   cannot pass the written frontier, so the compare is always true in operation and no test can kill it;
   signoff's equivalence proof of mutants does not settle it, and no proof of our own was written.
