@@ -315,8 +315,9 @@ uncertainty, and each output has only its latest clock-to-output arc, so the min
 arc and is optimistic. On run m1's views every arc meets its budget, the tightest by 0.144 ns (MAC ready
 setup at slow); with sign-off's 5% derates that margin may be gone, which was not checked.
 
-The newest views are run s5's: the commands of ``make views`` on run m3's route stage database (RTL of
-commit 2c8dde2, revision A only) with the gate copies' nets renamed, taken without the ECO stage. Revision B
+The newest views are run s6's: ``flow/views.tcl`` and the GDS stream on run m4's route database before its
+antenna round (RTL of commit 2c8dde2, revision A only), taken without the ECO stage; no timing models were
+written for it. Run s5's views on m3 have the timing models. Revision B
 has no views, because its layout ECO has not run.
 
 Sign-off state
@@ -331,35 +332,37 @@ as frozen outside the suspend decision and adds two goals, at most 200 cells add
 bound of 32 cycles from the allowed suspension.
 
 ``make signoff`` has not run in one piece on the current RTL. The last whole run, s5, was ``signoff run``
-on run m3's route stage database and views (revision A, RTL of commit 2c8dde2, no repair after detailed
-route). The pending list holds these rows:
+on run m3's route stage database and views. The newest run, s6, judged run m4's route database before its
+antenna round (revision A, RTL of commit 2c8dde2, flow of commit 6befa39, no repair after detailed route)
+with every check but the DRC decks and the mutants, and reached no verdict. The pending list holds these
+rows:
 
 ===============================================  ==============================================================
 row                                              figure
 ===============================================  ==============================================================
-``mstx:slack``                                   run s5: setup -0.922 ns at slow on 280 endpoints, hold
-                                                 -0.081 ns at slow and -0.050 ns at fast
-``mstx:electrical``                              run s5: 38 pins over the slew limit (SRAM pins of the FIFO
-                                                 macros) and 7 over the capacitance limit at slow
-``mstx:clocks``                                  run s5: 23 clock pins over 150 ps at typical, worst 251.0 ps
+``mstx:slack``                                   run s6: setup -0.239 ns at slow on 22 endpoints, hold
+                                                 -0.074 ns at fast (71 endpoints) and -0.012 ns at typical
+``mstx:clocks``                                  run s6: 6 clock pins over 150 ps at typical, worst 214.5 ps
 ``mstx:routing``                                 run s5: 1 spacing marker and 2 shorts
-``mstx:lvs``                                     run s5: 1 short
-``mstx:drc``                                     run s5: 1 marker (M2.b), density not checked
-``mstx:antenna``                                 run s5: 5 nets, worst ratio 329.0 against 200
+``mstx:lvs``                                     run s6: 3 shorts, the router's
+``mstx:drc``                                     not run on m4; s5: 1 marker (M2.b), density not checked
+``mstx:antenna``                                 run s6: 52 nets before the antenna round; s5: 5 nets after it
+``floorplan_m4``                                 context channel density 64.1% against 60%, three lane
+                                                 registers past the SA macro ends
 ``mstx_revb:goals:bench_max_express_latency``    the locked limit counts from the offer, revision B's bound from
                                                  the allowed suspension (testbench: 1,036 and 29 cycles)
 ``revb_started_in_rounds``                       review finding R4-2, not changed: 2,186 to 2,194 cycles from
                                                  the offer behind a long frame, the rule as specified met
 ``revb_gate_timing``                             review finding R4-4: the gate is registered, not yet timed in a
-                                                 layout
-``clock_tree_targets``                           mean insertion and spread at slow not met (m3: 2.401 and
-                                                 0.783 ns)
-``suspend_leaves``                               one clock buffer near the suspend decision drives 7 sinks
-                                                 against 6
-``eco_routing``                                  the ECO stage keeps the routed wires but ends with more
-                                                 router markers than the route stage (x1: 1,613 against 270)
+                                                 routed layout
+``clock_tree_targets``                           mean insertion and spread at slow not met (m4: 2.437 and
+                                                 0.896 ns)
+``eco_routing``                                  the held route keeps every other wire; a 651-net round on m3
+                                                 ended at 563 whole-die markers
 ===============================================  ==============================================================
 
-Recovery, removal, the constrained scan ports, equivalence, gate-level simulation and IR drop pass in s5.
-The clock tree targets are not met (see Clocks), and one control mutant survives, which cannot be killed
-because its compare is always true in operation.
+Every electrical limit is met in s6. Recovery, removal, the constrained scan ports, equivalence, gate-level
+simulation and the RTL match pass in s6; IR drop passed in s5 and was not judged in s6, whose database had
+not yet joined the supply pins of cells added at global route. The clock tree targets are not met (see
+Clocks), and one control mutant survives, which cannot be killed because its compare is always true in
+operation.

@@ -29,8 +29,8 @@ ended when these figures were written. Against s5 (run m3) setup went from -0.92
 is -0.074 ns on 71 endpoints, and LVS finds 3 of the router's shorts. Figures below and in
 `runs/signoff.rst`. Two flow fixes came after m4 was placed and are not in its layout (lane registers moved
 back to the SA macro ends, no SRAM input buffer beside a near driver). CI passed all six steps in a clean
-clone of commit 12815c9; the commits after it change the ECO stages, records, this file and the pending
-list.
+clone of commit 12815c9; the commits after it change the ECO stages (which CI does not run), the Makefile's
+ECO stamp, records, this file and the pending list.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
