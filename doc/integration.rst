@@ -334,7 +334,8 @@ bound of 32 cycles from the allowed suspension.
 ``make signoff`` has not run in one piece on the current RTL. The last whole run, s5, was ``signoff run``
 on run m3's route stage database and views. The newest run, s6, judged run m4's route database before its
 antenna round (revision A, RTL of commit 2c8dde2, flow of commit 6befa39, no repair after detailed route)
-with every check but the DRC decks and the mutants, and reached no verdict. The pending list holds these
+with every check but the DRC decks and the mutants (SIGNOFF FAIL, the grid and IR checks on a database
+whose late cells' supply pins were not yet joined). The pending list holds these
 rows:
 
 ===============================================  ==============================================================
@@ -343,7 +344,7 @@ row                                              figure
 ``mstx:slack``                                   run s6: setup -0.239 ns at slow on 22 endpoints, hold
                                                  -0.074 ns at fast (71 endpoints) and -0.012 ns at typical
 ``mstx:clocks``                                  run s6: 6 clock pins over 150 ps at typical, worst 214.5 ps
-``mstx:routing``                                 run s5: 1 spacing marker and 2 shorts
+``mstx:routing``                                 run s6: 23 spacing markers and 7 shorts
 ``mstx:lvs``                                     run s6: 3 shorts, the router's
 ``mstx:drc``                                     not run on m4; s5: 1 marker (M2.b), density not checked
 ``mstx:antenna``                                 run s6: 52 nets before the antenna round; s5: 5 nets after it

@@ -550,7 +550,7 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - -1.90
      - -0.074
      - 0
-     - LVS 3 shorts, 52 antenna nets; grid and IR not judged (supply pins of late cells not yet joined in that database); routing check not ended
+     - routing check 23 spacing and 7 shorts, LVS 3 shorts, 52 antenna nets; grid and IR not judged (supply pins of late cells not yet joined in that database); SIGNOFF FAIL
      - 92,642
      - 2,012,723
    * - p1

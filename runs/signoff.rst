@@ -36,8 +36,12 @@ and mutants, for time: the decks take over two hours, and mutants judge the RTL,
     PASS  gatesim      22 of 22 items passed, 1513 s
     PASS  rtl          6 of 6 items passed, 1864 s
     OPEN  lvs          11 of 12 items passed, 1908 s
+    OPEN  routing      4 of 7 items passed, 2389 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL mstx (not signed off): 19 passed; failed: grid, ir, electrical; open: routing, antenna, lvs, slack, clocks; not applicable: frozen; not run: mutants, drc, rebuilt, levels, faults, record
 
-The routing check had not ended when this record was written, and no verdict line was reached.
+The electrical check failed only on its pending row, which named misses that are gone; the grid and IR
+failures are explained below.
 
 Against s5 on m3:
 
@@ -68,6 +72,9 @@ Against s5 on m3:
    * - LVS shorts
      - 1
      - 3, the router's (one of them with VDD)
+   * - routing check
+     - 1 spacing marker and 2 shorts on Metal2
+     - 23 spacing markers and 7 shorts on Metal2, most at gate copies' clock roots and rebuilt tree nets
 
 The remaining setup misses are an output FIFO controller's length count into its write turn (-0.239 ns),
 clock gate enables from the scheduler's pending SA (to -0.168 ns) and one path from the express choice

@@ -23,8 +23,9 @@ was seen to fail.
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest sign-off run,
 s6, judges run m4's route database before its antenna round: the RTL of commit 2c8dde2 (unchanged since s5)
 and the flow of commit 6befa39, run stage by stage from m3's synthesis and floorplan, without the ECO
-stage. It left out the DRC decks and the mutants for time, so it gave no verdict; its routing check had not
-ended when these figures were written. Against s5 (run m3) setup went from -0.922 ns on 280 endpoints to
+stage. It left out the DRC decks and the mutants for time and ended in SIGNOFF FAIL: besides the open
+checks, the grid and IR checks could not judge a database written before the route stage joins the supply
+pins of late cells. Against s5 (run m3) setup went from -0.922 ns on 280 endpoints to
 -0.239 ns on 22, every electrical limit is met, and clock pins over 150 ps fell from 23 to 6; hold at fast
 is -0.074 ns on 71 endpoints, and LVS finds 3 of the router's shorts. Figures below and in
 `runs/signoff.rst`. Two flow fixes came after m4 was placed and are not in its layout (lane registers moved
@@ -116,7 +117,7 @@ routed database.
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s6 (before the antenna round): LVS 3 shorts, 52 antenna nets, routing check not ended, IR not judged (supply pins of late cells not joined in that database), DRC not run; s5 on m3: routing 1 spacing and 2 shorts, LVS 1 short, 5 antenna nets, IR passes, DRC 1 marker (M2.b) | s6, s5 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s6 (before the antenna round): routing 23 spacing and 7 shorts, LVS 3 shorts, 52 antenna nets, IR not judged (supply pins of late cells not joined in that database), DRC not run; s5 on m3: routing 1 spacing and 2 shorts, LVS 1 short, 5 antenna nets, IR passes, DRC 1 marker (M2.b) | s6, s5 (`runs/signoff.rst`) |
 
 Open:
 
