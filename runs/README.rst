@@ -535,12 +535,12 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 2,012,723
    * - m4 (route)
      - m4's second global route, route stage at ten threads (commit 6befa39)
-     - detailed route (antenna round running)
+     - detailed route and antenna round
      - +0.094 (nominal RC, before the antenna round)
      - 0
      - -0.075
      - 0
-     - 64 router markers after nine passes (m3 53), 52 antenna nets before the round
+     - 64 router markers after nine passes (m3 53), 52 antenna nets before the round; 91 markers and 2 antenna nets after it (m3 58 and 5)
      - 92,642
      - 2,012,723
    * - s6

@@ -644,7 +644,13 @@ assignment took 25 minutes beside other runs. The router's passes counted::
 against m3's 53 after the same passes. The 64 markers (``route/m4_markers.txt``) are 57 spacing and 7 shorts,
 all on Metal2, the most in the tiles at x 1,300, y 1,400 um (14, the east end of the lane) and x 1,100,
 y 400 um (12), and two gate copies' clock roots among the nets named most often. The antenna check found 52
-nets, and the antenna round was still running when this record was written.
+nets; after the round of diodes the router's passes counted::
+
+    2881, 395, 295, 133, 117, 108, 99, 91, 91
+
+and the stage ended at 04:38 (3 h 0 min in all) with 91 markers (75 spacing and 14 shorts on Metal2, 2
+shorts on Metal3, ``route/m4_markers_final.txt``) and 2 antenna nets (m3: 58 and 5). Sign-off s6 ran on the
+database before the round; ``route.odb`` after it has not been signed off or extracted.
 
 ``flow/report_stage.tcl`` (STAGE=route_drt) on the database before the antenna round, extracted with the
 rules' nominal values (``route/m4_route_drt.rpt``)::
