@@ -117,7 +117,7 @@ routed database.
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s6 (before the antenna round): routing 23 spacing and 7 shorts, LVS 3 shorts, 52 antenna nets, IR not judged (supply pins of late cells not joined in that database), DRC not run; s5 on m3: routing 1 spacing and 2 shorts, LVS 1 short, 5 antenna nets, IR passes, DRC 1 marker (M2.b) | s6, s5 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s6 (before the antenna round): routing 23 spacing and 7 shorts, LVS 3 shorts, 52 antenna nets, IR not judged (supply pins of late cells not joined in that database), DRC not run; m4 after its antenna round: 91 router markers, 2 antenna nets; s5 on m3: routing 1 spacing and 2 shorts, LVS 1 short, 5 antenna nets, IR passes, DRC 1 marker (M2.b) | s6, s5 (`runs/signoff.rst`) |
 
 Open:
 
@@ -136,9 +136,10 @@ Open:
   gone to sign-off, so neither the closing repairs after detailed route nor revision B's layout ECO are
   signed off.
 - Routing and layout: m4's router ended at 64 markers (m3 53), and s6 on that database before the antenna
-  round found 3 LVS shorts (one with VDD) and 52 antenna nets; the antenna round's result and the routing
-  check's were not in when this was written, and DRC did not run on m4. s5 on m3: 1 spacing and 2 shorts, 1
-  LVS short, 1 DRC marker, 5 antenna nets.
+  round found 23 spacing markers and 7 shorts on Metal2 in its routing check, 3 LVS shorts (one with VDD)
+  and 52 antenna nets. After its antenna round the route stage ended with 91 router markers and 2 antenna
+  nets (not signed off), and DRC did not run on m4. s5 on m3: 1 spacing and 2 shorts, 1 LVS short, 1 DRC
+  marker, 5 antenna nets.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
   settings, an own H-tree trunk, gate copies by region); m4 reads 2.437 ns and 0.896 ns (m3 2.401 and
   0.783 ns). The free registers' own tree and the clock port's wire to the root set the mean; 6 register
