@@ -38,11 +38,11 @@ $(eval $(call stamp,global,flow/global_place.tcl flow/timing.tcl flow/liberty.tc
 $(eval $(call stamp,stitched,flow/scan_stitch.tcl,))
 $(eval $(call stamp,placed,flow/place.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,report,flow/report_place.tcl flow/liberty.tcl flow/rc.tcl,))
-$(eval $(call stamp,cts,flow/cts.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,cts,flow/cts.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,route,flow/route.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_wires.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
-$(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl,))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_wires.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl flow/liberty.tcl flow/rc.tcl,))
 $(eval $(call stamp,gds,flow/stream_gds.sh,))
 
 # SYNTHESIS
@@ -196,7 +196,7 @@ REVB := $(BUILD)_revb
 $(eval $(call stamp,revb_sources,eco/revb/rtl.patch $(wildcard eco/revb/tb.patch) scripts/revb_sources.sh design.json $(RTL) $(wildcard tb/* tests/cases/*),))
 $(eval $(call stamp,revb_synth,flow/synth.tcl flow/abc.script,GHASH_DIGIT=$(GHASH_DIGIT)))
 $(eval $(call stamp,revb_eco,flow/eco_revb.tcl flow/eco_wires.tcl flow/liberty.tcl flow/rc.tcl flow/timing.tcl constraints/mstx.func.sdc,))
-$(eval $(call stamp,revb_views,flow/views.tcl flow/timing_model.tcl,))
+$(eval $(call stamp,revb_views,flow/views.tcl flow/timing_model.tcl flow/liberty.tcl flow/rc.tcl,))
 $(eval $(call stamp,revb_gds,flow/stream_gds.sh,))
 
 .PHONY: revb-sources revb-synth revb-eco revb-views

@@ -3,6 +3,7 @@ read_db $build/placed.odb
 source $::env(FLOW)/liberty.tcl
 source $::env(FLOW)/rc.tcl
 source $::env(FLOW)/timing.tcl
+source $::env(FLOW)/tree_groups.tcl
 
 # CLOCK GATES BY REGION
 # A gate whose registers spread over the die gives its branch up to 1.4 ns of wire and levels, more than the
@@ -29,17 +30,6 @@ proc register_groups {loads} {
   foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
   set half [expr {$count / 2}]
   return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]]] [register_groups [lrange $sorted $half end]]]
-}
-proc place_at_centroid {inst loads} {
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-  $inst setPlacementStatus PLACED
 }
 set block [ord::get_db_block]
 set gates {}
@@ -86,27 +76,6 @@ detailed_placement
 # at its centre, and the buffers are grouped by count until the driver has eight loads at most, with one
 # strong buffer beside the driver where the tree spans more than 200 um. SRAM input and port buffers stay
 # as loads.
-proc load_groups {pins {limit 8} {span 0}} {
-  if {[llength $pins] <= 1} { return [list $pins] }
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] <= $limit && ($span == 0 || $width + $height <= $span)} { return [list $pins] }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed {}
-  foreach pin $pins x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $pin] }
-  set sorted {}
-  foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [load_groups [lrange $sorted $half end] $limit $span]]
-}
 proc tree_buffer {inst} {
   expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sram_in_* [$inst getName]]
     && ![regexp {^(input|output)[0-9]} [$inst getName]]}
@@ -238,7 +207,10 @@ detailed_placement
 # The builder clusters a gated branch's registers by distance alone, so a leaf can take a register from
 # the far side of an SRAM. In run m3 clkbuf_2_1__f_clkgate_clone_93 sat in the lane and clocked a register
 # 246 um away below the SA store, and that pin reached 251 ps of slew at typical in s5 (limit 150). Register
-# and SRAM sinks more than 100 um from their leaf buffer get a buffer of their own group at their centroid.
+# and SRAM sinks more than 100 um from their leaf buffer get a buffer of their own group at their centroid,
+# the groups at most eight sinks within 100 um. Up to run m4 the groups were made by count alone, and one
+# buffer clocked sinks up to 1,174 um apart (clkfar_14061648); the six clock pins over 150 ps in s6 were
+# all behind such buffers.
 set far_buffers 0
 foreach net [get_nets -hierarchical clknet_*] {
   set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
@@ -252,7 +224,7 @@ foreach net [get_nets -hierarchical clknet_*] {
     if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * [$block getDefUnits]} { lappend far $pin }
   }
   if {[llength $far] == 0} continue
-  foreach group [load_groups $far] {
+  foreach group [load_groups $far 8 [expr {100 * [$block getDefUnits]}]] {
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $group \
       -buffer_name clkfar_$far_buffers -net_name clkfar_$far_buffers]]
     [[$buffer findITerm X] getNet] setSigType CLOCK

@@ -1,16 +1,25 @@
 set ::build $::env(BUILD)
 set build $::build
 read_db $build/route.odb
+set ::flow_corners {slow typ fast}
 source $::env(FLOW)/liberty.tcl
 source $::env(FLOW)/rc.tcl
 set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
 source $::env(FLOW)/eco_wires.tcl
+source $::env(FLOW)/tree_groups.tcl
+# The ECO repairs to the Liberty limits that sign-off checks. The flow's own slew limit of 0.8 ns (timing.tcl)
+# guides placement and the tree stage; on run m4's route database it named 464 of the 479 electrical misses,
+# and repairing those touched 137 nets that then had to be routed again (run e5).
+set_max_transition 100 [current_design]
 
 # EXTRACTED TIMING
-extract_keeping_wires $build/eco_before.spef
-read_spef -corner slow $build/eco_before.spef
-read_spef -corner fast $build/eco_before.spef
+# Extracted once with the technology LEF's cut resistances and scaled to each corner (rc.tcl). On run m4's
+# route database before its antenna round this read setup -0.24 ns at slow and hold -0.01 ns at typical and
+# -0.05 ns at fast, where sign-off s6 read -0.239, -0.012 and -0.074 ns; the stage's extraction before read
+# +0.094 ns of setup, with the nominal values at both corners and 2 ohms a via. The hold margin below
+# covers the 24 ps that the fast corner still reads optimistic.
+read_extracted $build/eco_before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
@@ -75,6 +84,95 @@ proc mend_hold {margin} {
   }
 }
 
+# FANOUT SPLITS
+# The route stage's antenna diodes are loads too: on run m4's route database they took 15 nets past the
+# Liberty fanout limit of 8 (up to 13 loads), and repair_design met the limit by chaining sg13g2_buf_1 (run
+# e5c: fanout63476, a buf_1 behind a buf_1, drove nine loads at a 1.85 ns slew into a clock gate's enable).
+# Each such net is split instead: its loads are halved by location into groups of at most seven, the group
+# nearest the driver stays, and each other group gets an sg13g2_buf_4 at its centroid.
+proc fanout_violators {file} {
+  set f [open $file]
+  set text [read $f]
+  close $f
+  set drivers {}
+  set section 0
+  foreach line [split $text "\n"] {
+    if {[string match "max fanout*" $line]} { set section 1; continue }
+    if {[regexp {^max } $line]} { set section 0 }
+    if {$section && [regexp {^(\S+/\S+)\s+[0-9]+\s+[0-9]+\s+.*\(VIOLATED\)} $line -> pin]} { lappend drivers $pin }
+  }
+  return $drivers
+}
+proc split_fanouts {drivers} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach name $drivers {
+    set driver [get_pins $name]
+    set net [get_nets -of_objects $driver]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
+    set groups [load_groups [get_pins -of_objects $net -filter "direction==input"] 7]
+    set nearest -1
+    set best 0
+    set index 0
+    foreach group $groups {
+      set d 0
+      foreach pin $group {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set d [expr {$d + abs($x - $dx) + abs($y - $dy)}]
+      }
+      set d [expr {$d / [llength $group]}]
+      if {$nearest < 0 || $d < $best} { set nearest $index; set best $d }
+      incr index
+    }
+    set index 0
+    foreach group $groups {
+      if {$index != $nearest} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $group \
+          -buffer_name fanout_split_$added -net_name fanout_split_$added]]
+        place_at_centroid $buffer [lmap pin $group { sta::sta_to_db_pin $pin }]
+        incr added
+      }
+      incr index
+    }
+  }
+  puts "eco: [llength $drivers] nets over the fanout limit, $added buffers added"
+}
+
+# HOLD AT SRAM INPUTS
+# Sign-off s6's hold misses at fast were data pins of the context store (71 endpoints, worst -0.074 ns), each
+# driven by its SRAM input buffer (sg13g2_buf_4 beside the pin, place.tcl), and the stage's extraction reads
+# the fast corner 24 ps optimistic there. Repair inserted a hold buffer at each (run e5), which the
+# legalizer had to put up to 105 um away in the full rows by the pin edge. Such a buffer short of the margin,
+# with at least 1 ns of setup room, becomes a delay cell in place instead: sg13g2_dlygate4sd2_1 (the same
+# width, about 0.045 ns more at fast) for a shortfall up to 0.035 ns, else sg13g2_dlygate4sd3_1 (one site
+# wider, about 0.19 ns more at fast, 0.43 ns more at slow). A second round takes an sg13g2_dlygate4sd2_1 that
+# is still short to sg13g2_dlygate4sd3_1.
+proc swap_sram_input_delays {margin} {
+  set swaps 0
+  set wider 0
+  foreach {name slack} [hold_misses $margin] {
+    set pin [get_pins $name]
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set buffer [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$buffer getMaster] getName]
+    if {![string match sram_in_* [$buffer getName]] || $master ni {sg13g2_buf_4 sg13g2_dlygate4sd2_1}} continue
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] != 1} continue
+    if {[get_property $pin slack_max] < 1.0} continue
+    if {$margin - $slack <= 0.035 && $master eq "sg13g2_buf_4"} {
+      set cell sg13g2_dlygate4sd2_1
+    } else {
+      set cell sg13g2_dlygate4sd3_1
+      incr wider
+    }
+    replace_cell [get_cells [$buffer getName]] $cell
+    incr swaps
+  }
+  puts "eco: $swaps SRAM input buffers swapped for delay cells ($wider one site wider)"
+}
+
 # ROUTER MARKERS
 # Nets that the detailed router left with markers are routed again from fresh guides in the repair round.
 # A report with markers but no net named in it is not understood, and the stage stops.
@@ -110,7 +208,82 @@ lassign [marker_nets $build/route_drc.rpt] markers marked_nets
 set marked_nets [lsort $marked_nets]
 puts "eco: $markers router markers on [llength $marked_nets] nets"
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
+# CLOCK PIN SLEW
+# Up to run m4 the tree stage grouped a leaf's far sinks by count alone (FAR SINKS in cts.tcl), so that one
+# buf_8 could clock registers 1,174 um apart (clkfar_14061648). Sign-off s6 read six register clock pins
+# over the 150 ps limit at typical (worst 214.5 ps), all behind far-sink buffers whose sinks span 300 um or
+# more in width plus height; m4 has 19 such buffers over 250 um and 430 in all. A far-sink buffer whose
+# sinks span more than 250 um keeps the group nearest to it (groups of at most eight within 100 um); each
+# other group gets a buf_8 of its own at its centroid, driven from the far-sink buffer's input net while
+# that net has fewer than eight loads (the Liberty fanout limit), else from the far-sink buffer's output.
+proc wide_far_leaves {} {
+  set block [ord::get_db_block]
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {![string match clkfar_* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+      - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 250 * [$block getDefUnits]} { lappend wide $inst }
+  }
+  return $wide
+}
+proc split_far_leaves {leaves} {
+  set block [ord::get_db_block]
+  set added 0
+  set second_level 0
+  foreach inst $leaves {
+    set out [[$inst findITerm X] getNet]
+    set in [[$inst findITerm A] getNet]
+    set pins [get_pins -of_objects [sta::find_net [$out getName]] -filter "direction==input"]
+    set groups [load_groups $pins 8 [expr {100 * [$block getDefUnits]}]]
+    lassign [$inst getLocation] bx by
+    set nearest -1
+    set best 0
+    foreach group $groups index [lsearch -all $groups *] {
+      set iterms [lmap pin $group { sta::sta_to_db_pin $pin }]
+      set d 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set d [expr {$d + abs($x - $bx) + abs($y - $by)}]
+      }
+      set d [expr {$d / [llength $iterms]}]
+      if {$nearest < 0 || $d < $best} { set nearest $index; set best $d }
+    }
+    foreach group $groups index [lsearch -all $groups *] {
+      if {$index == $nearest} continue
+      set iterms [lmap pin $group { sta::sta_to_db_pin $pin }]
+      set loads [expr {[llength [$in getITerms]] - 1}]
+      if {$loads < 8} {
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $in
+        }
+        set source $in
+      } else {
+        set source $out
+        incr second_level
+      }
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$source getName]] \
+        -load_pins $group -buffer_name clkslew_$added -net_name clkslew_$added]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      place_at_centroid $buffer $iterms
+      incr added
+    }
+  }
+  puts "eco: [llength $leaves] far-sink buffers with sinks over 250 um apart, $added buffers added ($second_level behind the far-sink buffer)"
+}
+set wide_leaves [wide_far_leaves]
+puts "eco: [llength $wide_leaves] far-sink buffers with sinks over 250 um apart"
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [llength $wide_leaves] > 0} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.35
@@ -132,20 +305,48 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
 
   set before [census]
   global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 0.02 -max_utilization 80
-  repair_timing -hold -hold_margin 0.02 -max_utilization 80
-  mend_hold 0.02
+  split_far_leaves $wide_leaves
+  split_fanouts [fanout_violators $build/eco_drv_before.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_drv_split.rpt
+  set f [open $build/eco_drv_split.rpt]
+  set electrical [regexp -all {\(VIOLATED\)} [read $f]]
+  close $f
+  puts "eco: $electrical electrical misses after the splits"
+  if {$electrical > 0} { repair_design -slew_margin 5 -cap_margin 5 }
+  # Routing the touched nets again took run e5c from +0.022 ns at the repair to -0.183 ns, so the margin is
+  # wider than the repair's own error.
+  repair_timing -setup -setup_margin 0.05 -max_utilization 80
+  # Register endpoints read within 2 ps of sign-off at typical (s6: -0.012 ns, the stage -0.010 ns).
+  swap_sram_input_delays 0.04
+  repair_timing -hold -hold_margin 0.015 -max_utilization 80
+  mend_hold 0.015
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
     }
   }
+  set wanted [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} { dict set wanted [$inst getName] [$inst getLocation] }
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+  # New and resized cells that the legalizer moved more than 20 um from where the repair put them: their
+  # wires run that much longer than the repair estimated.
+  set far_moves 0
+  dict for {name place} $wanted {
+    lassign $place x y
+    lassign [[$block findInst $name] getLocation] lx ly
+    set moved [expr {(abs($lx - $x) + abs($ly - $y)) / double([$block getDefUnits])}]
+    if {$moved > 20} {
+      incr far_moves
+      if {$far_moves <= 20} { puts [format "eco: %s moved %.1f um by legalization" $name $moved] }
+    }
+  }
+  puts "eco: $far_moves new or resized cells moved more than 20 um by legalization"
 
   # Nets whose pins changed or moved, and nets with router markers. A resized cell keeps its place and its
   # pins' names, but not its pins' shapes.
@@ -179,6 +380,29 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
       }
     }
   }
+  # HELD WIRES OVER CHANGED PINS
+  # In run e5 (453 nets routed), 254 of the scratch router's 263 markers after its first round were Metal2
+  # shorts of about 0.2 um, most of them at a pin of a new or resized cell that a held wire crossed, which the
+  # scratch router may not move. Kept nets with a Metal1 or Metal2 shape or a low via over a signal pin of a
+  # new, moved or resized cell (grown by 0.4 um) are routed again with the touched nets.
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]
+        || [dict get $masters $name] ne [[$inst getMaster] getName]} { lappend changed_cells $inst }
+  }
+  set freed 0
+  foreach name [nets_over_pins $changed_cells $touched [expr {[$block getDefUnits] * 2 / 5}]] {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr default_rule
+    }
+    dict set touched $name 1
+    incr freed
+  }
+  puts "eco: [llength $changed_cells] new, moved or resized cells, $freed kept nets over their pins routed again"
   global_route -end_incremental
 
   # The incremental global route takes the wire off a net whose connections the repairs changed and then
@@ -236,9 +460,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   puts "eco: $markers markers on the whole die, on [llength $marked_nets] nets"
 
   # TIMING AFTER ROUTING
-  extract_keeping_wires $build/eco_after.spef
-  read_spef -corner slow $build/eco_after.spef
-  read_spef -corner fast $build/eco_after.spef
+  read_extracted $build/eco_after
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   puts "eco: after routing setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"

@@ -819,9 +819,7 @@ if {$routed} {
   if {[llength $changed] > 0} { error "eco_revb: kept nets with a changed wire (first: [lrange $changed 0 9])" }
 
   # TIMING AFTER ROUTING
-  extract_keeping_wires $revb/eco_after.spef
-  read_spef -corner slow $revb/eco_after.spef
-  read_spef -corner fast $revb/eco_after.spef
+  read_extracted $revb/eco_after
   set path [through_new $new_names]
   if {$path ne ""} { puts "eco_revb: worst setup slack through the new cells [format %.3f [get_property $path slack]] ns after routing" }
   report_worst_slack -max -digits 3

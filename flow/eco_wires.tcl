@@ -123,7 +123,7 @@ proc rerouted {before after touched} {
 # with an end extension (1,216 nets of m1) the router's reader does not end the segment at the turn, joins
 # both legs into one diagonal and stops with DRT-1010. Each wire is therefore copied aside as the net's
 # global wire before extraction and put back after it.
-proc extract_keeping_wires {spef} {
+proc extract_keeping_wires {spef {corners {}}} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -136,7 +136,22 @@ proc extract_keeping_wires {spef} {
     set ::extraction_corner nominal
   }
   extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-  write_spef $spef
+  if {[llength $corners] == 0} {
+    write_spef $spef
+  } else {
+    # The extraction's values are scaled to each corner as in WIRE PARASITICS BY CORNER (rc.tcl).
+    # adjust_rc scales the values as extracted, not as last adjusted (a resistor of 40 ohms read 44.8 after
+    # 1.12, then 35.7 after 1/1.12 and 35.2 after 0.88), so each corner takes its own factor.
+    # The factor last set stays in force for the next extraction in the session: in run e5c the extraction
+    # after routing came out at 1/0.88 of the nominal values after the fast corner's 0.88, and its slow
+    # corner at 1.27 times nominal (setup read -0.608 ns). The factor is set back to 1 after the corners.
+    foreach corner $corners {
+      set scale [dict get $::corner_rc_scale $corner]
+      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      write_spef [file rootname $spef]_$corner.spef
+    }
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+  }
   set restored 0
   foreach net [$block getNets] {
     set copy [$net getGlobalWire]
@@ -149,6 +164,68 @@ proc extract_keeping_wires {spef} {
     incr restored
   }
   puts "eco: $restored wires put back after extraction"
+}
+
+# HELD WIRES OVER CHANGED PINS
+# Names the kept nets with a Metal1 or Metal2 shape, or a via with a pad on either, over a signal pin of one
+# of the given cells (each pin's box grown by MARGIN database units). Pins are binned by 10 um, so each wire
+# box is tested only against pins near it.
+proc nets_over_pins {cells touched margin} {
+  set bin 10000
+  set boxes [dict create]
+  set pins {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      lappend pins [$iterm getBBox]
+    }
+  }
+  foreach box $pins {
+    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [expr {[$box yMax] + $margin}]]
+    lassign $grown x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend boxes "$bx,$by" $grown }
+    }
+  }
+  set low {Metal1 Metal2}
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach box [wire_boxes [$net getWire]] {
+      lassign $box kind item
+      if {$kind eq "layer"} {
+        if {[lsearch -exact $low [$item getName]] < 0} continue
+        lassign [lrange $box 2 end] x1 y1 x2 y2
+      } else {
+        if {[lsearch -exact $low [[$item getBottomLayer] getName]] < 0} continue
+        lassign [lrange $box 2 3] x1 y1
+        set x2 $x1
+        set y2 $y1
+      }
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin && !$hit} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin && !$hit} {incr by} {
+          if {![dict exists $boxes "$bx,$by"]} continue
+          foreach cell [dict get $boxes "$bx,$by"] {
+            lassign $cell cx1 cy1 cx2 cy2
+            if {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1} { set hit 1; break }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} { lappend found [$net getName] }
+  }
+  return $found
+}
+
+# EXTRACTED TIMING BY CORNER
+# Extracts the routed wires once, writes STEM_CORNER.spef for each loaded corner and reads each into its
+# corner.
+proc read_extracted {stem} {
+  extract_keeping_wires $stem.spef $::flow_corners
+  foreach corner $::flow_corners { read_spef -corner $corner ${stem}_$corner.spef }
 }
 
 # GUIDES

@@ -127,10 +127,16 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 40
 
 # CHANNEL DENSITY
 # The context channel is kept under 60% of cells, so that the late change in the suspend decision lands
-# without moving cells. A partial blockage caps it below that to leave room for buffers and repair.
+# without moving cells. A partial blockage caps it below that to leave room for buffers and repair. With a
+# cap of 45%, run m4's channel read 44.5% after global placement (26 points of it the context macros'
+# pin-edge read registers), 54.0% once the SRAM input buffers stood, 62.1% after the tree stage (clock and
+# fanout tree buffers) and 64.1% after global route. From m4's floorplan, a cap of 35% gave 40.5%, 50.3% and
+# 59.0% up to the tree stage (trial p6), and 25% gave 36.0%, 48.8% and 57.5% (trial p7) at the same setup
+# slack (-0.045 ns at the tree stage, p6 -0.060 ns). The placer keeps the cap loosely, as the fixed
+# registers count against it.
 set lower [$sram(u_ctx_lo) getBBox]
 set upper [$sram(u_ctx_hi) getBBox]
 set context_blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
-$context_blockage setMaxDensity 45
+$context_blockage setMaxDensity 25
 
 write_db $build/macros.odb

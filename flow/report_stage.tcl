@@ -15,11 +15,16 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   default {
+    # One extraction with the technology LEF's cut resistances (rc.tcl), scaled to each corner as sign-off
+    # scales it; adjust_rc scales the values as extracted, not as last adjusted.
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-    write_spef $build/${stage}_report.spef
-    read_spef -corner slow $build/${stage}_report.spef
-    read_spef -corner fast $build/${stage}_report.spef
+    foreach corner $::flow_corners {
+      set scale [dict get $::corner_rc_scale $corner]
+      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      write_spef $build/${stage}_report_$corner.spef
+      read_spef -corner $corner $build/${stage}_report_$corner.spef
+    }
   }
 }
 

@@ -16,7 +16,7 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist R
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/mstx.func.sdc
-read_spef $build/views/mstx.spef
+read_spef $build/views/mstx_$corner.spef
 
 # The integrating level adds its own drivers, so the model starts from ideal edges at the ports.
 set_input_transition 0.0 [all_inputs]

@@ -48,7 +48,18 @@ puts -nonewline $f $lef
 close $f
 
 # PARASITICS
-# One extraction serves both corners, since the rules file holds the nominal model.
+# One extraction, since the rules file holds the nominal model, with the technology LEF's cut resistances
+# (rc.tcl writes them into the database). mstx.spef holds the nominal values; mstx_slow.spef, mstx_typ.spef
+# and mstx_fast.spef scale them as WIRE PARASITICS BY CORNER in rc.tcl does, and each timing model reads its
+# own corner's file.
+set ::flow_corners {slow typ fast}
+source $::env(FLOW)/liberty.tcl
+source $::env(FLOW)/rc.tcl
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $views/mstx.spef
+# adjust_rc scales the values as extracted, not as last adjusted.
+dict for {corner scale} $::corner_rc_scale {
+  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  write_spef $views/mstx_$corner.spef
+}

@@ -1,6 +1,6 @@
 # Clock arrival at every register of each clock, at the slow corner with the layout's extracted parasitics.
 # Fails when a clock's mean insertion or its spread of register arrivals is over the specification's figure.
-#   env CHECK_DB=build/mstx/final.odb SPEF=build/mstx/views/mstx.spef PLATFORM=... SRAM_VIEWS=... \
+#   env CHECK_DB=build/mstx/final.odb SPEF=build/mstx/views/mstx_slow.spef PLATFORM=... SRAM_VIEWS=... \
 #     openroad -no_init -exit scripts/check_clock_tree.tcl
 set mean_limit [expr {[info exists ::env(MEAN_LIMIT)] ? $::env(MEAN_LIMIT) : 2.0}]
 set spread_limit [expr {[info exists ::env(SPREAD_LIMIT)] ? $::env(SPREAD_LIMIT) : 0.35}]

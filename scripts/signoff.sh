@@ -53,7 +53,7 @@ for revision in a b; do
     env CHECK_DB="$folder/final.odb" BUILD="$build" REVISION=$revision openroad -no_init -no_splash -exit -threads 4 \
     scripts/check_floorplan.tcl
   step "revision $revision: clock insertion and register spread at slow" clock_tree_$revision \
-    env CHECK_DB="$folder/final.odb" SPEF="$folder/views/mstx.spef" openroad -no_init -no_splash -exit -threads 4 \
+    env CHECK_DB="$folder/final.odb" SPEF="$folder/views/mstx_slow.spef" openroad -no_init -no_splash -exit -threads 4 \
     scripts/check_clock_tree.tcl
   step "revision $revision: no shape on TopMetal2" topmetal2_$revision "$PYTHON_EXE" scripts/check_topmetal2.py "$folder/final.gds" mstx
   step "revision $revision: hand-off LEF pins equal the RTL ports" lef_pins_$revision \
