@@ -121,10 +121,18 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 	@date +"%T $@"
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-# The closing repairs run on the routed database with extracted parasitics.
-$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
+# The closing repairs run on the routed database with extracted parasitics, in two rounds: routing the
+# touched nets again costs a round part of the slack that its repairs found (run e5c: +0.022 ns at the
+# repair, -0.183 ns once routed; a second round on its database, e6: -0.128 ns).
+$(BUILD)/eco1.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
 	@date +"%T $@"
-	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+	ECO_IN=$(BUILD)/route.odb ECO_MARKERS=$(BUILD)/route_drc.rpt ECO_DIR=$(BUILD)/eco1 ECO_OUT=$@ \
+	  $(OPENROAD) -log $(BUILD)/eco1.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco1.odb
+	@date +"%T $@"
+	ECO_IN=$(BUILD)/eco1.odb ECO_MARKERS=$(BUILD)/eco1/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco2 ECO_OUT=$@ \
+	  $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds

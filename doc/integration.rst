@@ -244,9 +244,9 @@ rule). Signals use Metal1 to Metal5 (clocks Metal2 to Metal5), and the signal pi
 south edges) and Metal3 (west edge and the notch).
 
 Static IR drop must stay within 3% on each rail. That limit is the block's share of the chip's budget, and the
-top's own drop adds to it. Run s2 measured 0.18% on VDD and 0.12% on VSS (run s1: 0.12% on each), static, with
-ideal supplies at the TopMetal1 pins. Both runs are of the RTL before its last revision, and the drop of the
-current RTL has not been measured.
+top's own drop adds to it. Run s7 (current RTL, run m4 after its ECO rounds) measured 0.11% worst on each
+rail (1.26 mV on VDD, 1.25 mV on VSS), static, with ideal supplies at the 38 TopMetal1 pin shapes of each
+rail; runs s2 and s1 on the RTL before its last revision measured 0.18% and 0.12%.
 
 Scan
 ----
@@ -303,9 +303,11 @@ file                                                     content
 The LEF obstructs Metal1 to Metal5 over the L-shaped die only, written as the two rectangles of the L.
 TopMetal1 carries the block's supply pins, and TopMetal2 and the notch are left to the top.
 
-The SPEF is a single extraction. The kit's rules file holds one model, the nominal one, so the same
-parasitics serve every corner, and all three timing models are computed on them. Each corner's model is
-written in a session of its own, because with several corners loaded the fast model takes the slow
+The SPEF is a single extraction, since the kit's rules file holds one model, the nominal one, with the
+technology LEF's via resistances (20 ohms for Via1 to Via4). ``mstx.spef`` holds the nominal values, and
+``mstx_slow.spef``, ``mstx_typ.spef`` and ``mstx_fast.spef`` scale them by 1.12, 1.0 and 0.88, the factors
+that sign-off applies at each corner; each corner's timing model is computed on its own file. Each corner's
+model is written in a session of its own, because with several corners loaded the fast model takes the slow
 clock-to-output. There is no model of ``shift``. The SDC files read the sign-off command's SDC helper for
 ``at_mean_arrival``, so a tool that reads them needs the installed ``signoff``.
 
@@ -315,9 +317,8 @@ uncertainty, and each output has only its latest clock-to-output arc, so the min
 arc and is optimistic. On run m1's views every arc meets its budget, the tightest by 0.144 ns (MAC ready
 setup at slow); with sign-off's 5% derates that margin may be gone, which was not checked.
 
-The newest views are run s6's: ``flow/views.tcl`` and the GDS stream on run m4's route database before its
-antenna round (RTL of commit 2c8dde2, revision A only), taken without the ECO stage; no timing models were
-written for it. Run s5's views on m3 have the timing models. Revision B
+The newest views are run s7's: ``flow/views.tcl``, the three timing models and the GDS stream on run m4's
+database after the ECO rounds e5c and e6 (RTL of commit 2c8dde2, revision A only). Revision B
 has no views, because its layout ECO has not run.
 
 Sign-off state
@@ -331,24 +332,20 @@ insertion and spread, TopMetal2 and LEF pins). Revision B's configuration holds 
 as frozen outside the suspend decision and adds two goals, at most 200 cells added or moved and the express
 bound of 32 cycles from the allowed suspension.
 
-``make signoff`` has not run in one piece on the current RTL. The last whole run, s5, was ``signoff run``
-on run m3's route stage database and views. The newest run, s6, judged run m4's route database before its
-antenna round (revision A, RTL of commit 2c8dde2, flow of commit 6befa39, no repair after detailed route)
-with every check but the DRC decks and the mutants (SIGNOFF FAIL, the grid and IR checks on a database
-whose late cells' supply pins were not yet joined). The pending list holds these
-rows:
+``make signoff`` has not run in one piece on the current RTL. The newest whole sign-off run, s7, judged run
+m4's route database after two ECO rounds, e5c and e6 (revision A, RTL of commit 2c8dde2, flow of commit
+9985a48), with every check. It passed all but slack (setup -0.104 ns at slow on 15 endpoints, hold -0.010 ns
+at fast on 7), the record of figures (s5's in ``runs/signoff.csv``, as s7 ran without ``--record``), and
+five checks whose pending rows named misses already gone (antenna, clocks, routing, LVS and DRC, the kit's
+decks without density; the rows are removed). The pending list holds these rows:
 
 ===============================================  ==============================================================
 row                                              figure
 ===============================================  ==============================================================
-``mstx:slack``                                   run s6: setup -0.239 ns at slow on 22 endpoints, hold
-                                                 -0.074 ns at fast (71 endpoints) and -0.012 ns at typical
-``mstx:clocks``                                  run s6: 6 clock pins over 150 ps at typical, worst 214.5 ps
-``mstx:routing``                                 run s6: 23 spacing markers and 7 shorts
-``mstx:lvs``                                     run s6: 3 shorts, the router's
-``mstx:drc``                                     not run on m4; s5: 1 marker (M2.b), density not checked
-``mstx:antenna``                                 run s6: 52 nets before the antenna round; s5: 5 nets after it
-``floorplan_m4``                                 context channel density 64.1% against 60%, three lane
+``mstx:slack``                                   run s7: setup -0.104 ns at slow on 15 endpoints, hold
+                                                 -0.010 ns at fast on 7, met at typical
+``mstx:record``                                  s7 ran without ``--record``: the recorded figures are s5's
+``floorplan_m4``                                 context channel density 65.0% against 60%, three lane
                                                  registers past the SA macro ends
 ``mstx_revb:goals:bench_max_express_latency``    the locked limit counts from the offer, revision B's bound from
                                                  the allowed suspension (testbench: 1,036 and 29 cycles)
@@ -356,14 +353,14 @@ row                                              figure
                                                  the offer behind a long frame, the rule as specified met
 ``revb_gate_timing``                             review finding R4-4: the gate is registered, not yet timed in a
                                                  routed layout
-``clock_tree_targets``                           mean insertion and spread at slow not met (m4: 2.437 and
-                                                 0.896 ns)
-``eco_routing``                                  the held route keeps every other wire; a 651-net round on m3
-                                                 ended at 563 whole-die markers
+``clock_tree_targets``                           mean insertion and spread at slow not met (e6: 2.536 and
+                                                 0.829 ns)
+``eco_routing``                                  the held route with freed wires over changed pins routes clean,
+                                                 but the rounds do not close setup
 ===============================================  ==============================================================
 
-Every electrical limit is met in s6. Recovery, removal, the constrained scan ports, equivalence, gate-level
-simulation and the RTL match pass in s6; IR drop passed in s5 and was not judged in s6, whose database had
-not yet joined the supply pins of cells added at global route. The clock tree targets are not met (see
-Clocks), and one control mutant survives, which cannot be killed because its compare is always true in
-operation.
+Every electrical limit is met in s7, no register clock pin is over 150 ps at typical, the routing check and
+LVS are clean, no net is over the antenna ratio, and the static drop is 0.11% per rail. Recovery, removal,
+the constrained scan ports, equivalence, gate-level simulation and the RTL match pass. The clock tree
+targets are not met (see Clocks), and one control mutant survives, which cannot be killed because its
+compare is always true in operation.

@@ -1,6 +1,10 @@
-set ::build $::env(BUILD)
-set build $::build
-read_db $build/route.odb
+# ROUNDS
+# A round reads a routed database (ECO_IN) and the marker report of the router or of the last round
+# (ECO_MARKERS), keeps its own files in ECO_DIR and writes ECO_OUT. The Makefile runs two rounds.
+set work $::env(ECO_DIR)
+set ::eco_work $work
+file mkdir $work
+read_db $::env(ECO_IN)
 set ::flow_corners {slow typ fast}
 source $::env(FLOW)/liberty.tcl
 source $::env(FLOW)/rc.tcl
@@ -19,14 +23,14 @@ set_max_transition 100 [current_design]
 # -0.05 ns at fast, where sign-off s6 read -0.239, -0.012 and -0.074 ns; the stage's extraction before read
 # +0.094 ns of setup, with the nominal values at both corners and 2 ohms a via. The hold margin below
 # covers the 24 ps that the fast corner still reads optimistic.
-read_extracted $build/eco_before
+read_extracted $work/eco_before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 # Electrical misses are counted from the report, since the fanout counter of this OpenSTA crashes.
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_drv_before.rpt
-set f [open $build/eco_drv_before.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/eco_drv_before.rpt
+set f [open $work/eco_drv_before.rpt]
 set electrical [regexp -all {\(VIOLATED\)} [read $f]]
 close $f
 puts "eco: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, $electrical electrical misses"
@@ -46,7 +50,7 @@ proc net_pins {net} {
 # between it and its net, at most eight pins a cell (the Liberty fanout limit), and only where the pin's
 # setup or recovery slack is larger than four times the shortfall. Rounds repeat while misses fall.
 proc hold_misses {margin} {
-  set file [file join $::build eco_hold_ends.rpt]
+  set file [file join $::eco_work eco_hold_ends.rpt]
   report_checks -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
     -format end -digits 4 > $file
   set f [open $file]
@@ -85,10 +89,11 @@ proc mend_hold {margin} {
 }
 
 # FANOUT SPLITS
-# The route stage's antenna diodes are loads too: on run m4's route database they took 15 nets past the
-# Liberty fanout limit of 8 (up to 13 loads), and repair_design met the limit by chaining sg13g2_buf_1 (run
-# e5c: fanout63476, a buf_1 behind a buf_1, drove nine loads at a 1.85 ns slew into a clock gate's enable).
-# Each such net is split instead: its loads are halved by location into groups of at most seven, the group
+# The flow's timing counts the route stage's antenna diodes as loads: on run m4's route database they took 15
+# nets past the Liberty fanout limit of 8 (up to 13 loads). Sign-off counts a diode as capacitance and not as
+# fanout (s7), but repair_design acts on them, and it met the limit by chaining sg13g2_buf_1 (run e5c:
+# fanout63476, a buf_1 behind a buf_1, drove nine loads at a 1.85 ns slew into a clock gate's enable). Each
+# such net is split instead: its loads are halved by location into groups of at most seven, the group
 # nearest the driver stays, and each other group gets an sg13g2_buf_4 at its centroid.
 proc fanout_violators {file} {
   set f [open $file]
@@ -204,7 +209,7 @@ proc check_wires {before touched} {
   puts "eco: [expr {[dict size $now] - [dict size $touched]}] nets keep their wires, none of the [dict size $touched] nets to route again has one"
 }
 
-lassign [marker_nets $build/route_drc.rpt] markers marked_nets
+lassign [marker_nets $::env(ECO_MARKERS)] markers marked_nets
 set marked_nets [lsort $marked_nets]
 puts "eco: $markers router markers on [llength $marked_nets] nets"
 
@@ -306,20 +311,27 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   set before [census]
   global_route -start_incremental
   split_far_leaves $wide_leaves
-  split_fanouts [fanout_violators $build/eco_drv_before.rpt]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_drv_split.rpt
-  set f [open $build/eco_drv_split.rpt]
+  split_fanouts [fanout_violators $work/eco_drv_before.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/eco_drv_split.rpt
+  set f [open $work/eco_drv_split.rpt]
   set electrical [regexp -all {\(VIOLATED\)} [read $f]]
   close $f
   puts "eco: $electrical electrical misses after the splits"
   if {$electrical > 0} { repair_design -slew_margin 5 -cap_margin 5 }
-  # Routing the touched nets again took run e5c from +0.022 ns at the repair to -0.183 ns, so the margin is
-  # wider than the repair's own error.
-  repair_timing -setup -setup_margin 0.05 -max_utilization 80
-  # Register endpoints read within 2 ps of sign-off at typical (s6: -0.012 ns, the stage -0.010 ns).
-  swap_sram_input_delays 0.04
-  repair_timing -hold -hold_margin 0.015 -max_utilization 80
-  mend_hold 0.015
+  # Setup repair by sizing only. Routing the touched nets again took run e5c from +0.022 ns at the repair to
+  # -0.183 ns, e6 from its margin of 0.05 ns to -0.128 ns (sign-off s7 -0.104 ns) and e7 from +0.130 ns
+  # above a margin of 0.15 ns to -0.141 ns. Each of them swapped pins on 15 to 23 gates: a swapped pin no
+  # longer matches its net's extracted parasitics, and a net that a repair creates has none (EST-0027, so
+  # it is timed without wire), so both read optimistic until routed. A resized gate keeps its nets' values.
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -max_utilization 80
+  # At typical the stage reads register endpoints within 2 ps of sign-off (s6: -0.012 ns, the stage -0.010
+  # ns), but at fast sign-off s7 read -0.010 ns where the stage had +0.023 ns (u_aes.round_iv[13] to
+  # hx_iv[13]: the same data delays, a capture clock 48 ps later in sign-off), and the context store's data
+  # pins 24 ps worse (s6). The margins cover those gaps.
+  swap_sram_input_delays 0.06
+  repair_timing -hold -hold_margin 0.045 -max_utilization 80
+  mend_hold 0.045
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -428,13 +440,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   # scratch session that holds every kept wire as a fixed shape (HELD ROUTE in eco_wires.tcl), and only
   # their new wires come back. Kept nets that the scratch router's markers name are routed again too.
   check_wires $before $touched
-  set touched [route_held $touched $build/eco_held 8]
-  file copy -force $build/eco_held/held_drc.rpt $build/eco_drc.rpt
+  set touched [route_held $touched $work/eco_held 8]
+  file copy -force $work/eco_held/held_drc.rpt $work/eco_drc.rpt
   # Saved before the antenna round, so that a stop in that round keeps the routed database.
-  write_db $build/eco_drt.odb
+  write_db $work/eco_drt.odb
   set moved [rerouted $before [census] $touched]
   puts "eco: after the router [dict size $touched] nets routed again, [llength $moved] other nets with a changed wire (first: [lrange $moved 0 9])"
-  check_antennas -report_file $build/eco_antenna.rpt
+  check_antennas -report_file $work/eco_antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     remove_fillers
     set diodes [instance_names]
@@ -444,9 +456,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
     set repaired [dict create]
     foreach name [diode_nets $diodes] { dict set repaired $name 1 }
     puts "eco: [dict size $repaired] nets with new diodes routed again"
-    foreach name [dict keys [route_held $repaired $build/eco_antenna_held 8]] { dict set touched $name 1 }
-    file copy -force $build/eco_antenna_held/held_drc.rpt $build/eco_drc.rpt
-    check_antennas -report_file $build/eco_antenna.rpt
+    foreach name [dict keys [route_held $repaired $work/eco_antenna_held 8]] { dict set touched $name 1 }
+    file copy -force $work/eco_antenna_held/held_drc.rpt $work/eco_drc.rpt
+    check_antennas -report_file $work/eco_antenna.rpt
   }
   set moved [rerouted $before [census] $touched]
   puts "eco: [dict size $touched] nets routed again, [llength $moved] other nets with a changed wire (first: [lrange $moved 0 9])"
@@ -455,16 +467,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   # WHOLE-DIE CHECK
   # The scratch router counts no marker between two held wires, so the merged database is checked whole
   # (about seven minutes at four threads on m3).
-  drt::check_drc -output_file $build/eco_check_drc.rpt
-  lassign [marker_nets $build/eco_check_drc.rpt] markers marked_nets
+  drt::check_drc -output_file $work/eco_check_drc.rpt
+  lassign [marker_nets $work/eco_check_drc.rpt] markers marked_nets
   puts "eco: $markers markers on the whole die, on [llength $marked_nets] nets"
 
   # TIMING AFTER ROUTING
-  read_extracted $build/eco_after
+  read_extracted $work/eco_after
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   puts "eco: after routing setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 }
 
+if {![file exists $work/eco_check_drc.rpt]} { file copy -force $::env(ECO_MARKERS) $work/eco_check_drc.rpt }
 global_connect
-write_db $build/final.odb
+write_db $::env(ECO_OUT)

@@ -643,12 +643,92 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - whole-die check 563 (289 at the router's end, route database 3), 7 antenna nets, 0 kept wires changed, 2 h 48 min
      - not read
      - not read
+   * - p6
+     - m4's floorplan database with the context channel's placement cap at 35%, global placement to the tree stage, four threads (flow of commit 9985a48 otherwise)
+     - tree stage
+     - -0.060
+     - -0.206
+     - +0.033
+     - not routed
+     - not run; context channel 59.0% (m4 62.1%)
+     - 90,260
+     - 1,992,714
+   * - p7
+     - as p6 with the cap at 25% (the flow's value since)
+     - tree stage
+     - -0.045
+     - -0.090
+     - +0.038
+     - not routed
+     - not run; context channel 57.5%
+     - 90,387
+     - 1,994,310
+   * - e5 (ECO)
+     - ECO stage on a copy of m4's route.odb, LEF via resistance, one SPEF a corner, repair to the flow's 0.8 ns slew limit
+     - ECO repairs (the scratch session's harness lacked THREADS)
+     - -0.204 before
+     - not read
+     - -0.049 before
+     - 0
+     - 788 nets to route, not routed
+     - not read
+     - not read
+   * - e5b (ECO)
+     - e5 with Liberty limits only, hold margin 0.035 ns
+     - ECO, first scratch round
+     - -0.204 before
+     - not read
+     - -0.049 before
+     - 0
+     - 263 scratch router markers after 8 passes (254 Metal2 shorts), stopped
+     - not read
+     - not read
+   * - e5c (ECO)
+     - e5b with SRAM input delay-cell swaps and held wires over changed pins freed, eight threads
+     - ECO, final.odb
+     - -0.183 (fresh extraction)
+     - -0.638
+     - -0.008
+     - 0
+     - 0 whole-die markers, 1 antenna net, 730 nets routed, 45 min
+     - not read
+     - not read
+   * - e6 (ECO)
+     - second round on e5c's final.odb, flow of commit 9985a48
+     - ECO, final.odb (signed in s7)
+     - -0.128
+     - -0.892
+     - +0.016
+     - 0
+     - 0 whole-die markers, 0 antenna nets, 154 nets routed, 34 min
+     - 92,864
+     - 2,015,376
+   * - e7 (ECO)
+     - third round on e6's final.odb, setup margin 0.15 ns, four threads
+     - ECO, final.odb
+     - -0.141
+     - not read
+     - +0.016
+     - 0
+     - 0 whole-die markers, 0 antenna nets, 166 nets routed, 51 min
+     - not read
+     - not read
+   * - s7
+     - whole signoff run on e6 (eleven cores)
+     - sign-off
+     - -0.104
+     - -0.625
+     - -0.010
+     - 0
+     - routing clean, LVS clean, 0 antenna nets, IR 0.11%, DRC clean (density not checked); SIGNOFF FAIL: slack open, record (s5's figures in signoff.csv) and five stale pending rows (antenna, clocks, routing, LVS, DRC), which s7b passes for four
+     - 92,864
+     - 2,015,376
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
-``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7),
+``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them),
+``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e8 on m4),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and run
 rb1).
 

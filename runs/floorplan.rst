@@ -162,3 +162,34 @@ Not done
 Pictures of fp6: ``floorplan/fp6_placed_lane.png`` (placed, lane registers and units coloured) and
 ``floorplan/fp6_congestion.png`` (global route usage of the probe, drawn from the router's gcell data, since
 the congestion map of the GUI does not work without a display).
+
+Context channel density, trials p6 and p7
+-----------------------------------------
+
+The plan keeps the context channel's cell density under 60%, so that revision B's cells land there
+without moving others (``scripts/check_floorplan.tcl``, which counts standard-cell area over row area
+between the two context macros; the 120 um channel keeps 40 um of rows between its halos). Run m4 failed
+it at 64.1% on its route database. The same check on m4's earlier databases::
+
+    stage                  m4 (cap 45%)   p6 (cap 35%)   p7 (cap 25%)
+    global placement       44.5%          40.5%          36.0%
+    legal placement        54.0%          50.3%          48.8%
+    tree stage             62.1%          59.0%          57.5%
+    global route           64.1%          not run        not run
+
+Cause, from the cells inside the channel on m4's databases (area over the channel's rows): after global
+placement 26 points are the context macros' pin-edge read registers (129 flops, held there by the flow)
+and the rest logic that the placer drew in up to the partial blockage's cap of 45%; legal placement adds
+the SRAM input buffers (142 cells, 6.5 points); the tree stage adds clock buffers (4.7 points), rebuilt
+fanout trees (2.8) and hold buffers; the global route stage's repairs 2 more.
+
+Trials p6 and p7 ran ``global_place``, ``scan_stitch``, ``place`` and ``cts`` at four threads on m4's
+floorplan database with only the blockage's cap changed (flow of commit 9985a48 apart from that value).
+The tree stage's report (``flow/report_stage.tcl``, placement parasitics)::
+
+    p6   setup, slow   worst slack  -0.060 ns  TNS  -0.206 ns   hold, fast   0.033 ns   656 hold buffers
+    p7   setup, slow   worst slack  -0.045 ns  TNS  -0.090 ns   hold, fast   0.038 ns   740 hold buffers
+
+The flow's cap is now 25% (``flow/macros.tcl``). The placer keeps it loosely, since the fixed registers
+count against it. With the 2 points that m4's global route stage added, p7 would end near 59.5%, within
+the plan's 60% but with little room; no run from the changed floorplan has reached global route yet.

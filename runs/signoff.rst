@@ -1,6 +1,90 @@
 Sign-off runs
 =============
 
+Run s7
+------
+
+s7 is the first whole ``signoff run`` (every check, at eleven cores) on a database that went through the
+ECO stage: run m4's route database after two ECO rounds, e5c and e6 (``runs/route.rst``, ECO rounds on m4;
+RTL of commit 2c8dde2, e6's flow that of commit 9985a48), with views and GDS from ``flow/views.tcl`` and
+``flow/stream_gds.sh`` (the views now carry one SPEF a corner, and each timing model reads its own). The
+summary lines as the tool wrote them, before the decks ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  bench        15 of 15 items passed, 51 s
+    PASS  placement    3 of 3 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 88 s
+    FAIL  antenna      1 of 2 items passed, 171 s
+    PASS  crossings    7 of 7 items passed, 264 s
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  coverage     3 of 3 items passed, 299 s
+    PASS  grid         7 of 7 items passed, 371 s
+    PASS  macros       15 of 15 items passed, 531 s
+    PASS  parasitics   3 of 3 items passed, 547 s
+    PASS  electrical   19 of 19 items passed, 548 s
+    PASS  corners      12 of 12 items passed, 555 s
+    OPEN  slack        39 of 42 items passed, 556 s
+    PASS  mutants      2 of 2 items passed, 850 s
+    PASS  exceptions   3 of 3 items passed, 1071 s
+    PASS  constrained  19 of 19 items passed, 1071 s
+    FAIL  clocks       16 of 17 items passed, 1072 s
+    PASS  sdc          21 of 21 items passed, 1073 s
+    PASS  power        4 of 4 items passed, 1162 s
+    PASS  gatesim      22 of 22 items passed, 1558 s
+    FAIL  routing      6 of 7 items passed, 1584 s
+    PASS  ir           2 of 2 items passed, 1609 s
+    FAIL  lvs          12 of 13 items passed, 1733 s
+    PASS  rtl          6 of 6 items passed, 1957 s
+
+antenna, clocks, routing and lvs failed only on their pending rows, which named misses that are gone: the
+antenna check finds no net over the ratio, no register clock pin is over 150 ps at typical (the far-sink
+split of the ECO stage), the routing check finds no short, spacing marker or open, and LVS matches. The rows
+are removed, and run s7b repeats those four checks with the list as committed. IR: 0.11% worst static drop
+on VDD (1.26 mV), 0.11% on VSS. Slack, from the tool's lines::
+
+    fail setup/func/slow_1p08V_125C: -0.10398 ns, u_sched.express_taken_onehot[2]$_DFF_PN0_/Q to
+         u_aes.op_hold$_DFF_PN0_/D; 15 of 32062 endpoints miss, by 0.6252 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.009665 ns, u_aes.round_iv[13]$_DFF_PN0_/Q to hx_iv[13]$_DFF_PN0_/D;
+         7 of 31917 endpoints miss, by 0.01936 ns in all
+    fail hold/shift/fast_1p32V_m40C: the same 7 endpoints
+
+Hold at slow and typical and every recovery and removal check pass. The ECO stage read the same setup path
+at -0.128 ns and the hold path at +0.023 ns: the data delays agree to the picosecond, and sign-off's capture
+clock at ``hx_iv[13]`` arrives 48 ps later (1.333 against 1.284 ns) through ``clkfar_2161531``, which was not
+traced further.
+
+Against s6 (m4's route database before its antenna round, no ECO)::
+
+    item                    s6                                  s7
+    setup, slow             -0.239 ns, 22 endpoints, -1.90      -0.104 ns, 15 endpoints, -0.625
+    hold, fast              -0.074 ns, 71 endpoints             -0.010 ns, 7 endpoints
+    hold, typical           -0.012 ns, 5 endpoints              met
+    clock pins over 150 ps  6 (worst 214.5 ps)                  0
+    routing check           23 spacing, 7 shorts                clean
+    LVS                     3 shorts                            clean
+    antenna                 52 nets                             0
+    grid, IR                not judged                          pass, 0.11%
+
+The decks (6,446 s) and the end of the run::
+
+    FAIL  drc          3 of 4 items passed, 6446 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       17 of 20 items passed, 0 s
+    SIGNOFF FAIL mstx (not signed off): 23 passed; failed: routing, antenna, drc, lvs, clocks, record; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+DRC failed only on its pending row: the kit's decks and the extra rules find no marker (density was not
+checked). The record check compares the run's figures with ``runs/signoff.csv``, which still holds s5's,
+since s7 was started by hand without ``--record``; a pending row names it until a recorded run.
+
+Run s7b (``--only antenna,clocks,routing,lvs``, six cores, on the same database with the stale rows taken
+out of the pending list) passed all four: antenna 1 of 1, clocks 16 of 16, lvs 12 of 12, routing 6 of 6.
+
 Run s6
 ------
 

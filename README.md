@@ -7,10 +7,10 @@ each with an express and a preemptable channel. Express blocks take the cipher l
 frame is suspended at a block boundary and resumed later. The block is one flat level, `mstx`, in IHP
 SG13G2 at 7.5 ns, with nine SRAM macros, an AHB-Lite register port on a second clock and full scan.
 
-![routed layout of run m4](runs/route/m4_route_drt.png)
+![routed layout of run m4 after ECO round e6](runs/route/e6_final.png)
 
-The picture is run m4's layout after its ninth detailed route pass, before the antenna round (RTL of commit
-2c8dde2, flow of commit 6befa39):
+The picture is run m4's routed layout after its two ECO rounds, e5c and e6, the database that sign-off run s7
+judged (RTL of commit 2c8dde2, flow of commit 9985a48):
 the SA store's two macros around the cipher lane at the top left, the context store under the notch, the
 five FIFO macros in the south. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
@@ -20,18 +20,21 @@ was seen to fail.
 
 ## Status
 
-Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest sign-off run,
-s6, judges run m4's route database before its antenna round: the RTL of commit 2c8dde2 (unchanged since s5)
-and the flow of commit 6befa39, run stage by stage from m3's synthesis and floorplan, without the ECO
-stage. It left out the DRC decks and the mutants for time and ended in SIGNOFF FAIL: besides the open
-checks, the grid and IR checks could not judge a database written before the route stage joins the supply
-pins of late cells. Against s5 (run m3) setup went from -0.922 ns on 280 endpoints to
--0.239 ns on 22, every electrical limit is met, and clock pins over 150 ps fell from 23 to 6; hold at fast
-is -0.074 ns on 71 endpoints, and LVS finds 3 of the router's shorts. Figures below and in
-`runs/signoff.rst`. Two flow fixes came after m4 was placed and are not in its layout (lane registers moved
-back to the SA macro ends, no SRAM input buffer beside a near driver). CI passed all six steps in a clean
-clone of commit 12815c9; the commits after it change the ECO stages (which CI does not run), the Makefile's
-ECO stamp, records, this file and the pending list.
+Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest whole run,
+s7, judged run m4's route database after two rounds of the ECO stage (e5c and e6, flow of commit 9985a48,
+RTL of commit 2c8dde2, unchanged since s5). It passes every check but these: setup misses by 0.104 ns at
+slow on 15 endpoints (TNS -0.625 ns) and hold by 0.010 ns at fast on 7. DRC with the kit's decks (density
+not checked), the routing check, LVS, antennas, clock-pin slews, grid and IR (0.11%) now pass; in s7 they failed only on pending rows that
+named misses already gone, which are removed (run s7b repeated antenna, clocks, routing and LVS against
+the list as committed: all pass). The record check fails as well: s7 ran without `--record`, so
+`runs/signoff.csv` still holds s5's figures (pending row). Against s6 (m4 before the ECO stage): setup -0.239 ns on 22 endpoints, hold -0.074 ns on 71, 6
+clock pins over 150 ps, LVS 3 shorts, routing 30 markers, 52 antenna nets. Figures below, in
+`runs/signoff.rst` and in `runs/route.rst` (ECO rounds on m4). The project's own checks on that database:
+scan shift through every chain, four-state simulation, TopMetal2, LEF pins and channels pass; the
+floorplan check fails on the context channel (65.0% against 60%) and three lane registers placed before
+the flow's fix, and the clock tree check on its targets. CI passed all six steps in a clean clone of
+commit 4e9cd4d; the commits after it change the flow's RC, ECO and views stages (which CI does not run
+beyond placement), records and this file.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -93,6 +96,15 @@ Flow changes since the freeze, each judged at placement, the tree or global rout
   more than 50 um; clock sinks more than 100 um from their leaf on a buffer of their own; leaves at the
   suspend decision split to six sinks; diodes at gate copies' enable pins; the flow's slew limit at 0.8 ns.
   m4 at global route: -0.156 ns, where m3's database read with the same RC gives -0.958 ns.
+- After s6 (runs e5 to e8 on m4's route database, `runs/route.rst`): the flow's via resistance is the
+  technology LEF's 20 ohms (the database held 2), and the ECO stage extracts once and scales a SPEF to each
+  of the slow, typical and fast corners as sign-off does (on m4 it then read -0.24 ns of setup where s6
+  read -0.239). The ECO stage repairs to the Liberty limits, splits far-sink clock buffers whose sinks span
+  over 250 um (which cleared the clock-pin slews), swaps SRAM input buffers short of hold for delay cells in
+  place, and frees the held wires over the pins of new and changed cells before its scratch router runs:
+  e5c routed 730 nets and e6 154, each to 0 whole-die markers with every other wire unchanged. It now runs
+  two rounds and repairs setup by sizing only. The context channel's placement cap is 25% (trial p7: 57.5%
+  after the tree stage, m4 62.1%, `runs/floorplan.rst`).
 
 Revision B is built as a patch to the suspend decision (`eco/revb/`), which now registers the gate with a
 one-cycle hold, and its own bench patch with the accept and abort windows of review finding R4-1 and the
@@ -105,9 +117,9 @@ routed database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | s6: -0.239 ns at slow (22 endpoints, TNS -1.90 ns), no repair after detailed route; the flow's own extraction (nominal RC) read +0.094 ns; s5 on m3: -0.922 ns | s6 (`runs/signoff.rst`), m4 (`runs/route.rst`) |
-| hold | 50 ps, slow and fast | s6: met at slow, -0.012 ns at typical (5 endpoints), -0.074 ns at fast (71 endpoints) | s6 |
-| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | m4 route database, extracted: mean 2.437 ns, spread 0.896 ns (m3: 2.401 and 0.783 ns); s6: 6 clock pins over 150 ps at typical (worst 214.5 ps); not met after three attempts | m4 (`scripts/check_clock_tree.tcl`), s6, `runs/clock_tree.rst` |
+| core clock | 7.5 ns at slow | s7: -0.104 ns at slow (15 endpoints, TNS -0.625 ns); s6 before the ECO stage: -0.239 ns; s5 on m3: -0.922 ns | s7 (`runs/signoff.rst`), e6 (`runs/route.rst`) |
+| hold | 50 ps, slow and fast | s7: met at slow and typical, -0.010 ns at fast (7 endpoints); s6: -0.074 ns at fast (71) | s7 |
+| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | e6, extracted and scaled to slow: mean 2.536 ns, spread 0.829 ns (m4 before the ECO at nominal RC: 2.437 and 0.896 ns), not met after three attempts; s7: no clock pin over 150 ps (s6: 6) | e6 (`scripts/check_clock_tree.tcl`), s7, `runs/clock_tree.rst` |
 | macro channels after global route | at most 90% of tracks | m4: worst cut 84.6% (corridor to the notch, Metal4); m3: 86.9% | m4, m3 |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
@@ -117,40 +129,36 @@ routed database.
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s6 (before the antenna round): routing 23 spacing and 7 shorts, LVS 3 shorts, 52 antenna nets, IR not judged (supply pins of late cells not joined in that database), DRC not run; m4 after its antenna round: 91 router markers, 2 antenna nets; s5 on m3: routing 1 spacing and 2 shorts, LVS 1 short, 5 antenna nets, IR passes, DRC 1 marker (M2.b) | s6, s5 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s7: routing check clean, LVS clean, 0 antenna nets, IR 0.11% per rail, DRC clean (kit decks, density not checked); s6 before the ECO stage: 30 routing markers, 3 LVS shorts, 52 antenna nets | s7 (`runs/signoff.rst`) |
 
 Open:
 
-- Timing: s6 misses setup by 0.239 ns on 22 endpoints (an output FIFO controller's length count into its
-  write turn, clock gate enables from the scheduler's pending SA, the express choice into `op_hold`) and
-  hold by 0.074 ns at fast on 71 endpoints (the context store's data pins from the hash unit) and 0.012 ns
-  at typical on 5. These are small classes for an ECO round on m4's routed database, which has not run.
-  Gate enables lose about 1.0 ns to the depth of the tree below the gate copies.
-- ECO stage: it routes the touched nets in a scratch session that holds every other wire as fixed shapes
-  and copies only their new wires back (`runs/route.rst`, ECO route with held wires). On m3's route
-  database a worst-path repair of 73 nets (probe h1) left every other wire unchanged and the whole-die
-  check at the route database's 3 markers, with setup from -0.457 to -0.057 ns in 19 minutes. The full
-  repair round of 651 nets (m3h) also kept every other wire but ended with 563 whole-die markers and 7
-  antenna nets after 2 h 48 min, with setup at -1.732 ns through new fanout buffers: routing only the
-  nets that markers name does not converge in the crowded tile east of the SA store. No ECO database has
-  gone to sign-off, so neither the closing repairs after detailed route nor revision B's layout ECO are
-  signed off.
-- Routing and layout: m4's router ended at 64 markers (m3 53), and s6 on that database before the antenna
-  round found 23 spacing markers and 7 shorts on Metal2 in its routing check, 3 LVS shorts (one with VDD)
-  and 52 antenna nets. After its antenna round the route stage ended with 91 router markers and 2 antenna
-  nets (not signed off), and DRC did not run on m4. s5 on m3: 1 spacing and 2 shorts, 1 LVS short, 1 DRC
-  marker, 5 antenna nets.
+- Timing: s7 misses setup by 0.104 ns on 15 endpoints, all from the scheduler's express choice and
+  pending SA logic (22 levels into `u_aes.op_hold`, with a chain of four fanout buffers from the global
+  route stage, and clock gate enables, hash products, `hop_sa`), and hold by 0.010 ns at fast on 7
+  register endpoints where sign-off's capture clock arrives up to 48 ps later than the ECO stage reads it.
+  Three ECO rounds did not close setup (e5c -0.183, e6 -0.128, e7 -0.141 ns in the stage's extraction):
+  each round's repair read 0.2 to 0.3 ns better than the routed result, in part because its pin swaps and
+  new nets are timed without their parasitics. The stage now sizes only and keeps wider hold margins; run
+  e8 tries it on e6's database. Gate enables lose about 1.0 ns to the depth of the tree below the gate copies.
+- ECO stage: the held route with freed wires over changed pins routes clean (e5c 730 nets, e6 154, e7
+  166, each 0 whole-die markers, every other wire unchanged), but `make signoff` has not run it as the two
+  rounds it now makes: e5c ran before the fanout split and with a setup margin of 0.02 ns.
+- Record: `runs/signoff.csv` holds run s5's figures, since s7 was started by hand without `--record`.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
-  settings, an own H-tree trunk, gate copies by region); m4 reads 2.437 ns and 0.896 ns (m3 2.401 and
-  0.783 ns). The free registers' own tree and the clock port's wire to the root set the mean; 6 register
-  clock pins are over 150 ps at typical (m3 23).
-- Floorplan check on m4: the context channel's cell density is 64.1% against 60% (the SRAM input buffers at
-  the context macros and the rebuilt fanout trees), and three lane registers stand past the SA macro ends
-  (fixed in the flow after m4 was placed). The suspend-leaf rule now passes (largest leaf 6 sinks).
+  settings, an own H-tree trunk, gate copies by region); e6 reads 2.536 ns and 0.829 ns at slow (m3 2.401
+  and 0.783 ns at nominal RC). The free registers' own tree and the clock port's wire to the root set the
+  mean. Clock-pin slews pass since the ECO stage split the far-sink buffers.
+- Floorplan check on m4 after the ECO: the context channel's cell density is 65.0% against 60% (the SRAM
+  input buffers and delay cells at the context macros, clock and fanout tree buffers), and three lane
+  registers stand past the SA macro ends (fixed in the flow after m4 was placed). The flow's cap is now 25%
+  (trial p7: 57.5% after the tree stage), which no run has yet carried to global route. The suspend-leaf
+  rule passes (largest leaf 6 sinks).
 - `make signoff` from an empty build folder has not been run in one piece: m4's stages were run by hand
   from m3's synthesis (global placement to global route about 90 minutes beside other runs, the tree stage
   with its fanout rebuild 17 minutes, detailed route 2 h 6 min at ten threads to the database before the
-  antenna round), and s6's views and sign-off by hand on it.
+  antenna round), and the ECO rounds (e5c 45 min, e6 34 min at eight threads), views and sign-off s7 (DRC
+  included) by hand on it.
 - Revision B: the gate is now registered, with a one-cycle hold against the accept and abort loop of
   review finding R4-1 (R4-4 fixed in the RTL, not yet timed in a routed layout). R4-2 (a first op in rounds
   counts as started, so an express frame waits behind the port's previous preemptable frame: 2,186 to 2,194
