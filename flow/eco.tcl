@@ -318,20 +318,21 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   close $f
   puts "eco: $electrical electrical misses after the splits"
   if {$electrical > 0} { repair_design -slew_margin 5 -cap_margin 5 }
-  # Setup repair by sizing only. Routing the touched nets again took run e5c from +0.022 ns at the repair to
-  # -0.183 ns, e6 from its margin of 0.05 ns to -0.128 ns (sign-off s7 -0.104 ns) and e7 from +0.130 ns
-  # above a margin of 0.15 ns to -0.141 ns. Each of them swapped pins on 15 to 23 gates: a swapped pin no
-  # longer matches its net's extracted parasitics, and a net that a repair creates has none (EST-0027, so
-  # it is timed without wire), so both read optimistic until routed. A resized gate keeps its nets' values.
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -max_utilization 80
+  # The repairs of run e6 (commit 9985a48), the best routed result so far (sign-off s7: setup -0.104 ns,
+  # hold -0.010 ns at fast). Each round's repair reads 0.2 to 0.3 ns better than its routed result (e5c
+  # +0.022 to -0.183 ns, e6 0.05 margin to -0.128 ns, e7 +0.130 above a 0.15 ns margin to -0.141 ns): pin
+  # swaps leave a net's extracted parasitics unmatched, and a net that a repair creates has none (EST-0027,
+  # timed without wire). Run e8 on e6's database repaired setup by sizing only and hold to a 0.045 ns margin
+  # (SRAM pins 0.06 ns, 112 buffers, 835 nets routed) and ended at -0.428 ns of setup and +0.034 ns of hold,
+  # worse than e6; which change cost the setup was not separated.
+  repair_timing -setup -setup_margin 0.05 -max_utilization 80
   # At typical the stage reads register endpoints within 2 ps of sign-off (s6: -0.012 ns, the stage -0.010
-  # ns), but at fast sign-off s7 read -0.010 ns where the stage had +0.023 ns (u_aes.round_iv[13] to
-  # hx_iv[13]: the same data delays, a capture clock 48 ps later in sign-off), and the context store's data
-  # pins 24 ps worse (s6). The margins cover those gaps.
-  swap_sram_input_delays 0.06
-  repair_timing -hold -hold_margin 0.045 -max_utilization 80
-  mend_hold 0.045
+  # ns). At fast sign-off s7 read -0.010 ns where the stage had +0.023 ns (u_aes.round_iv[13] to hx_iv[13]:
+  # the same data delays, a capture clock 48 ps later in sign-off), and the context store's data pins 24 ps
+  # worse (s6); those gaps are not covered by the margins below.
+  swap_sram_input_delays 0.04
+  repair_timing -hold -hold_margin 0.015 -max_utilization 80
+  mend_hold 0.015
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {

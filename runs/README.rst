@@ -713,6 +713,16 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 0 whole-die markers, 0 antenna nets, 166 nets routed, 51 min
      - not read
      - not read
+   * - e8 (ECO)
+     - round on e6's final.odb, setup by sizing only, hold margins 0.045 ns (SRAM pins 0.06 ns), six threads
+     - ECO, final.odb
+     - -0.428
+     - -1.706
+     - +0.034
+     - 0
+     - 0 whole-die markers, 835 nets routed, 48 min
+     - not read
+     - not read
    * - s7
      - whole signoff run on e6 (eleven cores)
      - sign-off

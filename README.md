@@ -103,7 +103,7 @@ Flow changes since the freeze, each judged at placement, the tree or global rout
   over 250 um (which cleared the clock-pin slews), swaps SRAM input buffers short of hold for delay cells in
   place, and frees the held wires over the pins of new and changed cells before its scratch router runs:
   e5c routed 730 nets and e6 154, each to 0 whole-die markers with every other wire unchanged. It now runs
-  two rounds and repairs setup by sizing only. The context channel's placement cap is 25% (trial p7: 57.5%
+  two rounds. The context channel's placement cap is 25% (trial p7: 57.5%
   after the tree stage, m4 62.1%, `runs/floorplan.rst`).
 
 Revision B is built as a patch to the suspend decision (`eco/revb/`), which now registers the gate with a
@@ -139,11 +139,13 @@ Open:
   register endpoints where sign-off's capture clock arrives up to 48 ps later than the ECO stage reads it.
   Three ECO rounds did not close setup (e5c -0.183, e6 -0.128, e7 -0.141 ns in the stage's extraction):
   each round's repair read 0.2 to 0.3 ns better than the routed result, in part because its pin swaps and
-  new nets are timed without their parasitics. The stage now sizes only and keeps wider hold margins; run
-  e8 tries it on e6's database. Gate enables lose about 1.0 ns to the depth of the tree below the gate copies.
+  new nets are timed without their parasitics. A round that sized only, with wider hold margins (e8),
+  ended at -0.428 ns of setup and +0.034 ns of hold, so the stage keeps e6's settings. Gate enables lose
+  about 1.0 ns to the depth of the tree below the gate copies.
 - ECO stage: the held route with freed wires over changed pins routes clean (e5c 730 nets, e6 154, e7
   166, each 0 whole-die markers, every other wire unchanged), but `make signoff` has not run it as the two
-  rounds it now makes: e5c ran before the fanout split and with a setup margin of 0.02 ns.
+  rounds it now makes: e5c ran before the fanout split and with a setup margin of 0.02 ns, and e6 with
+  the stage's current settings.
 - Record: `runs/signoff.csv` holds run s5's figures, since s7 was started by hand without `--record`.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
   settings, an own H-tree trunk, gate copies by region); e6 reads 2.536 ns and 0.829 ns at slow (m3 2.401
