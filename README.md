@@ -33,8 +33,8 @@ clock pins over 150 ps, LVS 3 shorts, routing 30 markers, 52 antenna nets. Figur
 scan shift through every chain, four-state simulation, TopMetal2, LEF pins and channels pass; the
 floorplan check fails on the context channel (65.0% against 60%) and three lane registers placed before
 the flow's fix, and the clock tree check on its targets. CI passed all six steps in a clean clone of
-commit 4e9cd4d; the commits after it change the flow's RC, ECO and views stages (which CI does not run
-beyond placement), records and this file.
+commit d51e2fa; the commits after it change the ECO stage's repair settings (which CI does not run),
+records and this file.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
