@@ -41,7 +41,7 @@ $(eval $(call stamp,report,flow/report_place.tcl flow/liberty.tcl flow/rc.tcl,))
 $(eval $(call stamp,cts,flow/cts.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,route,flow/route.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_wires.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_wires.tcl flow/eco_room.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl flow/liberty.tcl flow/rc.tcl,))
 $(eval $(call stamp,gds,flow/stream_gds.sh,))
 
@@ -121,7 +121,9 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 	@date +"%T $@"
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-# The closing repairs run on the routed database with extracted parasitics, in two rounds: routing the
+ECO_SIZING := -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# The closing repairs run on the routed database with extracted parasitics, in three rounds: routing the
 # touched nets again costs a round part of the slack that its repairs found (run e5c: +0.022 ns at the
 # repair, -0.183 ns once routed; a second round on its database, e6: -0.128 ns).
 $(BUILD)/eco1.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
@@ -129,10 +131,17 @@ $(BUILD)/eco1.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
 	ECO_IN=$(BUILD)/route.odb ECO_MARKERS=$(BUILD)/route_drc.rpt ECO_DIR=$(BUILD)/eco1 ECO_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/eco1.log flow/eco.tcl
 
-$(BUILD)/final.odb: $(BUILD)/eco1.odb
+$(BUILD)/eco2.odb: $(BUILD)/eco1.odb
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/eco1.odb ECO_MARKERS=$(BUILD)/eco1/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco2 ECO_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
+
+# The last round resizes only, since a resized cell keeps its extracted wires and so its estimate holds
+# once routed, with room made beside the grown cells (runs e9 to e11).
+$(BUILD)/final.odb: $(BUILD)/eco2.odb
+	@date +"%T $@"
+	ECO_IN=$(BUILD)/eco2.odb ECO_MARKERS=$(BUILD)/eco2/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco3 ECO_OUT=$@ \
+	  ECO_SETUP_MOVES="$(ECO_SIZING)" $(OPENROAD) -log $(BUILD)/eco3.log flow/eco.tcl
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds

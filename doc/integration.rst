@@ -305,8 +305,9 @@ TopMetal1 carries the block's supply pins, and TopMetal2 and the notch are left 
 
 The SPEF is a single extraction, since the kit's rules file holds one model, the nominal one, with the
 technology LEF's via resistances (20 ohms for Via1 to Via4). ``mstx.spef`` holds the nominal values, and
-``mstx_slow.spef``, ``mstx_typ.spef`` and ``mstx_fast.spef`` scale them by 1.12, 1.0 and 0.88, the factors
-that sign-off applies at each corner; each corner's timing model is computed on its own file. Each corner's
+``mstx_slow.spef``, ``mstx_typ.spef`` and ``mstx_fast.spef`` scale their capacitance by 1.12, 1.0 and 0.88,
+as sign-off does at each corner, and keep the resistance as extracted; each corner's timing model is
+computed on its own file. Each corner's
 model is written in a session of its own, because with several corners loaded the fast model takes the slow
 clock-to-output. There is no model of ``shift``. The SDC files read the sign-off command's SDC helper for
 ``at_mean_arrival``, so a tool that reads them needs the installed ``signoff``.

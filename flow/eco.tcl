@@ -1,6 +1,7 @@
 # ROUNDS
 # A round reads a routed database (ECO_IN) and the marker report of the router or of the last round
-# (ECO_MARKERS), keeps its own files in ECO_DIR and writes ECO_OUT. The Makefile runs two rounds.
+# (ECO_MARKERS), keeps its own files in ECO_DIR and writes ECO_OUT. The Makefile runs three rounds, the
+# last with ECO_SETUP_MOVES limiting setup repair to resizing.
 set work $::env(ECO_DIR)
 set ::eco_work $work
 file mkdir $work
@@ -12,10 +13,14 @@ set ::clock_tree_built 1
 source $::env(FLOW)/timing.tcl
 source $::env(FLOW)/eco_wires.tcl
 source $::env(FLOW)/tree_groups.tcl
+source $::env(FLOW)/eco_room.tcl
 # The ECO repairs to the Liberty limits that sign-off checks. The flow's own slew limit of 0.8 ns (timing.tcl)
 # guides placement and the tree stage; on run m4's route database it named 464 of the 479 electrical misses,
 # and repairing those touched 137 nets that then had to be routed again (run e5).
 set_max_transition 100 [current_design]
+# Setup repair moves
+set ::eco_setup_moves {}
+if {[info exists ::env(ECO_SETUP_MOVES)]} { set ::eco_setup_moves $::env(ECO_SETUP_MOVES) }
 
 # EXTRACTED TIMING
 # Extracted once with the technology LEF's cut resistances and scaled to each corner (rc.tcl). On run m4's
@@ -34,6 +39,83 @@ set f [open $work/eco_drv_before.rpt]
 set electrical [regexp -all {\(VIOLATED\)} [read $f]]
 close $f
 puts "eco: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, $electrical electrical misses"
+
+# USEFUL SKEW
+# A register that misses setup at its data pin while its own outputs have ample slack gets a delay cell on
+# its clock pin (run e10: u_aes.op_hold, clocked 0.25 ns before the scheduler registers that feed it, with
+# 1.95 ns left on its outputs). The cell is kept only where the outputs keep 0.3 ns of setup and the data
+# and scan pins 0.05 ns of hold at every corner.
+proc skew_late_captures {} {
+  set file [file join $::eco_work eco_setup_ends.rpt]
+  report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end \
+    -digits 4 > $file
+  set f [open $file]
+  set flops {}
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^(\S+)/D\s+\(sg13g2_sdf} $line -> name]} { lappend flops $name }
+  }
+  close $f
+  set added 0
+  foreach name [lsort -unique $flops] {
+    set clock [get_pins $name/CLK]
+    set net [get_nets -of_objects $clock]
+    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins [list $clock] \
+      -buffer_name skew_$added -net_name skew_$added]
+    set inst [sta::sta_to_db_inst $delay]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    place_at_centroid $inst [list [sta::sta_to_db_pin $clock]]
+    set out [get_property [get_pins $name/Q] slack_max]
+    set hold [expr {min([get_property [get_pins $name/D] slack_min], [get_property [get_pins $name/SCD] slack_min])}]
+    set setup [get_property [get_pins $name/D] slack_max]
+    if {$out < 0.3 || $hold < 0.05} {
+      puts [format "eco: no delay on the clock of %s (outputs %.3f ns, hold %.3f ns)" $name $out $hold]
+      set iterm [sta::sta_to_db_pin $clock]
+      set source [[[$inst findITerm A] getNet] getName]
+      set skew [[$inst findITerm X] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $skew
+      $iterm connect [[ord::get_db_block] findNet $source]
+      continue
+    }
+    puts [format "eco: delay cell on the clock of %s: setup %.3f ns at its data pin, %.3f ns on its outputs, hold %.3f ns" \
+      $name $setup $out $hold]
+    incr added
+  }
+  puts "eco: $added registers clocked later"
+}
+
+# LONG NETS
+# A resized cell's pins change shape, so its nets are routed again, and a long net's new route need not
+# match its extracted one: in e10 the 960 um net from place35175 (resized to buf_16) to _84110_ came back
+# 0.18 ns slower. Cells with a pin on a net whose pins span more than SPAN um are not resized.
+proc keep_long_nets {span} {
+  set block [ord::get_db_block]
+  set limit [expr {$span * [$block getDefUnits]}]
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} continue
+    set x1 {}; set x2 {}; set y1 {}; set y2 {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x1 eq "" || $x < $x1} { set x1 $x }
+      if {$x2 eq "" || $x > $x2} { set x2 $x }
+      if {$y1 eq "" || $y < $y1} { set y1 $y }
+      if {$y2 eq "" || $y > $y2} { set y2 $y }
+    }
+    if {($x2 - $x1) + ($y2 - $y1) <= $limit} continue
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set kept [$inst getName] 1
+    }
+  }
+  foreach name [dict keys $kept] { set_dont_touch [get_cells $name] }
+  set ::eco_kept_cells [dict keys $kept]
+  puts "eco: [dict size $kept] cells on nets spanning more than $span um kept at their size"
+}
 
 # REPAIR ROUND
 # Only cells that the repair adds or resizes may move. Nets whose pins changed or moved, and nets with router
@@ -318,6 +400,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   close $f
   puts "eco: $electrical electrical misses after the splits"
   if {$electrical > 0} { repair_design -slew_margin 5 -cap_margin 5 }
+  skew_late_captures
+  keep_long_nets 300
   # The repairs of run e6 (commit 9985a48), the best routed result so far (sign-off s7: setup -0.104 ns,
   # hold -0.010 ns at fast). Each round's repair reads 0.2 to 0.3 ns better than its routed result (e5c
   # +0.022 to -0.183 ns, e6 0.05 margin to -0.128 ns, e7 +0.130 above a 0.15 ns margin to -0.141 ns): pin
@@ -325,14 +409,15 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   # timed without wire). Run e8 on e6's database repaired setup by sizing only and hold to a 0.045 ns margin
   # (SRAM pins 0.06 ns, 112 buffers, 835 nets routed) and ended at -0.428 ns of setup and +0.034 ns of hold,
   # worse than e6; which change cost the setup was not separated.
-  repair_timing -setup -setup_margin 0.05 -max_utilization 80
+  repair_timing -setup -setup_margin 0.05 -max_utilization 80 {*}$::eco_setup_moves
+  foreach name $::eco_kept_cells { unset_dont_touch [get_cells $name] }
   # At typical the stage reads register endpoints within 2 ps of sign-off (s6: -0.012 ns, the stage -0.010
   # ns). At fast sign-off s7 read -0.010 ns where the stage had +0.023 ns (u_aes.round_iv[13] to hx_iv[13]:
   # the same data delays, a capture clock 48 ps later in sign-off), and the context store's data pins 24 ps
   # worse (s6); those gaps are not covered by the margins below.
   swap_sram_input_delays 0.04
-  repair_timing -hold -hold_margin 0.015 -max_utilization 80
-  mend_hold 0.015
+  repair_timing -hold -hold_margin 0.03 -max_utilization 80
+  mend_hold 0.03
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -343,6 +428,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "LOCKED"} { dict set wanted [$inst getName] [$inst getLocation] }
   }
+  make_room [lmap name [dict keys $wanted] { $block findInst $name }] 10
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

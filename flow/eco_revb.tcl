@@ -738,8 +738,9 @@ write_db $revb/eco_placed.odb
 
 # TOUCHED NETS
 # Nets whose pins changed or moved, and nets removed with revision A's cells. A resized cell keeps its place and its pins' names, but not its pins'
-# shapes.
+# shapes. A touched clock net takes the default rule, as in the closing ECO.
 set touched [dict create]
+set default_rule 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -759,12 +760,37 @@ foreach net [$block getNets] {
     dict set touched $name 1
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr default_rule
+    }
   }
 }
 foreach name [dict keys $connections] {
   if {[$block findNet $name] eq "NULL"} { dict set touched $name 1 }
 }
-puts "eco_revb: [dict size $touched] nets touched"
+puts "eco_revb: [dict size $touched] nets touched, $default_rule clock nets taken to the default rule"
+
+# HELD WIRES OVER NEW PINS
+# As in the closing ECO: a kept wire on Metal1 or Metal2 over a pin of a new, moved or resized cell blocks
+# that pin in the scratch router, so such a net is routed again with the touched nets.
+if {$routed} {
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]
+        || [dict get $masters $name] ne [[$inst getMaster] getName]} { lappend changed_cells $inst }
+  }
+  set freed 0
+  foreach name [nets_over_pins $changed_cells $touched [expr {[$block getDefUnits] * 2 / 5}]] {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    dict set touched $name 1
+    incr freed
+  }
+  puts "eco_revb: [llength $changed_cells] new, moved or resized cells, $freed kept nets over their pins routed again"
+}
 
 # ROUTING THE TOUCHED NETS
 # As in the closing ECO: the incremental global route gives the touched nets fresh guides, and every kept
@@ -791,7 +817,9 @@ if {$routed} {
     error "eco_revb: [llength $changed] kept nets with a changed wire before the router (first: [lrange $changed 0 4])"
   }
   # The touched nets are routed in a scratch session that holds every kept wire, as in the closing ECO.
-  set touched [route_held $touched $revb/eco_held 8]
+  # Nets removed with revision A's cells count as touched, but have nothing to route.
+  set routable [dict filter $touched script {name value} { expr {[$block findNet $name] ne "NULL"} }]
+  set touched [dict merge $touched [route_held $routable $revb/eco_held 8]]
   file copy -force $revb/eco_held/held_drc.rpt $revb/eco_drc.rpt
   write_db $revb/eco_drt.odb
   check_antennas -report_file $revb/eco_antenna.rpt

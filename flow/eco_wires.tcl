@@ -147,7 +147,7 @@ proc extract_keeping_wires {spef {corners {}}} {
     # corner at 1.27 times nominal (setup read -0.608 ns). The factor is set back to 1 after the corners.
     foreach corner $corners {
       set scale [dict get $::corner_rc_scale $corner]
-      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
       write_spef [file rootname $spef]_$corner.spef
     }
     adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0

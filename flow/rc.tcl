@@ -1,10 +1,13 @@
 # WIRE PARASITICS BY CORNER
 # The platform's layer and wire values stand for the extraction rules' nominal corner. Sign-off extracts
-# with the same rules and then takes 1.12 times the resistance and capacitance at the slow corner and 0.88
-# times at the fast one, and counts each via cut at the technology LEF's resistance (20 ohms for Via1 to
-# Via4, ten times the platform's figure). Run m3 read -0.456 ns of setup on its routed wires at nominal and
-# -0.922 ns in sign-off, so the flow repairs against the same scaled values, and the typical corner (ECO
-# stage only) against the nominal ones.
+# with the same rules and then takes 1.12 times the capacitance at the slow corner and 0.88 times at the
+# fast one, with the resistance as extracted at every corner (its SPEF files differ only in C_UNIT), and
+# counts each via cut at the technology LEF's resistance (20 ohms for Via1 to Via4, ten times the
+# platform's figure). Run m3 read -0.456 ns of setup on its routed wires at nominal and -0.922 ns in
+# sign-off, so the flow repairs against the same scaled values, and the typical corner (ECO stage only)
+# against the nominal ones. Up to commit 22b0b6a the flow scaled the resistance too; on run e6's final
+# database its fast corner then read hold +0.023 ns where sign-off s7 read -0.010 ns (the capture clock of
+# hx_iv[13] 48 ps earlier), and with s7's own SPEF files the same session read -0.010 ns.
 #
 # The database holds a tenth of the LEF's cut resistance (Via1 to Via4 read back as 2.0 ohms, the contact
 # as its 22), and the estimate and the ECO stage's extraction both take the database's value, so up to run
@@ -42,7 +45,7 @@ foreach corner $::flow_corners {
       set scaled {}
       set previous {}
       foreach word $arguments {
-        if {$previous eq "-resistance" || $previous eq "-capacitance"} {
+        if {$previous eq "-capacitance"} {
           set word [expr {$word * $scale}]
         }
         lappend scaled $word

@@ -21,7 +21,7 @@ switch $stage {
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
     foreach corner $::flow_corners {
       set scale [dict get $::corner_rc_scale $corner]
-      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
       write_spef $build/${stage}_report_$corner.spef
       read_spef -corner $corner $build/${stage}_report_$corner.spef
     }

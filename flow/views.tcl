@@ -60,6 +60,6 @@ extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $views/mstx.spef
 # adjust_rc scales the values as extracted, not as last adjusted.
 dict for {corner scale} $::corner_rc_scale {
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $views/mstx_$corner.spef
 }

@@ -90,7 +90,7 @@ Flow changes since the freeze, each judged at placement, the tree or global rout
   which had rewritten them in a form this router reads as diagonals (DRT-1010), and route only the nets
   they touch (`runs/route.rst`, ECO routing probes).
 - After sign-off run s5 (run m4, `runs/global_route.rst`): the flow's wire RC per corner as sign-off takes
-  it (1.12 and 0.88 of the platform's values, the LEF's via resistance); fanout trees that electrical
+  it (1.12 and 0.88 of the platform's values, the LEF's via resistance; since e9 the capacitance only, as sign-off scales it); fanout trees that electrical
   repair had chained from `sg13g2_buf_1` rebuilt by location in the tree stage (the scheduler's choice
   registers: nine to thirteen levels, 3.5 ns, to three levels); a buffer at every SRAM input driven from
   more than 50 um; clock sinks more than 100 um from their leaf on a buffer of their own; leaves at the
