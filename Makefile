@@ -136,8 +136,8 @@ $(BUILD)/eco2.odb: $(BUILD)/eco1.odb
 	ECO_IN=$(BUILD)/eco1.odb ECO_MARKERS=$(BUILD)/eco1/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco2 ECO_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
 
-# The last round resizes only, since a resized cell keeps its extracted wires and so its estimate holds
-# once routed, with room made beside the grown cells (runs e9 to e11).
+# The last round resizes only, and leaves the cells on long nets at their size, so that the nets it routes
+# again come back close to their extracted values (runs e9 to e11).
 $(BUILD)/final.odb: $(BUILD)/eco2.odb
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/eco2.odb ECO_MARKERS=$(BUILD)/eco2/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco3 ECO_OUT=$@ \
