@@ -220,13 +220,37 @@ The touched nets were not routed, so neither the wires of the new links and leav
 after extraction were measured. We ran no sign-off check on rb1 (``frozen`` with its ``clock_tree`` item and
 ``equiv`` would be next), and no timing in the shift mode's SDC.
 
+Runs rb2 and rb3: the layout ECO routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage now frees the kept wires over the pins of its new cells, as the closing ECO does, and takes
+touched clock nets to the default rule. rb2 ran it on e6's routed database (revision A's best routed
+database at the time, four threads) and stopped after its first scratch round (431 nets, 10 markers,
+33 min) with ``invalid command name "NULL"``: the nets removed with revision A's cells were handed to the
+router with the touched nets. They are now counted as touched but not routed. rb3 repeated the run::
+
+    eco_revb: 20 cells of revision A removed, 10 nets left without pins removed
+    eco_revb: 75 cells of revision B created, 15 of them scan flops
+    eco_revb: 76 new, moved or resized cells, 190 kept nets over their pins routed again
+    eco: scratch round 1 routed 421 nets, 12 nets with markers, 6 of them kept
+    eco: scratch round 2 routed 12 nets, 0 nets with markers, 0 of them kept
+    eco_revb: 82 instances added, 20 removed, 0 moved at the end
+    eco_revb: 437 nets routed again, 0 other nets with a changed wire
+    eco_revb: worst setup slack through the new cells 1.117 ns after routing
+
+Sign-off on rb3 (``--only frozen,placement,routing,antenna,lvs,equiv,slack,clocks,electrical,size``, four
+cores, with ``reva`` at e6 and ``revb`` at rb3): frozen, placement, routing, antenna, LVS, equivalence
+against the patched RTL, clocks, electrical and size pass. Slack fails with e6's own misses (setup
+-0.130 ns on 18 endpoints, hold -0.007 ns at fast on 5), none through the new cells. The bench, goals,
+DRC and the remaining groups were not run on rb3, and its views were written but its timing models were
+not.
+
 Open
 ----
 
 R4-2 (a first op in rounds counts as started) follows the rule as specified and is not changed. R4-4 is
-fixed in the RTL but not timed in a routed layout. The layout ECO now puts the new flops on clock leaves
-and into the scan chains (run rb1 below), but it has not routed its nets on any database
-(``signoff/pending``).
+fixed in the RTL and routed on e6's database (rb3, +1.117 ns through the new cells); the ECO has not yet
+run on revision A's final database (``signoff/pending``).
 The check for a fragment shorter than 64 bytes and the dry-channel check of the MAC merge model were not
 seen to fail.
 
