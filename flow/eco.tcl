@@ -370,7 +370,11 @@ proc split_far_leaves {leaves} {
 set wide_leaves [wide_far_leaves]
 puts "eco: [llength $wide_leaves] far-sink buffers with sinks over 250 um apart"
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [llength $wide_leaves] > 0} {
+set turned [misoriented]
+puts "eco: [expr {[llength $turned] / 2}] cells not in their row's orientation"
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [llength $wide_leaves] > 0
+    || [llength $turned] > 0} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.35
@@ -392,6 +396,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
 
   set before [census]
   global_route -start_incremental
+  # A turned cell's pins move, so it counts as moved.
+  reorient $turned
+  foreach {inst orient} $turned { dict set places [$inst getName] turned }
   split_far_leaves $wide_leaves
   split_fanouts [fanout_violators $work/eco_drv_before.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/eco_drv_split.rpt
@@ -433,6 +440,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+  if {[llength [misoriented]] > 0} { error "eco: [expr {[llength [misoriented]] / 2}] cells not in their row's orientation after legalization" }
   # New and resized cells that the legalizer moved more than 20 um from where the repair put them: their
   # wires run that much longer than the repair estimated.
   set far_moves 0

@@ -84,7 +84,8 @@ proc make_room {grown max_shift_um} {
   set dropped 0
   foreach inst $grown {
     if {[$inst getPlacementStatus] ne "PLACED" || ![string match CORE* [[$inst getMaster] getType]]} continue
-    # A new cell starts on the nearest row and site.
+    # A new cell starts on the nearest row and site, in the row's orientation, or its rail pins miss the
+    # row's rails (sign-off s8: a clock delay cell of e11 placed flipped).
     set box [$inst getBBox]
     set segment ""
     set nearest -1
@@ -97,11 +98,12 @@ proc make_room {grown max_shift_um} {
     if {$segment eq ""} { incr dropped; continue }
     lassign $segment sy sx1 sx2 site origin orient
     set snapped [expr {[lindex $origin 0] + round(([$box xMin] - [lindex $origin 0]) / double($site)) * $site}]
-    if {$nearest != 0 || $snapped != [$box xMin]} {
+    if {$nearest != 0 || $snapped != [$box xMin] || [$inst getOrient] ne $orient} {
       $inst setOrient $orient
       $inst setLocation $snapped $sy
       set box [$inst getBBox]
-      $inst setLocation [expr {2 * $snapped - [$box xMin]}] [expr {2 * $sy - [$box yMin]}]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $snapped - [$box xMin]}] [expr {$y + $sy - [$box yMin]}]
       set box [$inst getBBox]
     }
     set y [$box yMin]
@@ -169,4 +171,39 @@ proc make_room {grown max_shift_um} {
   }
   puts "eco: room made in place for $placed grown cells by pushing [dict size $pushed] cells along their rows, $dropped left to the legalizer"
   return $placed
+}
+
+# ROW ORIENTATION
+# Cells whose orientation is not their row's, their bounding box kept.
+proc misoriented {} {
+  set orients [dict create]
+  foreach segment [row_segments] {
+    lassign $segment y x1 x2 site origin orient
+    dict set orients $y $orient
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    set y [[$inst getBBox] yMin]
+    if {[dict exists $orients $y] && [$inst getOrient] ne [dict get $orients $y]} { lappend found $inst [dict get $orients $y] }
+  }
+  return $found
+}
+
+proc reorient {found} {
+  foreach {inst orient} $found {
+    set box [$inst getBBox]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    $inst setOrient $orient
+    # The box follows the new orientation only once the cell is placed again.
+    lassign [$inst getLocation] x y
+    $inst setLocation $x $y
+    set turned [$inst getBBox]
+    $inst setLocation [expr {$x + $x1 - [$turned xMin]}] [expr {$y + $y1 - [$turned yMin]}]
+    $inst setPlacementStatus $status
+    puts "eco: [$inst getName] turned to its row's orientation $orient"
+  }
 }
