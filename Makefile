@@ -141,7 +141,7 @@ $(BUILD)/eco2.odb: $(BUILD)/eco1.odb
 $(BUILD)/final.odb: $(BUILD)/eco2.odb
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/eco2.odb ECO_MARKERS=$(BUILD)/eco2/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco3 ECO_OUT=$@ \
-	  ECO_SETUP_MOVES="$(ECO_SIZING)" $(OPENROAD) -log $(BUILD)/eco3.log flow/eco.tcl
+	  ECO_SETUP_MOVES="$(ECO_SIZING)" ECO_SETUP_MARGIN=0.1 $(OPENROAD) -log $(BUILD)/eco3.log flow/eco.tcl
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds

@@ -21,6 +21,10 @@ set_max_transition 100 [current_design]
 # Setup repair moves
 set ::eco_setup_moves {}
 if {[info exists ::env(ECO_SETUP_MOVES)]} { set ::eco_setup_moves $::env(ECO_SETUP_MOVES) }
+# The last rounds' routing moves endpoints by up to 0.06 ns either way (e11 to e12), so the last round
+# repairs to a wider margin.
+set ::eco_setup_margin 0.05
+if {[info exists ::env(ECO_SETUP_MARGIN)]} { set ::eco_setup_margin $::env(ECO_SETUP_MARGIN) }
 
 # EXTRACTED TIMING
 # Extracted once with the technology LEF's cut resistances and scaled to each corner (rc.tcl). On run m4's
@@ -416,7 +420,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   # timed without wire). Run e8 on e6's database repaired setup by sizing only and hold to a 0.045 ns margin
   # (SRAM pins 0.06 ns, 112 buffers, 835 nets routed) and ended at -0.428 ns of setup and +0.034 ns of hold,
   # worse than e6; which change cost the setup was not separated.
-  repair_timing -setup -setup_margin 0.05 -max_utilization 80 {*}$::eco_setup_moves
+  repair_timing -setup -setup_margin $::eco_setup_margin -max_utilization 80 {*}$::eco_setup_moves
   foreach name $::eco_kept_cells { unset_dont_touch [get_cells $name] }
   # At typical the stage reads register endpoints within 2 ps of sign-off (s6: -0.012 ns, the stage -0.010
   # ns). At fast sign-off s7 read -0.010 ns where the stage had +0.023 ns (u_aes.round_iv[13] to hx_iv[13]:

@@ -1,6 +1,39 @@
 Sign-off runs
 =============
 
+Run s8
+------
+
+s8 is a whole ``signoff run`` with ``--record`` (eleven cores) on e11, run m4's route database after the
+ECO rounds e5c, e6 and e11 (``runs/route.rst``; flow of commit 4fa7485, RTL of commit 2c8dde2). Its
+summary lines::
+
+    PASS  lock, design, size, bench, placement, structure, antenna, equiv, crossings, coverage, macros,
+          electrical, parasitics, corners, constrained, exceptions, clocks, sdc, power, gatesim, mutants, rtl
+    FAIL  grid         5 of 7 items passed, 128 s
+    OPEN  slack        39 of 42 items passed, 486 s
+    FAIL  routing      5 of 6 items passed, 1509 s
+    FAIL  lvs          11 of 12 items passed, 1627 s
+
+Slack, with the stage's own extraction now reading the same figures::
+
+    fail setup/func/slow_1p08V_125C: -0.010902 ns, u_sched.pnw_pending_sa[1]$_DFF_PN0_/Q to _87074_/GATE;
+         4 of 32062 endpoints miss, by 0.03546 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.000744 ns, u_ghash.slot0[47]$_DFF_PN0_/Q to hx_h[122]$_DFF_PN0_/SCD;
+         1 of 31917 endpoints miss
+
+Grid, routing and LVS fail on one cell, the clock delay cell that e11 put on ``u_ghash.product[7]``'s clock
+(``skew_363552``), placed R0 in an MX row, so that its rail pins lie on the wrong rails::
+
+    fail connected/VDD: 6 pins and shapes are cut off: skew_363552/VDD, Metal1 (1404.000um, 884.300um) ...
+    fail shorts: 1 shorts: VDD to VSS on Metal1 at 1404.570 880.740 um
+    fail shorts: 1 shorts: VDD [_42676_/VDD (1650.00, 190.89)] with VSS [_42676_/VSS (1650.00, 190.89)]
+
+The room-making step of the ECO stage kept the orientation of a new cell that already stood on a row, and
+then locked it, so the legalizer did not turn it. The step now gives every new cell its row's orientation,
+the stage turns any cell found out of it (7 hold buffers of e12 and this cell in e13) and stops if
+legalization leaves one.
+
 Run s7
 ------
 
