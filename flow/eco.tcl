@@ -25,6 +25,8 @@ if {[info exists ::env(ECO_SETUP_MOVES)]} { set ::eco_setup_moves $::env(ECO_SET
 # repairs to a wider margin.
 set ::eco_setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)]} { set ::eco_setup_margin $::env(ECO_SETUP_MARGIN) }
+set ::eco_hold_margin 0.03
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set ::eco_hold_margin $::env(ECO_HOLD_MARGIN) }
 
 # EXTRACTED TIMING
 # Extracted once with the technology LEF's cut resistances and scaled to each corner (rc.tcl). On run m4's
@@ -376,9 +378,11 @@ puts "eco: [llength $wide_leaves] far-sink buffers with sinks over 250 um apart"
 
 set turned [misoriented]
 puts "eco: [expr {[llength $turned] / 2}] cells not in their row's orientation"
+check_antennas -report_file $work/eco_antenna_before.rpt
+set antennas [ant::antenna_violation_count]
 
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [llength $wide_leaves] > 0
-    || [llength $turned] > 0} {
+    || [llength $turned] > 0 || $antennas > 0} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.35
@@ -427,8 +431,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   # the same data delays, a capture clock 48 ps later in sign-off), and the context store's data pins 24 ps
   # worse (s6); those gaps are not covered by the margins below.
   swap_sram_input_delays 0.04
-  repair_timing -hold -hold_margin 0.03 -max_utilization 80
-  mend_hold 0.03
+  repair_timing -hold -hold_margin $::eco_hold_margin -max_utilization 80
+  mend_hold $::eco_hold_margin
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -546,19 +550,21 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   set moved [rerouted $before [census] $touched]
   puts "eco: after the router [dict size $touched] nets routed again, [llength $moved] other nets with a changed wire (first: [lrange $moved 0 9])"
   check_antennas -report_file $work/eco_antenna.rpt
-  if {[ant::antenna_violation_count] > 0} {
+  # One iteration a call: with the detailed router's wires as its source, a second iteration fell back to
+  # wires drawn from the global routes (ECO 3). A net routed again after its diode can break the rule anew
+  # (e13: net44279 at ratio 242.7), so up to three calls, each on freshly routed wires.
+  for {set pass 1} {$pass <= 3 && [ant::antenna_violation_count] > 0} {incr pass} {
     remove_fillers
     set diodes [instance_names]
-    # One iteration: with the detailed router's wires as its source, a second iteration fell back to wires
-    # drawn from the global routes (ECO 3).
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     set repaired [dict create]
     foreach name [diode_nets $diodes] { dict set repaired $name 1 }
-    puts "eco: [dict size $repaired] nets with new diodes routed again"
-    foreach name [dict keys [route_held $repaired $work/eco_antenna_held 8]] { dict set touched $name 1 }
-    file copy -force $work/eco_antenna_held/held_drc.rpt $work/eco_drc.rpt
+    puts "eco: antenna pass $pass, [dict size $repaired] nets with new diodes routed again"
+    foreach name [dict keys [route_held $repaired $work/eco_antenna_held_$pass 8]] { dict set touched $name 1 }
+    file copy -force $work/eco_antenna_held_$pass/held_drc.rpt $work/eco_drc.rpt
     check_antennas -report_file $work/eco_antenna.rpt
   }
+  puts "eco: [ant::antenna_violation_count] antenna nets left"
   set moved [rerouted $before [census] $touched]
   puts "eco: [dict size $touched] nets routed again, [llength $moved] other nets with a changed wire (first: [lrange $moved 0 9])"
   if {[llength $moved] > 0} { error "eco: [llength $moved] kept nets with a changed wire" }

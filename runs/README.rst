@@ -733,14 +733,84 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - routing clean, LVS clean, 0 antenna nets, IR 0.11%, DRC clean (density not checked); SIGNOFF FAIL: slack open, record (s5's figures in signoff.csv) and five stale pending rows (antenna, clocks, routing, LVS, DRC), which s7b passes for four
      - 92,864
      - 2,015,376
+   * - e9 (ECO)
+     - round on e6's final.odb, corner scaling of capacitance only, setup by sizing only (42 resized), hold to 0.015 ns (48 buffers), eight threads
+     - ECO, final.odb
+     - -0.419
+     - not read
+     - +0.014
+     - 0
+     - 0 whole-die markers, 457 nets routed, 43 min; grown cells moved up to 85 um by the legalizer
+     - not read
+     - not read
+   * - e10 (ECO)
+     - as e9 with room made beside grown and new cells (88 kept in place, 347 neighbours pushed)
+     - ECO, final.odb
+     - -0.257
+     - not read
+     - -0.018
+     - 0
+     - 0 whole-die markers, 1,816 nets routed, 50 min
+     - not read
+     - not read
+   * - e11 (ECO)
+     - as e10, with useful skew on five capture registers, cells on nets over 300 um not resized, hold to 0.03 ns (flow of commit 4fa7485)
+     - ECO, final.odb
+     - -0.011
+     - -0.035
+     - -0.001
+     - 0
+     - 0 whole-die markers, 2,605 nets routed, 56 min; one delay cell left flipped
+     - not read
+     - not read
+   * - s8
+     - whole signoff run with --record on e11 (eleven cores)
+     - sign-off
+     - -0.011
+     - -0.035
+     - -0.0007
+     - 0
+     - SIGNOFF FAIL: slack open; grid, routing (1 short), LVS (1 short), DRC (52 well and implant markers) and IR at the flipped delay cell; record row stale (removed); figures written to signoff.csv
+     - not read
+     - 2,017,400
+   * - e12 (ECO)
+     - round on e11's final.odb, as e11, four threads
+     - ECO, final.odb
+     - -0.016
+     - not read
+     - +0.022
+     - 0
+     - 0 whole-die markers, 840 nets routed, 62 min; 7 hold buffers left flipped
+     - not read
+     - not read
+   * - e13 (ECO)
+     - round on e12's final.odb, flipped cells turned, setup margin 0.1 ns (18 resized, 2 useful-skew cells), eight threads
+     - ECO, final.odb
+     - +0.018
+     - 0
+     - +0.021
+     - 0
+     - 0 whole-die markers, 511 nets routed, 40 min
+     - not read
+     - not read
+   * - rb3 (revision B)
+     - revision B's layout ECO on e6's final.odb, held nets over new pins freed
+     - ECO, final.odb
+     - -0.130 (e6's misses, +1.117 through the new cells)
+     - not read
+     - -0.007
+     - 0
+     - 0 markers; sign-off --only: frozen, placement, routing, antenna, LVS, equiv, clocks, electrical, size pass
+     - 82 added, 20 removed
+     - 2,016,900
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e8 on m4),
-``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and run
-rb1).
+``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e13 on m4),
+``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
+rb1 to rb3).
 
 ``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make
 signoff``) writes each recorded run's main figures to it, a row per figure, named by the run's

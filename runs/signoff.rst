@@ -1,6 +1,31 @@
 Sign-off runs
 =============
 
+Run s9
+------
+
+s9 ran the timing and layout checks (``--only slack,grid,routing,lvs,antenna,clocks,electrical,placement,
+structure``, four cores) on e13, the database after two more ECO rounds on e11 (e12 as e11, e13 with the
+flipped cells turned and a 0.1 ns setup margin; ``runs/route.rst``). ``build/mstx`` pointed at e13, and the
+pending list still held s7's slack row::
+
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 46 s
+    FAIL  antenna      0 of 1 items passed, 122 s
+            fail nets: 1 nets break an antenna rule: net44279 on Metal3 at hx_h[25]$_DFF_PN0_/D (ratio 242.70, at most 200.00)
+    PASS  grid         7 of 7 items passed, 140 s
+    PASS  electrical   19 of 19 items passed, 636 s
+    FAIL  slack        42 of 43 items passed, 636 s
+            fail pending/*: nothing fails under the pending row mstx:slack: remove the row
+
+Clocks, routing and LVS were still running when this record was written.
+Every setup, hold, recovery, removal and pulse-width item passes in both modes at all three corners; the
+stage's own extraction read +0.018 ns of setup and +0.021 ns of hold at fast on the same database. The slack
+row is removed. The antenna net is one that e13 routed again after its diode: the stage's own check after
+its single antenna repair named it, and the stage went on. It now repeats the repair up to three times
+(run e14, on e13's database, was started for it). DRC, IR, LVS of the whole run, bench and the other
+function checks were not run on e13.
+
 Run s8
 ------
 

@@ -7,10 +7,10 @@ each with an express and a preemptable channel. Express blocks take the cipher l
 frame is suspended at a block boundary and resumed later. The block is one flat level, `mstx`, in IHP
 SG13G2 at 7.5 ns, with nine SRAM macros, an AHB-Lite register port on a second clock and full scan.
 
-![routed layout of run m4 after ECO round e6](runs/route/e6_final.png)
+![routed layout of run m4 after ECO round e13](runs/route/e13_final.png)
 
-The picture is run m4's routed layout after its two ECO rounds, e5c and e6, the database that sign-off run s7
-judged (RTL of commit 2c8dde2, flow of commit 9985a48):
+The picture is run m4's routed layout after its ECO rounds (e5c, e6, e11, e12 and e13), the database of
+sign-off run s9's checks (RTL of commit 2c8dde2, ECO stage of commit a64c276, `runs/route/e13_final.rpt`):
 the SA store's two macros around the cipher lane at the top left, the context store under the notch, the
 five FIFO macros in the south. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
@@ -21,20 +21,23 @@ was seen to fail.
 ## Status
 
 Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest whole run,
-s7, judged run m4's route database after two rounds of the ECO stage (e5c and e6, flow of commit 9985a48,
-RTL of commit 2c8dde2, unchanged since s5). It passes every check but these: setup misses by 0.104 ns at
-slow on 15 endpoints (TNS -0.625 ns) and hold by 0.010 ns at fast on 7. DRC with the kit's decks (density
-not checked), the routing check, LVS, antennas, clock-pin slews, grid and IR (0.11%) now pass; in s7 they failed only on pending rows that
-named misses already gone, which are removed (run s7b repeated antenna, clocks, routing and LVS against
-the list as committed: all pass). The record check fails as well: s7 ran without `--record`, so
-`runs/signoff.csv` still holds s5's figures (pending row). Against s6 (m4 before the ECO stage): setup -0.239 ns on 22 endpoints, hold -0.074 ns on 71, 6
-clock pins over 150 ps, LVS 3 shorts, routing 30 markers, 52 antenna nets. Figures below, in
-`runs/signoff.rst` and in `runs/route.rst` (ECO rounds on m4). The project's own checks on that database:
-scan shift through every chain, four-state simulation, TopMetal2, LEF pins and channels pass; the
-floorplan check fails on the context channel (65.0% against 60%) and three lane registers placed before
-the flow's fix, and the clock tree check on its targets. CI passed all six steps in a clean clone of
-commit d51e2fa; the commits after it change the ECO stage's repair settings (which CI does not run),
-records and this file.
+s8 (with `--record`), judged e11, run m4's route database after three rounds of the ECO stage (e5c, e6,
+e11; flow of commit 4fa7485, RTL of commit 2c8dde2, unchanged since s5). It passes every check but these:
+setup misses by 0.011 ns at slow on 4 clock gate enables (TNS -0.035 ns), hold by 0.0007 ns at fast on one
+scan data pin, and grid, routing and LVS fail on one clock delay cell that the ECO stage placed flipped
+(`runs/signoff.rst`). The ECO stage now reads sign-off's figures exactly (it had scaled wire
+resistance with the corner, where sign-off scales capacitance only), keeps grown cells in place by pushing
+their neighbours, delays the clock of a late capture register whose outputs have slack, and leaves cells
+on long nets at their size (`runs/route.rst`, runs e9 to e13). Two more rounds followed s8: e12 on e11, and e13 on e12 with the flipped cells turned. Sign-off's timing
+and layout checks on e13 (run s9, `--only`, not a whole run) pass slack in both modes at every corner (the
+stage's extraction: setup +0.018 ns at slow, hold +0.021 ns at fast), grid, electrical, placement and
+structure, with clocks, routing and LVS still running at this commit, and fail the antenna check on one net that e13 routed again after its diode (pending
+row; the stage now repeats its antenna repair, run e14). DRC, IR, the function checks and the record
+were not run on e13, so the figures of the last whole run are s8's.
+The project's own checks on e11: scan shift through every chain, four-state simulation, TopMetal2, LEF
+pins and channels pass; the floorplan check fails on the context channel (65.7% against 60%) and three
+lane registers placed before the flow's fix, and the clock tree check on its targets (mean 2.537 ns,
+spread 0.813 ns). CI passed all six steps in a clean clone of commit d51e2fa; the commits since change the flow's ECO stage, corner scaling and records, and CI was not run on them here.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -105,6 +108,14 @@ Flow changes since the freeze, each judged at placement, the tree or global rout
   e5c routed 730 nets and e6 154, each to 0 whole-die markers with every other wire unchanged. It now runs
   two rounds. The context channel's placement cap is 25% (trial p7: 57.5%
   after the tree stage, m4 62.1%, `runs/floorplan.rst`).
+- After s7 (runs e9 to e13 on e6's database, `runs/route.rst`): the flow scales wire capacitance only with
+  the corner, as sign-off does (its slow and fast SPEF files differ from the typical one only in
+  `C_UNIT`), and the stage's extraction then reads sign-off's slack exactly. The ECO stage makes room for
+  grown and new cells by pushing their row neighbours (the legalizer had moved resized buffers on the worst
+  path by 22 to 85 um), gives new cells their row's orientation and stops if one is left out of it, puts a
+  delay cell on the clock of a capture register that misses setup while its outputs have slack
+  (`u_aes.op_hold` and four others in e11), and leaves cells on nets spanning more than 300 um at their size.
+  make runs three rounds, the last sizing only to a 0.1 ns margin.
 
 Revision B is built as a patch to the suspend decision (`eco/revb/`), which now registers the gate with a
 one-cycle hold, and its own bench patch with the accept and abort windows of review finding R4-1 and the
@@ -117,9 +128,9 @@ routed database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | s7: -0.104 ns at slow (15 endpoints, TNS -0.625 ns); s6 before the ECO stage: -0.239 ns; s5 on m3: -0.922 ns | s7 (`runs/signoff.rst`), e6 (`runs/route.rst`) |
-| hold | 50 ps, slow and fast | s7: met at slow and typical, -0.010 ns at fast (7 endpoints); s6: -0.074 ns at fast (71) | s7 |
-| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | e6, extracted and scaled to slow: mean 2.536 ns, spread 0.829 ns (m4 before the ECO at nominal RC: 2.437 and 0.896 ns), not met after three attempts; s7: no clock pin over 150 ps (s6: 6) | e6 (`scripts/check_clock_tree.tcl`), s7, `runs/clock_tree.rst` |
+| core clock | 7.5 ns at slow | e13: met (s9 slack passes; the stage's extraction +0.018 ns); s8 on e11: -0.011 ns (4 gate enables, TNS -0.035 ns); s7 on e6: -0.104 ns (15 endpoints); s5 on m3: -0.922 ns | s9, s8 (`runs/signoff.rst`), e13 (`runs/route.rst`) |
+| hold | 50 ps, slow and fast | e13: met at slow, typical and fast (s9; the stage's extraction +0.021 ns at fast); s8: met at slow and typical, -0.0007 ns at fast (1 endpoint); s7: -0.010 ns at fast (7) | s9, s8 |
+| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | e11, extracted and scaled to slow: mean 2.537 ns, spread 0.813 ns (e6: 2.536 and 0.829 ns), not met after three attempts; s8: no clock pin over 150 ps | e11 (`scripts/check_clock_tree.tcl`), s8, `runs/clock_tree.rst` |
 | macro channels after global route | at most 90% of tracks | m4: worst cut 84.6% (corridor to the notch, Metal4); m3: 86.9% | m4, m3 |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
@@ -129,29 +140,26 @@ routed database.
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s7: routing check clean, LVS clean, 0 antenna nets, IR 0.11% per rail, DRC clean (kit decks, density not checked); s6 before the ECO stage: 30 routing markers, 3 LVS shorts, 52 antenna nets | s7 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s9 on e13: grid passes, one antenna net (ratio 242.7 against 200); routing and LVS running at this commit; DRC and IR not run; s8 on e11: antennas clean; routing, LVS, grid and DRC fail only at one flipped clock delay cell (one VDD to VSS short, 52 well and implant markers around it), IR not computed as the grid was broken there; s7 on e6: all clean, IR 0.11% per rail (DRC with the kit's decks, density not checked) | s9, s8, s7 (`runs/signoff.rst`) |
 
 Open:
 
-- Timing: s7 misses setup by 0.104 ns on 15 endpoints, all from the scheduler's express choice and
-  pending SA logic (22 levels into `u_aes.op_hold`, with a chain of four fanout buffers from the global
-  route stage, and clock gate enables, hash products, `hop_sa`), and hold by 0.010 ns at fast on 7
-  register endpoints where sign-off's capture clock arrives up to 48 ps later than the ECO stage reads it.
-  Three ECO rounds did not close setup (e5c -0.183, e6 -0.128, e7 -0.141 ns in the stage's extraction):
-  each round's repair read 0.2 to 0.3 ns better than the routed result, in part because its pin swaps and
-  new nets are timed without their parasitics. A round that sized only, with wider hold margins (e8),
-  ended at -0.428 ns of setup and +0.034 ns of hold, so the stage keeps e6's settings. Gate enables lose
-  about 1.0 ns to the depth of the tree below the gate copies.
-- ECO stage: the held route with freed wires over changed pins routes clean (e5c 730 nets, e6 154, e7
-  166, each 0 whole-die markers, every other wire unchanged), but `make signoff` has not run it as the two
-  rounds it now makes: e5c ran before the fanout split and with a setup margin of 0.02 ns, and e6 with
-  the stage's current settings.
-- Record: `runs/signoff.csv` holds run s5's figures, since s7 was started by hand without `--record`.
+- Timing: met on e13 in sign-off's timing checks (s9), not yet in a whole run; the last whole run (s8, on e11) missed setup by 0.011 ns and hold by 0.0007 ns. The scheduler's express choice and pending-SA logic (22 levels into `u_aes.op_hold`,
+  the clock gate enables from the same logic) is what the ECO rounds fought; it is closed by placement-level
+  fixes (useful skew at five capture registers, sizing), not in the RTL.
+- Antenna: one net on e13 (net44279, ratio 242.7 against 200; pending row). The ECO stage now repeats its
+  antenna repair up to three times; run e14 on e13 was started with it.
+- ECO stage: the rounds route clean with every other wire kept (e11 2,605 nets, e12 840, e13 511), but the
+  database came from rounds run by hand while the stage's settings changed (e5c, e6 as in commit 9985a48,
+  e11 to e13 as in commits 4fa7485 to the current one); make's three rounds have not run from a route
+  database.
+- Record: s8 (with `--record`) wrote its figures (e11's) to `runs/signoff.csv`, and its record check failed
+  only on the stale pending row, now removed; e13's figures are not recorded, since s9 was not a whole run.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
-  settings, an own H-tree trunk, gate copies by region); e6 reads 2.536 ns and 0.829 ns at slow (m3 2.401
+  settings, an own H-tree trunk, gate copies by region); e11 reads 2.537 ns and 0.813 ns at slow (m3 2.401
   and 0.783 ns at nominal RC). The free registers' own tree and the clock port's wire to the root set the
   mean. Clock-pin slews pass since the ECO stage split the far-sink buffers.
-- Floorplan check on m4 after the ECO: the context channel's cell density is 65.0% against 60% (the SRAM
+- Floorplan check on m4 after the ECO: the context channel's cell density is 65.7% against 60% (e11) (the SRAM
   input buffers and delay cells at the context macros, clock and fanout tree buffers), and three lane
   registers stand past the SA macro ends (fixed in the flow after m4 was placed). The flow's cap is now 25%
   (trial p7: 57.5% after the tree stage), which no run has yet carried to global route. The suspend-leaf
@@ -162,12 +170,14 @@ Open:
   antenna round), and the ECO rounds (e5c 45 min, e6 34 min at eight threads), views and sign-off s7 (DRC
   included) by hand on it.
 - Revision B: the gate is now registered, with a one-cycle hold against the accept and abort loop of
-  review finding R4-1 (R4-4 fixed in the RTL, not yet timed in a routed layout). R4-2 (a first op in rounds
+  review finding R4-1 (R4-4 fixed in the RTL). R4-2 (a first op in rounds
   counts as started, so an express frame waits behind the port's previous preemptable frame: 2,186 to 2,194
   cycles from the offer in the bench case) follows the rule as specified and is not changed. The layout ECO
-  stage puts the gate's 15 new flops on free `core_clk` leaves and into the nearest scan chains (run rb1 on a
-  copy of m3, up to connection: 87 instances added, 0 moved), but it has not routed on a routed database
-  yet. The locked goal on express latency counts from the offer, which the specification does not do for
+  stage puts the gate's 15 new flops on free `core_clk` leaves and into the nearest scan chains and routes
+  only its nets: on e6's database (run rb3) 82 instances added, 20 removed, 0 moved, 437 nets routed,
+  +1.117 ns of setup through the new cells, and sign-off's frozen, routing, LVS, equivalence, antenna,
+  clocks and electrical checks pass (`runs/revision_b.rst`). It has not run on revision A's final database,
+  so revision B's views and whole sign-off there are not built. The locked goal on express latency counts from the offer, which the specification does not do for
   revision B.
 - A control mutant survives: `available_open` stuck at 1 in port 0's preemptable channel. The read count
   cannot pass the written frontier, so the compare is always true in operation and no test can kill it;
