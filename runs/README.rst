@@ -803,6 +803,16 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 0 markers; sign-off --only: frozen, placement, routing, antenna, LVS, equiv, clocks, electrical, size pass
      - 82 added, 20 removed
      - 2,016,900
+   * - s9
+     - sign-off checks --only slack, grid, routing, lvs, antenna, clocks, electrical, placement, structure on e13 (four cores)
+     - sign-off, partial
+     - +0.018
+     - 0
+     - +0.021
+     - 0
+     - slack, grid, routing, LVS, clocks, electrical pass; antenna 1 net (ratio 242.7); stale slack row (removed); DRC and IR not run
+     - 93,037
+     - 2,018,048
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),

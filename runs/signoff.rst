@@ -17,14 +17,16 @@ pending list still held s7's slack row::
     PASS  electrical   19 of 19 items passed, 636 s
     FAIL  slack        42 of 43 items passed, 636 s
             fail pending/*: nothing fails under the pending row mstx:slack: remove the row
-
-Clocks, routing and LVS were still running when this record was written.
+    PASS  clocks       16 of 16 items passed, 1076 s
+    PASS  routing      6 of 6 items passed, 1233 s
+    PASS  lvs          12 of 12 items passed, 1473 s
+    figures: ... cell_area_um2=2.018e+06 wire_length_um=7.8058e+06 period_ns=7.5 setup_slack_ns=0.017767 hold_slack_ns=0.020829
 Every setup, hold, recovery, removal and pulse-width item passes in both modes at all three corners; the
-stage's own extraction read +0.018 ns of setup and +0.021 ns of hold at fast on the same database. The slack
+stage's own extraction read the same +0.018 ns and +0.021 ns on the same database. The slack
 row is removed. The antenna net is one that e13 routed again after its diode: the stage's own check after
 its single antenna repair named it, and the stage went on. It now repeats the repair up to three times
-(run e14, on e13's database, was started for it). DRC, IR, LVS of the whole run, bench and the other
-function checks were not run on e13.
+(run e14, on e13's database, was started for it). DRC, IR, the bench and the other function checks
+were not run on e13.
 
 Run s8
 ------
