@@ -773,26 +773,6 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - SIGNOFF FAIL: slack open; grid, routing (1 short), LVS (1 short), DRC (52 well and implant markers) and IR at the flipped delay cell; record row stale (removed); figures written to signoff.csv
      - not read
      - 2,017,400
-   * - e12 (ECO)
-     - round on e11's final.odb, as e11, four threads
-     - ECO, final.odb
-     - -0.016
-     - not read
-     - +0.022
-     - 0
-     - 0 whole-die markers, 840 nets routed, 62 min; 7 hold buffers left flipped
-     - not read
-     - not read
-   * - e13 (ECO)
-     - round on e12's final.odb, flipped cells turned, setup margin 0.1 ns (18 resized, 2 useful-skew cells), eight threads
-     - ECO, final.odb
-     - +0.018
-     - 0
-     - +0.021
-     - 0
-     - 0 whole-die markers, 511 nets routed, 40 min
-     - not read
-     - not read
    * - rb3 (revision B)
      - revision B's layout ECO on e6's final.odb, held nets over new pins freed
      - ECO, final.odb
@@ -813,6 +793,46 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - slack, grid, routing, LVS, clocks, electrical pass; antenna 1 net (ratio 242.7); stale slack row (removed); DRC and IR not run
      - 93,037
      - 2,018,048
+   * - e12 (ECO)
+     - round on e11's final.odb, e11's settings, four threads
+     - ECO, final.odb
+     - -0.016
+     - not read
+     - +0.022
+     - 0
+     - 0 whole-die markers, 840 nets routed, 62 min; 7 hold buffers left flipped
+     - not read
+     - not read
+   * - e13 (ECO)
+     - round on e12's final.odb, flipped cells turned, setup margin 0.1 ns (18 resized, 2 useful-skew cells), eight threads
+     - ECO, final.odb
+     - +0.018
+     - 0
+     - +0.021
+     - 0
+     - 0 whole-die markers, 511 nets routed, 40 min; 1 antenna net left
+     - 93,037
+     - 2,018,048
+   * - e14 (ECO)
+     - round on e13's final.odb, antenna repair repeated (three passes), no timing repair, eight threads
+     - ECO, final.odb
+     - +0.018
+     - 0
+     - +0.021
+     - 0
+     - 0 whole-die markers, 0 antenna nets, 44 nets routed, 43 min
+     - 93,044
+     - 2,018,105
+   * - s10
+     - sign-off checks as s9 on e14 (ten cores)
+     - sign-off, partial
+     - +0.018
+     - 0
+     - +0.021
+     - 0
+     - placement, structure, antenna, grid, electrical, slack, clocks, routing, LVS pass; DRC, IR and function checks not run
+     - 93,044
+     - 2,018,105
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),

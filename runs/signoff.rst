@@ -1,6 +1,28 @@
 Sign-off runs
 =============
 
+Run s10
+-------
+
+s10 ran the same checks as s9 (ten cores) on e14, e13's database after one more ECO round that repeated the
+antenna repair and repaired no timing (``runs/route.rst``), with the antenna row taken out of the pending
+list::
+
+    PASS  placement    3 of 3 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  antenna      1 of 1 items passed, 119 s
+    PASS  grid         7 of 7 items passed, 130 s
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed, 510 s
+    PASS  clocks       16 of 16 items passed, 843 s
+    PASS  routing      6 of 6 items passed, 1169 s
+    PASS  lvs          12 of 12 items passed, 1197 s
+    figures: ... cell_area_um2=2.0181e+06 wire_length_um=7.8064e+06 period_ns=7.5 setup_slack_ns=0.01765 hold_slack_ns=0.020842
+    SIGNOFF PARTIAL mstx (not signed off): 9 passed
+
+DRC, IR, power, the bench and the other function checks, and the record were not run on e14. A whole run
+on it is what remains for revision A's sign-off on this database.
+
 Run s9
 ------
 

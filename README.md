@@ -7,10 +7,10 @@ each with an express and a preemptable channel. Express blocks take the cipher l
 frame is suspended at a block boundary and resumed later. The block is one flat level, `mstx`, in IHP
 SG13G2 at 7.5 ns, with nine SRAM macros, an AHB-Lite register port on a second clock and full scan.
 
-![routed layout of run m4 after ECO round e13](runs/route/e13_final.png)
+![routed layout of run m4 after ECO round e14](runs/route/e14_final.png)
 
-The picture is run m4's routed layout after its ECO rounds (e5c, e6, e11, e12 and e13), the database of
-sign-off run s9's checks (RTL of commit 2c8dde2, ECO stage of commit a64c276, `runs/route/e13_final.rpt`):
+The picture is run m4's routed layout after its ECO rounds (e5c, e6, e11 to e14), the database of sign-off
+run s10's checks (RTL of commit 2c8dde2, ECO stage of commit 1c6226a, `runs/route/e14_final.rpt`):
 the SA store's two macros around the cipher lane at the top left, the context store under the notch, the
 five FIFO macros in the south. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
@@ -28,12 +28,12 @@ scan data pin, and grid, routing and LVS fail on one clock delay cell that the E
 (`runs/signoff.rst`). The ECO stage now reads sign-off's figures exactly (it had scaled wire
 resistance with the corner, where sign-off scales capacitance only), keeps grown cells in place by pushing
 their neighbours, delays the clock of a late capture register whose outputs have slack, and leaves cells
-on long nets at their size (`runs/route.rst`, runs e9 to e13). Two more rounds followed s8: e12 on e11, and e13 on e12 with the flipped cells turned. Sign-off's timing
-and layout checks on e13 (run s9, `--only`, not a whole run) pass slack in both modes at every corner (setup
-+0.018 ns at slow, hold +0.021 ns at fast), grid, electrical, placement and
-structure, clocks, routing and LVS and fail the antenna check on one net that e13 routed again after its diode (pending
-row; the stage now repeats its antenna repair, run e14). DRC, IR, the function checks and the record
-were not run on e13, so the figures of the last whole run are s8's.
+on long nets at their size (`runs/route.rst`, runs e9 to e14). Three more rounds followed s8: e12 on e11, e13 on e12 with the flipped
+cells turned, and e14 on e13 with the antenna repair repeated and no timing repair. Sign-off's timing and
+layout checks on e14 (run s10, `--only`, not a whole run) all pass: placement, structure, antenna, grid,
+electrical, slack in both modes at every corner (setup +0.018 ns at slow, hold +0.021 ns at fast), clocks,
+routing and LVS. On e13 (run s9) the same checks passed but for one antenna net. DRC, IR, the function
+checks and the record were not run on e13 or e14, so the figures of the last whole run are s8's.
 The project's own checks on e11: scan shift through every chain, four-state simulation, TopMetal2, LEF
 pins and channels pass; the floorplan check fails on the context channel (65.7% against 60%) and three
 lane registers placed before the flow's fix, and the clock tree check on its targets (mean 2.537 ns,
@@ -128,8 +128,8 @@ routed database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | e13: +0.018 ns (s9, every setup, recovery and pulse-width item passes); s8 on e11: -0.011 ns (4 gate enables, TNS -0.035 ns); s7 on e6: -0.104 ns (15 endpoints); s5 on m3: -0.922 ns | s9, s8 (`runs/signoff.rst`), e13 (`runs/route.rst`) |
-| hold | 50 ps, slow and fast | e13: +0.021 ns at fast, met at slow and typical (s9); s8: met at slow and typical, -0.0007 ns at fast (1 endpoint); s7: -0.010 ns at fast (7) | s9, s8 |
+| core clock | 7.5 ns at slow | e14: +0.018 ns (s10, every setup, recovery and pulse-width item passes); e13 the same (s9); s8 on e11: -0.011 ns (4 gate enables, TNS -0.035 ns); s7 on e6: -0.104 ns (15 endpoints); s5 on m3: -0.922 ns | s10, s9, s8 (`runs/signoff.rst`), e13, e14 (`runs/route.rst`) |
+| hold | 50 ps, slow and fast | e14: +0.021 ns at fast, met at slow and typical (s10; s9 on e13 the same); s8: met at slow and typical, -0.0007 ns at fast (1 endpoint); s7: -0.010 ns at fast (7) | s10, s9, s8 |
 | clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | e11, extracted and scaled to slow: mean 2.537 ns, spread 0.813 ns (e6: 2.536 and 0.829 ns), not met after three attempts; s8: no clock pin over 150 ps | e11 (`scripts/check_clock_tree.tcl`), s8, `runs/clock_tree.rst` |
 | macro channels after global route | at most 90% of tracks | m4: worst cut 84.6% (corridor to the notch, Metal4); m3: 86.9% | m4, m3 |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
@@ -140,21 +140,20 @@ routed database.
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s9 on e13: grid passes, one antenna net (ratio 242.7 against 200); routing check and LVS clean; DRC and IR not run; s8 on e11: antennas clean; routing, LVS, grid and DRC fail only at one flipped clock delay cell (one VDD to VSS short, 52 well and implant markers around it), IR not computed as the grid was broken there; s7 on e6: all clean, IR 0.11% per rail (DRC with the kit's decks, density not checked) | s9, s8, s7 (`runs/signoff.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s10 on e14: grid, antennas, routing check and LVS clean, DRC and IR not run; s9 on e13: the same but one antenna net (ratio 242.7 against 200); s8 on e11: antennas clean; routing, LVS, grid and DRC fail only at one flipped clock delay cell (one VDD to VSS short, 52 well and implant markers around it), IR not computed as the grid was broken there; s7 on e6: all clean, IR 0.11% per rail (DRC with the kit's decks, density not checked) | s10, s9, s8, s7 (`runs/signoff.rst`) |
 
 Open:
 
-- Timing: met on e13 in sign-off's timing checks (s9), not yet in a whole run; the last whole run (s8, on e11) missed setup by 0.011 ns and hold by 0.0007 ns. The scheduler's express choice and pending-SA logic (22 levels into `u_aes.op_hold`,
+- Timing: met on e13 and e14 in sign-off's timing checks (s9, s10), not yet in a whole run; the last whole run (s8, on e11) missed setup by 0.011 ns and hold by 0.0007 ns. The scheduler's express choice and pending-SA logic (22 levels into `u_aes.op_hold`,
   the clock gate enables from the same logic) is what the ECO rounds fought; it is closed by placement-level
   fixes (useful skew at five capture registers, sizing), not in the RTL.
-- Antenna: one net on e13 (net44279, ratio 242.7 against 200; pending row). The ECO stage now repeats its
-  antenna repair up to three times; run e14 on e13 was started with it.
 - ECO stage: the rounds route clean with every other wire kept (e11 2,605 nets, e12 840, e13 511), but the
   database came from rounds run by hand while the stage's settings changed (e5c, e6 as in commit 9985a48,
-  e11 to e13 as in commits 4fa7485 to the current one); make's three rounds have not run from a route
+  e11 to e14 as in commits 4fa7485 to 1c6226a); make's three rounds have not run from a route
   database.
 - Record: s8 (with `--record`) wrote its figures (e11's) to `runs/signoff.csv`, and its record check failed
-  only on the stale pending row, now removed; e13's figures are not recorded, since s9 was not a whole run.
+  only on the stale pending row, now removed; e14's figures are not recorded, since s10 was not a whole run. A whole run on e14 (DRC and IR
+  included) is next.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
   settings, an own H-tree trunk, gate copies by region); e11 reads 2.537 ns and 0.813 ns at slow (m3 2.401
   and 0.783 ns at nominal RC). The free registers' own tree and the clock port's wire to the root set the
