@@ -157,6 +157,73 @@ The unloaded inputs agree with the interface document. The engine does not read 
 and ``qm_bytes``, and does not use ``ahb_hburst`` and ``ahb_hprot``. Of ``ahb_htrans`` only bit 1 has pin
 capacitance in m1's models.
 
+Run e14 (revision A's final database)
+-------------------------------------
+
+The views are those of run m4's routed database after its ECO rounds (e5c, e6, e11 to e14), RTL of commit
+2c8dde2, written by ``flow/views.tcl`` and ``flow/timing_model.tcl`` one corner a session. The models were
+written from the functional SDC without its ``set_driving_cell``: with it, the writer counted the ports'
+driving cells into the arcs (e14 at fast, against models written with it: clock-to-output arcs 0.083 ns
+later, the first input's setup and hold arcs 0.069 ns apart), and the integrating level puts its own
+drivers ahead of the pins. The mean arrivals were measured the same way, one corner a session at one
+thread (``mean_clock_arrival``, ideal input edges, the corner's SPEF):
+
+========  ======  ============  ==================
+clock     corner  mean arrival  model's clock tree
+========  ======  ============  ==================
+core_clk  slow    2.180 ns      1.813 to 2.596 ns
+core_clk  typ     1.421 ns      1.190 to 1.733 ns
+core_clk  fast    0.992 ns      0.830 to 1.252 ns
+fab_clk   slow    0.803 ns      0.738 to 0.862 ns
+fab_clk   typ     0.537 ns      0.482 to 0.581 ns
+fab_clk   fast    0.378 ns      0.340 to 0.409 ns
+========  ======  ============  ==================
+
+::
+
+    make port-arcs BUILD=/var/cache/mstx-build/e14 ARRIVALS="slow:core_clk=2.180 typ:core_clk=1.421 \
+      fast:core_clk=0.992 slow:fab_clk=0.803 typ:fab_clk=0.537 fast:fab_clk=0.378"
+
+Every one of the 2,628 port checks meets its budget, and the script exits with 0. The worst slack of each
+interface, in ns:
+
+=====================  ========  ============  ================  =====  =====  =====
+interface              clock     check         worst port, slow  slow   typ    fast
+=====================  ========  ============  ================  =====  =====  =====
+queue manager          core_clk  input setup   qm_data[0]        2.720  3.346  3.692
+queue manager          core_clk  input hold    qm_express        0.642  0.358  0.194
+queue manager          core_clk  output max    qm_ready[2]       2.801  3.407  3.730
+queue manager          core_clk  output min    qm_ready[5]       0.987  0.554  0.332
+key port               core_clk  input setup   key_valid         3.319  3.836  4.117
+key port               core_clk  input hold    key_sa[0]         0.698  0.398  0.228
+key port               core_clk  output max    key_ready         3.027  3.653  3.992
+key port               core_clk  output min    key_ready         1.410  0.814  0.507
+MAC channels           core_clk  input setup   mac1_e_ready      0.473  1.612  2.264
+MAC channels           core_clk  input hold    mac2_e_ready      0.719  0.447  0.280
+MAC channels           core_clk  output max    mac0_p_valid      2.269  2.760  3.030
+MAC channels           core_clk  output min    mac1_e_data[5]    0.224  0.122  0.060
+AHB-Lite, irq          fab_clk   input setup   ahb_haddr[7]      2.130  3.355  4.049
+AHB-Lite, irq          fab_clk   input hold    fab_rst_n         0.566  0.335  0.202
+AHB-Lite, irq          fab_clk   output max    ahb_hrdata[11]    3.626  4.244  4.594
+AHB-Lite, irq          fab_clk   output min    ahb_hrdata[23]    1.150  0.667  0.402
+scan, chains 0 to 7    core_clk  input setup   scan_in_4         2.150  2.696  2.983
+scan, chains 0 to 7    core_clk  input hold    scan_in_6         0.673  0.416  0.249
+scan, chains 0 to 7    core_clk  output max    scan_out_6        2.194  2.690  2.973
+scan, chains 0 to 7    core_clk  output min    scan_out_0        0.516  0.300  0.181
+scan, chain 8          fab_clk   input setup   scan_in_8         5.158  5.499  5.672
+scan, chain 8          fab_clk   input hold    scan_in_8         0.599  0.323  0.177
+scan, chain 8          fab_clk   output max    scan_out_8        4.930  5.330  5.561
+scan, chain 8          fab_clk   output min    scan_out_8        0.915  0.532  0.320
+=====================  ========  ============  ================  =====  =====  =====
+
+The tightest is the MAC channels' output min at fast, 0.060 ns (``mac4_p_last``, arc 1.102 ns against
+at least 1.042 ns), on the optimistic latest-path arc (Limits, below). Lines of the output::
+
+    corner interface                                clock    check        worst port           arc    allows   slack
+    slow   MAC CHANNELS                             core_clk input setup  mac1_e_ready       0.827 <=  1.300   0.473
+    fast   MAC CHANNELS                             core_clk output min   mac4_p_last        1.102 >=  1.042   0.060
+    2628 port checks over 3 corners, 0 break their budget, 0 ports or arcs without a counterpart
+
 Failing inputs
 --------------
 
@@ -194,4 +261,5 @@ Limits
   column is optimistic, and an STA at the top that reads the model carries the same optimism.
 - The mean arrivals are inputs to the check. For another run they must come from that run's own
   measurement, as above. The script only marks a figure outside the model's clock tree.
-- All figures are of run m1 and its older RTL. The current RTL has no routed views yet.
+- The figures of run m1 are of its older RTL; those of run e14 are of revision A's final database. Revision B's
+  models have not been compared.
