@@ -309,14 +309,18 @@ technology LEF's via resistances (20 ohms for Via1 to Via4). ``mstx.spef`` holds
 as sign-off does at each corner, and keep the resistance as extracted; each corner's timing model is
 computed on its own file. Each corner's
 model is written in a session of its own, because with several corners loaded the fast model takes the slow
-clock-to-output. There is no model of ``shift``. The SDC files read the sign-off command's SDC helper for
+clock-to-output, and from the functional SDC without its ``set_driving_cell``, because the model writer
+counts the ports' driving cells into the arcs (0.07 to 0.08 ns at fast on e14); the top puts its own drivers
+ahead of the pins. There is no model of ``shift``. The SDC files read the sign-off command's SDC helper for
 ``at_mean_arrival``, so a tool that reads them needs the installed ``signoff``.
 
 ``make port-arcs`` compares each model's port arcs with the functional SDC's budgets, taking the clocks' mean
 register arrivals at each corner as inputs (``runs/port_arcs.rst``). The models carry no derate and no
 uncertainty, and each output has only its latest clock-to-output arc, so the minimum output check reads that
-arc and is optimistic. On run m1's views every arc meets its budget, the tightest by 0.144 ns (MAC ready
-setup at slow); with sign-off's 5% derates that margin may be gone, which was not checked.
+arc and is optimistic. On the views of e14 (revision A's final database) every one of the 2,628 checks
+meets its budget, the tightest by 0.060 ns (MAC channels' output min at fast, ``mac4_p_last``) and the
+MAC ready input setup at slow by 0.473 ns; the mean arrivals at slow are 2.180 ns (``core_clk``) and
+0.803 ns (``fab_clk``), measured without the driving cells as the models are written.
 
 The newest views are run s7's: ``flow/views.tcl``, the three timing models and the GDS stream on run m4's
 database after the ECO rounds e5c and e6 (RTL of commit 2c8dde2, revision A only). Revision B

@@ -257,3 +257,25 @@ past the east end of the SA macros, since the move back to 20 um past the end st
 the legalizer spread them. CI failed on the same rule. The move now goes to the macro end (commit
 12815c9); on m4's placement database moved that way and placed again, the check passes. m4 itself keeps
 the three registers outside, and its own checks list the miss.
+
+Trial g5: lower layers derated further
+--------------------------------------
+
+Detailed routing takes most of the flow's time (m4: 2 h 8 min to the route database, its first pass 30
+minutes with 61,844 markers). At m4's global route the lower layers carried the wire and the upper ones were
+nearly empty::
+
+    Layer         Resource        Demand        Usage (%)
+    Metal2          488966        304454           62.26%
+    Metal3          655340        403220           61.53%
+    Metal4          759786        198803           26.17%
+    Metal5          769217        167635           21.79%
+
+g5 ran the global route stage (four threads, ``flow/global_route.tcl`` of commit b48c178) on m4's tree
+database with the Metal2 and Metal3 adjustments raised from 0.35 and 0.30 to 0.65 and 0.50, Metal4 and Metal5
+as before, to move wire up to Metal4 and Metal5 and give the detailed router emptier pin layers. The
+derated resources became 268,207 on Metal2 and 478,396 on Metal3. The router did not clear its overflow:
+it was stopped after 74 extra iterations in 52 minutes, where m4's first global route needed 10 (3.4
+minutes). The vertical resource (Metal2 and Metal4) falls from 1.25 to 1.03 million, and north to south
+traffic passes the SA store only through its corridors, where Metal4 was already the binding layer (84.6%
+in the corridor to the notch). The flow keeps 0.35 and 0.30; the detailed route's time stays open.
