@@ -833,12 +833,32 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - placement, structure, antenna, grid, electrical, slack, clocks, routing, LVS pass; DRC, IR and function checks not run
      - 93,044
      - 2,018,105
+   * - g5
+     - m4's tree database, global route stage with Metal2 and Metal3 derated 0.65 and 0.50 (flow of commit b48c178 otherwise), four threads
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not cleared after 74 extra iterations (52 min; m4: 10)
+     - not routed
+     - not read
+     - not read
+   * - s11
+     - whole sign-off with ``--record`` on e14 (eleven cores, 2 h 6 min)
+     - sign-off, whole
+     - +0.018
+     - 0
+     - +0.021
+     - 0
+     - SIGNOFF PASS, 29 checks (DRC, LVS, routing, antennas clean; IR 0.105% VDD, 0.103% VSS); own checks: floorplan and clock tree targets fail (pending)
+     - 93,044
+     - 2,018,105
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g4, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e13 on m4),
+``global_route.rst`` (runs g1 to g5, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e14 on m4),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb3).
 

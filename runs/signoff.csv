@@ -4,19 +4,19 @@ mstx,bench_express_latency,32
 mstx,bench_mbps,1673.5
 mstx,bench_steady_end_ns,139635
 mstx,bench_steady_start_ns,67260
-mstx,cell_area_um2,2.01742e+06
+mstx,cell_area_um2,2.0181e+06
 mstx,core_area_um2,4.08436e+06
 mstx,die_area_um2,4.20945e+06
 mstx,excepted_endpoints,838
 mstx,exceptions,14
-mstx,hold_slack_ns,-0.000762
+mstx,hold_slack_ns,0.020842
 mstx,max_delays_ns,47.5
 mstx,period_ns,7.5
-mstx,power_mw,86.1303
-mstx,setup_slack_ns,-0.010902
+mstx,power_mw,86.1545
+mstx,setup_slack_ns,0.01765
 mstx,synth_cells,59949
 mstx,timed_endpoints,95273
-mstx,wire_length_um,7.80729e+06
+mstx,wire_length_um,7.80645e+06
 mstx_r3,bench_block_cycles,10
 mstx_r3,bench_express_latency,29
 mstx_r3,bench_mbps,1691

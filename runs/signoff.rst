@@ -1,6 +1,51 @@
 Sign-off runs
 =============
 
+Run s11
+-------
+
+s11 is a whole run with ``--record`` (``signoff run signoff/mstx.toml -j 11 --record``, signoff 1.6d) on
+e14, run m4's route database after the ECO rounds e5c, e6 and e11 to e14 (RTL of commit 2c8dde2, flow of
+commit 4c702c1), with ``build/mstx`` pointing at e14. It started at 22:01 and ended after 7,530 s, most of
+it in DRC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 53 s
+    PASS  placement    3 of 3 items passed, 68 s
+    PASS  grid         7 of 7 items passed, 141 s
+    PASS  antenna      1 of 1 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 314 s
+    PASS  electrical   19 of 19 items passed, 699 s
+    PASS  slack        42 of 42 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 869 s
+            note: survivor 100 (control): rtl/mstx_out_fifo.v:676: u_out.g_port[0].u_ctrl.g_channel[0].available_open stuck at 1
+    PASS  clocks       16 of 16 items passed, 1407 s
+    PASS  power        4 of 4 items passed, 1609 s
+    PASS  gatesim      22 of 22 items passed, 1820 s
+    PASS  ir           2 of 2 items passed, 2047 s
+    PASS  routing      6 of 6 items passed, 2440 s
+    PASS  lvs          12 of 12 items passed, 2504 s
+    PASS  drc          3 of 3 items passed, 7530 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=86.154 period_ns=7.5 setup_slack_ns=0.01765 hold_slack_ns=0.020842 timed_endpoints=95273 ...
+    SIGNOFF PASS mstx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(Lines of the 29 checks shortened to the ones above; the others, design, size, structure, coverage,
+macros, crossings, parasitics, corners, exceptions, constrained, sdc and rtl, pass as well.) The static
+drop is 0.105% on VDD (1.26 mV) and 0.103% on VSS. Setup slack +0.018 ns at slow and hold +0.021 ns at
+fast equal s10's.
+
+This is revision A's first SIGNOFF PASS. It holds for the database e14, which came from ECO rounds run by
+hand while the stage's settings changed (``signoff/pending``, ``eco_routing``), not from a ``make signoff``
+in an empty build folder. The project's own checks on e14 (run by the same script beside it): scan shift
+through every chain, four-state simulation, TopMetal2, LEF pins and channels pass; the floorplan check
+fails on the context channel's density (65.7% against 60%) and three lane registers placed past the SA
+macro ends, and the clock tree check on its targets (mean insertion 2.553 ns against 2.0, spread 0.822 ns
+against 0.35), both listed in ``signoff/pending``.
+
 Run s10
 -------
 
