@@ -193,8 +193,8 @@ operation in rounds, and it counts the bytes left where the lane stops feeding t
 frame's descriptor length. Both keep the sublayer from running dry inside a fragment of fewer than 64 bytes.
 An express frame also waits while its port's MAC channel is still sending the stream's previous preemptable
 frame, since the lane's current frame has no bytes out until then, and on port 0 the 384-byte hold-back of
-the preemptable channel adds to this. The revision B testbench measured up to 1,035 cycles from the offer
-in such a case.
+the preemptable channel adds to this. The revision B testbench measured up to 1,036 cycles from the offer
+in such a case (sign-off run rb4 on revision A's final database).
 
 Both revisions ship, each with its own layout and views. The split of the rule awaits the acceptance of the
 MAC merge owner, and revision B is the one to take if it is accepted, revision A otherwise. Both are free of

@@ -245,12 +245,60 @@ against the patched RTL, clocks, electrical and size pass. Slack fails with e6's
 DRC and the remaining groups were not run on rb3, and its views were written but its timing models were
 not.
 
+Run rb4: the layout ECO on revision A's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rb4 ran the stage (``flow/eco_revb.tcl`` of commit 4c702c1, four threads, 80 minutes) on e14, the database
+that passed revision A's whole sign-off run s11, with m3's patched sources and their synthesis::
+
+    eco_revb: 20 cells of revision A removed, 10 nets left without pins removed
+    eco_revb: 75 cells of revision B created, 15 of them scan flops
+    eco: scratch round 1 routed 424 nets, 14 nets with markers, 7 of them kept
+    eco: scratch round 2 routed 14 nets, 2 nets with markers, 1 of them kept
+    eco: scratch round 3 routed 2 nets, 0 nets with markers, 0 of them kept
+    eco_revb: 2 nets with new diodes routed again
+    eco_revb: 79 instances added, 20 removed, 0 moved at the end (list in build/rb4/eco_cells.rpt)
+    eco_revb: 442 nets routed again, 0 other nets with a changed wire
+    eco_revb: worst setup slack through the new cells 1.147 ns after routing
+
+Views, GDS and the three timing models (one corner a session, without the SDC's driving cells) were then
+written from its database. Sign-off's checks on it (``signoff run signoff/mstx_revb.toml -D reva=build/e14
+-D revb=build/rb4 --only frozen,placement,routing,antenna,lvs,equiv,slack,clocks,electrical,size,goals,bench``,
+four cores)::
+
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  bench        16 of 16 items passed, 94 s
+    PASS  placement    3 of 3 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 296 s
+    PASS  antenna      1 of 1 items passed, 411 s
+    PASS  electrical   19 of 19 items passed, 490 s
+    PASS  slack        42 of 42 items passed, 496 s
+    PASS  frozen       9 of 9 items passed, 502 s
+            note: clock_tree: frozen.except allows 15 changes
+            note: placement: frozen.except allows 20 changes
+    PASS  clocks       16 of 16 items passed, 911 s
+    PASS  routing      6 of 6 items passed, 1206 s
+    PASS  lvs          12 of 12 items passed, 1398 s
+            fail bench_max_express_latency: 1036 (at most 32) [open: the locked goal counts revision B's express latency from the offer, ...]
+    figures: ... bench_express_latency=1036 bench_express_latency_allowed=29 synth_cells=60091 ... setup_slack_ns=0.012934 hold_slack_ns=0.020856 eco_cells=76
+    SIGNOFF PARTIAL mstx_revb (not signed off): 11 passed; open: goals; ...
+
+Sign-off counts 76 cells added and 0 moved (its goal ``eco_cells`` at most 200) and 438 nets rerouted;
+every frozen item (ports, clock tree, placement, pins, pin order, outline, TopMetal1, TopVia1) shows 0
+changes outside the suspend decision. Setup is +0.013 ns at slow (revision A +0.018 ns) and hold +0.021 ns
+at fast. The only open item is the locked goal on the express latency from the offer.
+
+The project's own checks on rb4 (the same scripts as ``make signoff`` runs for revision B): scan shift
+through every chain of its netlist, four-state simulation of the patched RTL, TopMetal2 and LEF pins pass;
+the floorplan check fails the two rules that revision A fails (context channel 65.7%, three lane
+registers), and the clock tree check its targets (mean 2.581 ns, spread 0.823 ns at slow).
+
 Open
 ----
 
 R4-2 (a first op in rounds counts as started) follows the rule as specified and is not changed. R4-4 is
-fixed in the RTL and routed on e6's database (rb3, +1.117 ns through the new cells); the ECO has not yet
-run on revision A's final database (``signoff/pending``).
+fixed in the RTL and routed on revision A's final database (rb4, +1.147 ns through the new cells, sign-off's
+slack passing at +0.013 ns).
 The check for a fragment shorter than 64 bytes and the dry-channel check of the MAC merge model were not
 seen to fail.
 
