@@ -853,6 +853,16 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - SIGNOFF PASS, 29 checks (DRC, LVS, routing, antennas clean; IR 0.105% VDD, 0.103% VSS); own checks: floorplan and clock tree targets fail (pending)
      - 93,044
      - 2,018,105
+   * - rb4 (revision B)
+     - revision B's layout ECO on e14's final.odb (flow of commit 4c702c1), four threads, 80 min
+     - ECO, final.odb
+     - +0.013 (+1.147 through the new cells)
+     - 0
+     - +0.021
+     - 0
+     - 0 markers, 442 nets routed; sign-off --only: frozen (76 added, 0 moved), placement, routing, antenna, LVS, equiv, slack, clocks, electrical, size, bench pass; goals open (offer latency, pending)
+     - 79 added, 20 removed
+     - 2,019,600
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
@@ -860,7 +870,7 @@ Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
 ``global_route.rst`` (runs g1 to g5, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e14 on m4),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
-rb1 to rb3).
+rb1 to rb4).
 
 ``signoff.csv`` is generated: ``signoff run --record`` (called by ``scripts/signoff.sh``, so by ``make
 signoff``) writes each recorded run's main figures to it, a row per figure, named by the run's

@@ -20,24 +20,30 @@ was seen to fail.
 
 ## Status
 
-Nothing is signed off: only a whole `signoff` run that ends in SIGNOFF PASS counts. The newest whole run,
-s8 (with `--record`), judged e11, run m4's route database after three rounds of the ECO stage (e5c, e6,
-e11; flow of commit 4fa7485, RTL of commit 2c8dde2, unchanged since s5). It passes every check but these:
-setup misses by 0.011 ns at slow on 4 clock gate enables (TNS -0.035 ns), hold by 0.0007 ns at fast on one
-scan data pin, and grid, routing and LVS fail on one clock delay cell that the ECO stage placed flipped
-(`runs/signoff.rst`). The ECO stage now reads sign-off's figures exactly (it had scaled wire
-resistance with the corner, where sign-off scales capacitance only), keeps grown cells in place by pushing
-their neighbours, delays the clock of a late capture register whose outputs have slack, and leaves cells
-on long nets at their size (`runs/route.rst`, runs e9 to e14). Three more rounds followed s8: e12 on e11, e13 on e12 with the flipped
-cells turned, and e14 on e13 with the antenna repair repeated and no timing repair. Sign-off's timing and
-layout checks on e14 (run s10, `--only`, not a whole run) all pass: placement, structure, antenna, grid,
-electrical, slack in both modes at every corner (setup +0.018 ns at slow, hold +0.021 ns at fast), clocks,
-routing and LVS. On e13 (run s9) the same checks passed but for one antenna net. DRC, IR, the function
-checks and the record were not run on e13 or e14, so the figures of the last whole run are s8's.
-The project's own checks on e11: scan shift through every chain, four-state simulation, TopMetal2, LEF
-pins and channels pass; the floorplan check fails on the context channel (65.7% against 60%) and three
-lane registers placed before the flow's fix, and the clock tree check on its targets (mean 2.537 ns,
-spread 0.813 ns). CI passed all six steps in a clean clone of commit d51e2fa; the commits since change the flow's ECO stage, corner scaling and records, and CI was not run on them here.
+Revision A passes sign-off on one database: the whole run s11 (`signoff run signoff/mstx.toml --record`,
+all 29 checks, DRC included) ended in SIGNOFF PASS on e14, run m4's route database after the ECO rounds
+e5c, e6 and e11 to e14 (RTL of commit 2c8dde2, flow of commit 4c702c1; figures in `runs/signoff.csv`,
+record in `runs/signoff.rst`). Setup +0.018 ns at slow, hold +0.021 ns at fast, recovery and removal in
+both modes met, static drop 0.105% on VDD and 0.103% on VSS. What is not closed for revision A:
+
+- The database came from ECO rounds run by hand while the stage's settings changed; make's three rounds
+  have not run from a route database, and no `make signoff` has run from an empty build folder in one
+  session (m4 took 5 h 30 min from its floorplan to the route database, beside other runs, and s11 2 h 6 min).
+- The project's own checks pass scan shift through every chain, four-state simulation, TopMetal2, LEF pins
+  and channels on e14, and fail two: the floorplan check (context channel density 65.7% against 60%, three
+  lane registers past the SA macro ends, placed before the flow's fix) and the clock tree targets (mean
+  insertion 2.553 ns against 2.0 ns, register spread 0.822 ns against 0.35 ns at slow). Both are in
+  `signoff/pending`.
+
+Revision B's layout ECO ran on e14 (run rb4): 76 cells added and 0 moved by sign-off's count, 438 nets
+routed again, every frozen item unchanged. Sign-off's frozen, placement, routing, antenna, LVS, equivalence
+against the patched RTL, slack (+0.013 ns setup, +0.021 ns hold), clocks, electrical, size and bench checks
+pass; its goals stay open on the locked express latency from the offer (`signoff/pending`). A whole
+revision B run is in `runs/revision_b.rst` once it has ended. So nothing is released: both revisions must
+pass from one clean `make signoff`, with the own checks passing.
+
+CI passed in a clean clone of commit 4c702c1 on the previous landing; this session's commits change
+the timing model script, records and documents.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -123,61 +129,59 @@ case of R4-2 (signoff on the patched copy of m3's sources: bench 16 of 16, `FIGU
 29, coverage 99.8/99.3%, mutants 30 of 30; `runs/revision_b.rst`, `runs/revb_bench.rst`), make targets
 `revb-sources`, `revb-synth`, `revb-eco`, `revb-views`, a layout ECO stage (`flow/eco_revb.tcl`) and its own
 sign-off configuration (`signoff/mstx_revb.toml`). The layout ECO puts the registered gate's 15 flops on
-existing clock leaves and into the existing scan chains (run rb1, up to connection); it has not run on a
-routed database.
+existing clock leaves and into the existing scan chains, frees the kept wires over their pins and routes
+only the touched nets (run rb4 on e14, above).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | e14: +0.018 ns (s10, every setup, recovery and pulse-width item passes); e13 the same (s9); s8 on e11: -0.011 ns (4 gate enables, TNS -0.035 ns); s7 on e6: -0.104 ns (15 endpoints); s5 on m3: -0.922 ns | s10, s9, s8 (`runs/signoff.rst`), e13, e14 (`runs/route.rst`) |
-| hold | 50 ps, slow and fast | e14: +0.021 ns at fast, met at slow and typical (s10; s9 on e13 the same); s8: met at slow and typical, -0.0007 ns at fast (1 endpoint); s7: -0.010 ns at fast (7) | s10, s9, s8 |
-| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | e11, extracted and scaled to slow: mean 2.537 ns, spread 0.813 ns (e6: 2.536 and 0.829 ns), not met after three attempts; s8: no clock pin over 150 ps | e11 (`scripts/check_clock_tree.tcl`), s8, `runs/clock_tree.rst` |
+| core clock | 7.5 ns at slow | e14: +0.018 ns (every setup, recovery and pulse-width item passes); revision B on e14 (rb4): +0.013 ns; s8 on e11: -0.011 ns; s7 on e6: -0.104 ns; s5 on m3: -0.922 ns | s11 (`runs/signoff.rst`), rb4 (`runs/revision_b.rst`) |
+| hold | 50 ps, slow and fast | e14: +0.021 ns at fast, met at slow and typical; revision B (rb4) +0.021 ns; s8 on e11: -0.0007 ns at fast | s11, rb4 |
+| clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | e14, extracted and scaled to slow: mean 2.553 ns, spread 0.822 ns (rb4: 2.581 and 0.823 ns), not met after three attempts; s11: clocks check passes (no clock pin over 150 ps) | e14 and rb4 (`scripts/check_clock_tree.tcl`), s11, `runs/clock_tree.rst` |
 | macro channels after global route | at most 90% of tracks | m4: worst cut 84.6% (corridor to the notch, Metal4); m3: 86.9% | m4, m3 |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
 | express latency | at most 32 cycles | 32 worst (R3-4 under load), 29 over the R2-6 sweep | bench, test=express |
-| revision B express latency | at most 32 cycles from the cycle suspension is allowed | 29 (`express_latency_allowed`); 1,036 from the offer behind port 0's hold-back (the locked goal counts from the offer, pending) | revision B bench on m3's sources |
+| revision B express latency | at most 32 cycles from the cycle suspension is allowed | 29 (`express_latency_allowed`); 1,036 from the offer behind port 0's hold-back (the locked goal counts from the offer, pending) | revision B bench, sign-off run rb4 |
 | size | about 31,000 placed cells (planned) | 59,947 synthesized with the macros, 84,582 placed at global route: the plan is corrected, see the record | m3, `runs/synthesis.rst` |
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
-| bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below) | signoff `--only` on commit aeceba4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | s10 on e14: grid, antennas, routing check and LVS clean, DRC and IR not run; s9 on e13: the same but one antenna net (ratio 242.7 against 200); s8 on e11: antennas clean; routing, LVS, grid and DRC fail only at one flipped clock delay cell (one VDD to VSS short, 52 well and implant markers around it), IR not computed as the grid was broken there; s7 on e6: all clean, IR 0.11% per rail (DRC with the kit's decks, density not checked) | s10, s9, s8, s7 (`runs/signoff.rst`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below); revision B: bench 16 of 16 (rb4) | s11, rb4, CI |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | e14: routing check, DRC with the kit's decks (862 KLayout rules; density not checked), LVS and antennas clean, IR 0.105% on VDD and 0.103% on VSS; revision B (rb4): routing, LVS and antennas clean, DRC and IR in its whole run; s8 on e11 had failed at one flipped clock delay cell | s11, rb4 (`runs/signoff.rst`, `runs/revision_b.rst`) |
 
 Open:
 
-- Timing: met on e13 and e14 in sign-off's timing checks (s9, s10), not yet in a whole run; the last whole run (s8, on e11) missed setup by 0.011 ns and hold by 0.0007 ns. The scheduler's express choice and pending-SA logic (22 levels into `u_aes.op_hold`,
-  the clock gate enables from the same logic) is what the ECO rounds fought; it is closed by placement-level
-  fixes (useful skew at five capture registers, sizing), not in the RTL.
-- ECO stage: the rounds route clean with every other wire kept (e11 2,605 nets, e12 840, e13 511), but the
-  database came from rounds run by hand while the stage's settings changed (e5c, e6 as in commit 9985a48,
-  e11 to e14 as in commits 4fa7485 to 1c6226a); make's three rounds have not run from a route
-  database.
-- Record: s8 (with `--record`) wrote its figures (e11's) to `runs/signoff.csv`, and its record check failed
-  only on the stale pending row, now removed; e14's figures are not recorded, since s10 was not a whole run. A whole run on e14 (DRC and IR
-  included) is next.
+- Timing is met in sign-off on e14 (s11) and on revision B's rb4. The scheduler's express choice and
+  pending-SA logic (22 levels into `u_aes.op_hold`, the clock gate enables from the same logic) is what the
+  ECO rounds fought; it is closed by placement-level fixes (useful skew at five capture registers, sizing),
+  not in the RTL, with 0.018 ns of setup margin.
+- ECO stage: the rounds route clean with every other wire kept (e11 2,605 nets, e12 840, e13 511, e14 44),
+  but e14 came from rounds run by hand while the stage's settings changed (e5c, e6 as in commit 9985a48,
+  e11 to e14 as in commits 4fa7485 to 1c6226a); make's three rounds have not run from a route database.
+- `make signoff` from an empty build folder has not run in one piece, and does not fit in one session yet:
+  m4 took 5 h 30 min from its floorplan to the route database (global placement 24 min, the tree stage
+  59 min, global route 63 min, detailed route 2 h 8 min, the antenna round 54 min), the ECO rounds 35 to
+  60 min each, and a whole sign-off run 2 h 6 min (s11, most of it DRC), each beside other runs. Detailed routing starts from about
+  62,000 markers after its first pass, with Metal2 and Metal3 at 62% of their derated tracks and Metal4 and
+  Metal5 at 26% and 22%; derating Metal2 and Metal3 further (trial g5) left global route unable to clear its
+  overflow, since north to south traffic passes the SA store only through its corridors
+  (`runs/global_route.rst`). Run m5 runs `make route` from an empty build folder on the flow of commit
+  4c702c1 (README table of runs in `runs/README.rst` once it has reached the route database).
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
-  settings, an own H-tree trunk, gate copies by region); e11 reads 2.537 ns and 0.813 ns at slow (m3 2.401
+  settings, an own H-tree trunk, gate copies by region); e14 reads 2.553 ns and 0.822 ns at slow (m3 2.401
   and 0.783 ns at nominal RC). The free registers' own tree and the clock port's wire to the root set the
   mean. Clock-pin slews pass since the ECO stage split the far-sink buffers.
-- Floorplan check on m4 after the ECO: the context channel's cell density is 65.7% against 60% (e11) (the SRAM
-  input buffers and delay cells at the context macros, clock and fanout tree buffers), and three lane
-  registers stand past the SA macro ends (fixed in the flow after m4 was placed). The flow's cap is now 25%
-  (trial p7: 57.5% after the tree stage), which no run has yet carried to global route. The suspend-leaf
-  rule passes (largest leaf 6 sinks).
-- `make signoff` from an empty build folder has not been run in one piece: m4's stages were run by hand
-  from m3's synthesis (global placement to global route about 90 minutes beside other runs, the tree stage
-  with its fanout rebuild 17 minutes, detailed route 2 h 6 min at ten threads to the database before the
-  antenna round), and the ECO rounds (e5c 45 min, e6 34 min at eight threads), views and sign-off s7 (DRC
-  included) by hand on it.
-- Revision B: the gate is now registered, with a one-cycle hold against the accept and abort loop of
-  review finding R4-1 (R4-4 fixed in the RTL). R4-2 (a first op in rounds
-  counts as started, so an express frame waits behind the port's previous preemptable frame: 2,186 to 2,194
-  cycles from the offer in the bench case) follows the rule as specified and is not changed. The layout ECO
-  stage puts the gate's 15 new flops on free `core_clk` leaves and into the nearest scan chains and routes
-  only its nets: on e6's database (run rb3) 82 instances added, 20 removed, 0 moved, 437 nets routed,
-  +1.117 ns of setup through the new cells, and sign-off's frozen, routing, LVS, equivalence, antenna,
-  clocks and electrical checks pass (`runs/revision_b.rst`). It has not run on revision A's final database,
-  so revision B's views and whole sign-off there are not built. The locked goal on express latency counts from the offer, which the specification does not do for
-  revision B.
+- Floorplan check on e14: the context channel's cell density is 65.7% against 60% (the SRAM input buffers
+  and delay cells at the context macros, clock and fanout tree buffers), and three lane registers stand past
+  the SA macro ends (fixed in the flow after m4 was placed). The flow's cap is now 25% (trial p7: 57.5% after
+  the tree stage), which run m5 carries through. The suspend-leaf rule passes (largest leaf 6 sinks).
+- Revision B: the gate is registered, with a one-cycle hold against the accept and abort loop of review
+  finding R4-1 (R4-4 fixed in the RTL). R4-2 (a first op in rounds counts as started, so an express frame
+  waits behind the port's previous preemptable frame: 2,186 to 2,194 cycles from the offer in the bench
+  case) follows the rule as specified and is not changed. The locked goal on express latency counts from
+  the offer, which the specification does not do for revision B (pending). Its whole sign-off run on rb4 is
+  recorded in `runs/revision_b.rst`.
+- Release 1.0 is not made: it needs both revisions to pass from one clean `make signoff` with the own checks
+  passing, and `signoff run --release` on both.
 - A control mutant survives: `available_open` stuck at 1 in port 0's preemptable channel. The read count
   cannot pass the written frontier, so the compare is always true in operation and no test can kill it;
   signoff's equivalence proof of mutants does not settle it, and no proof of our own was written.
