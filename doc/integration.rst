@@ -244,9 +244,9 @@ rule). Signals use Metal1 to Metal5 (clocks Metal2 to Metal5), and the signal pi
 south edges) and Metal3 (west edge and the notch).
 
 Static IR drop must stay within 3% on each rail. That limit is the block's share of the chip's budget, and the
-top's own drop adds to it. Run s7 (current RTL, run m4 after its ECO rounds) measured 0.11% worst on each
-rail (1.26 mV on VDD, 1.25 mV on VSS), static, with ideal supplies at the 38 TopMetal1 pin shapes of each
-rail; runs s2 and s1 on the RTL before its last revision measured 0.18% and 0.12%.
+top's own drop adds to it. Run s11 (current RTL, e14, revision A's final database) measured 0.105% on VDD
+(1.26 mV) and 0.103% on VSS (1.24 mV), static, with ideal supplies at the 38 TopMetal1 pin shapes of each
+rail, and revision B's run s12 the same; run s7 (e6) measured 0.11%; runs s2 and s1 on the RTL before its last revision measured 0.18% and 0.12%.
 
 Scan
 ----
@@ -322,50 +322,45 @@ meets its budget, the tightest by 0.060 ns (MAC channels' output min at fast, ``
 MAC ready input setup at slow by 0.473 ns; the mean arrivals at slow are 2.180 ns (``core_clk``) and
 0.803 ns (``fab_clk``), measured without the driving cells as the models are written.
 
-The newest views are run s7's: ``flow/views.tcl``, the three timing models and the GDS stream on run m4's
-database after the ECO rounds e5c and e6 (RTL of commit 2c8dde2, revision A only). Revision B
-has no views, because its layout ECO has not run.
+The newest views are those of e14 (revision A: run m4's database after the ECO rounds e5c, e6 and e11 to
+e14, RTL of commit 2c8dde2) and rb4 (revision B: revision B's layout ECO on e14): ``flow/views.tcl``, the
+three timing models and the GDS stream on each.
 
 Sign-off state
 --------------
 
-This section reflects the state at the commit that last changed it. Nothing is signed off, as only a whole
-sign-off run that ends in SIGNOFF PASS counts, and here it must do so for both revisions. ``make signoff``
-builds both revisions up to their views, runs ``signoff`` on each side by side with its own configuration,
-and then the project's own checks on each (scan shift, four-state simulation after reset, floorplan, clock
-insertion and spread, TopMetal2 and LEF pins). Revision B's configuration holds revision A's final database
-as frozen outside the suspend decision and adds two goals, at most 200 cells added or moved and the express
-bound of 32 cycles from the allowed suspension.
+This section reflects the state at the commit that last changed it. Only a whole sign-off run that ends in
+SIGNOFF PASS counts, and for a release it must do so for both revisions from one ``make signoff``.
+``make signoff`` builds both revisions up to their views, runs ``signoff`` on each side by side with its
+own configuration, and then the project's own checks on each (scan shift, four-state simulation after
+reset, floorplan, clock insertion and spread, TopMetal2 and LEF pins). Revision B's configuration holds
+revision A's final database as frozen outside the suspend decision and adds two goals, at most 200 cells
+added or moved and the express bound of 32 cycles from the allowed suspension.
 
-``make signoff`` has not run in one piece on the current RTL. The newest whole sign-off run, s7, judged run
-m4's route database after two ECO rounds, e5c and e6 (revision A, RTL of commit 2c8dde2, flow of commit
-9985a48), with every check. It passed all but slack (setup -0.104 ns at slow on 15 endpoints, hold -0.010 ns
-at fast on 7), the record of figures (s5's in ``runs/signoff.csv``, as s7 ran without ``--record``), and
-five checks whose pending rows named misses already gone (antenna, clocks, routing, LVS and DRC, the kit's
-decks without density; the rows are removed). The pending list holds these rows:
+Revision A passes sign-off on e14: the whole run s11 with ``--record`` and the release run s13 both end in
+SIGNOFF PASS (setup +0.018 ns at slow, hold +0.021 ns at fast, DRC with the kit's decks without density, LVS,
+routing and antennas clean, static drop 0.105% on VDD and 0.103% on VSS). Revision B's whole run s12 on rb4
+passes every check but its goals and ends SIGNOFF OPEN (setup +0.013 ns, hold +0.021 ns, 76 cells added, 0
+moved). Neither came from one ``make signoff`` in an empty build folder: e14 came from ECO rounds run by
+hand on m4's route database, and ``make route`` from an empty folder (run m5) stops at its second global
+route with 200 overflowing edges. The pending list holds these rows:
 
 ===============================================  ==============================================================
 row                                              figure
 ===============================================  ==============================================================
-``mstx:slack``                                   run s7: setup -0.104 ns at slow on 15 endpoints, hold
-                                                 -0.010 ns at fast on 7, met at typical
-``mstx:record``                                  s7 ran without ``--record``: the recorded figures are s5's
-``floorplan_m4``                                 context channel density 65.0% against 60%, three lane
-                                                 registers past the SA macro ends
+``floorplan_m4``                                 context channel density 65.7% against 60% on e14, three lane
+                                                 registers past the SA macro ends (m5 after the tree stage:
+                                                 60.6%, lane registers inside)
 ``mstx_revb:goals:bench_max_express_latency``    the locked limit counts from the offer, revision B's bound from
                                                  the allowed suspension (testbench: 1,036 and 29 cycles)
 ``revb_started_in_rounds``                       review finding R4-2, not changed: 2,186 to 2,194 cycles from
                                                  the offer behind a long frame, the rule as specified met
-``revb_gate_timing``                             review finding R4-4: the gate is registered, not yet timed in a
-                                                 routed layout
-``clock_tree_targets``                           mean insertion and spread at slow not met (e6: 2.536 and
-                                                 0.829 ns)
-``eco_routing``                                  the held route with freed wires over changed pins routes clean,
-                                                 but the rounds do not close setup
+``clock_tree_targets``                           mean insertion and spread at slow not met (e14: 2.553 and
+                                                 0.822 ns)
+``eco_routing``                                  the rounds route clean and e14 passes sign-off, but they were
+                                                 run by hand, and make's rounds have not run from a route
+                                                 database
 ===============================================  ==============================================================
 
-Every electrical limit is met in s7, no register clock pin is over 150 ps at typical, the routing check and
-LVS are clean, no net is over the antenna ratio, and the static drop is 0.11% per rail. Recovery, removal,
-the constrained scan ports, equivalence, gate-level simulation and the RTL match pass. The clock tree
-targets are not met (see Clocks), and one control mutant survives, which cannot be killed because its
-compare is always true in operation.
+The clock tree targets are not met (see Clocks), and one control mutant survives, which cannot be killed
+because its compare is always true in operation.

@@ -863,12 +863,42 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 0 markers, 442 nets routed; sign-off --only: frozen (76 added, 0 moved), placement, routing, antenna, LVS, equiv, slack, clocks, electrical, size, bench pass; goals open (offer latency, pending)
      - 79 added, 20 removed
      - 2,019,600
+   * - s12 (revision B)
+     - whole sign-off of revision B with ``--record`` on rb4 (six cores, 1 h 53 min)
+     - sign-off, whole
+     - +0.013
+     - 0
+     - +0.021
+     - 0
+     - SIGNOFF OPEN: 29 checks pass (DRC, LVS, routing, antennas clean; IR 0.105%), goals open on the locked offer latency (pending)
+     - 79 added, 20 removed
+     - 2,019,600
+   * - s13
+     - sign-off with ``--release`` on e14 (five cores)
+     - sign-off, release
+     - +0.018
+     - 0
+     - +0.021
+     - 0
+     - SIGNOFF PASS, 30 checks, record compared (20 items)
+     - 93,044
+     - 2,018,105
+   * - m5
+     - ``make route THREADS=8`` from an empty folder, clean clone of commit 4c702c1
+     - global route, stopped by GRT-0116
+     - -0.144 (repair on routed lengths)
+     - not read
+     - not read
+     - 200 edges on the second global route (first: 0, 11.0 m of wire, m4 9.85 m)
+     - not routed; context channel 60.6% after the tree
+     - not read
+     - 2,030,711 (tree stage)
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g5, m1, m2, m2k, m3, m4 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e14 on m4),
+``global_route.rst`` (runs g1 to g5, m1, m2, m2k, m3, m4, m5 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e14 on m4),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb4).
 

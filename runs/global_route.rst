@@ -279,3 +279,38 @@ it was stopped after 74 extra iterations in 52 minutes, where m4's first global 
 minutes). The vertical resource (Metal2 and Metal4) falls from 1.25 to 1.03 million, and north to south
 traffic passes the SA store only through its corridors, where Metal4 was already the binding layer (84.6%
 in the corridor to the notch). The flow keeps 0.35 and 0.30; the detailed route's time stays open.
+
+Run m5: make route from an empty build folder
+---------------------------------------------
+
+m5 ran ``make route THREADS=8`` in a clean clone of commit 4c702c1 with an empty build folder, the first run
+of the committed flow from synthesis on (RTL of commit 2c8dde2, the context channel's placement cap of 25%
+and the lane registers' move to the macro ends included). Stage starts from the make log: synthesis
+22:04, floorplan to the grid 22:06 (20 s), global placement 22:06 (35 min), placement 22:41, the tree stage
+22:43 (23 min), global route 23:07. The global route stage stopped at 01:59, after 2 h 52 min, on its
+second global route, the one after the repairs on routed lengths::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          488966        307661           62.92%             0 /  1 / 128
+    Metal3          655340        432329           65.97%             1 /  1 / 11
+    Metal4          759786        250202           32.93%             0 /  2 / 50
+    Metal5          769217        239397           31.12%             2 /  0 / 11
+    Total          2673309       1229589           46.00%             3 /  4 / 200
+    [INFO GRT-0018] Total wirelength: 11263845 um
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its first global route had routed without overflow in 7 min 24 s (11.0 m of wire, 44.9% of the derated
+resource), against m4's 9.85 m and 39.8%. Of the 197 congested gcells in the router's report
+(``global_route_repaired.rpt``), 172 lie between x 400 and 1,100 um and y 1,000 and 1,300 um, around
+``u_sa_lo`` (placed at x 470, y 1,062 um) and east of it toward the notch, 13 at x 1,200 to 1,600 um beside
+the context store, and 12 at the die's west edge. The setup repair on routed lengths started from
+-1.709 ns (m4 -1.393 ns) and stopped at -0.144 ns, and 790 endpoints needed hold repair.
+
+The floorplan check on m5's tree database (``scripts/check_floorplan.tcl``) passes the lane register rule
+(the move to the macro ends) and fails the context channel at 60.6% against 60% (m4 62.1% at the same
+stage, trial p7 57.5%); placed utilization is 73.4%.
+
+So the committed flow does not reach detailed routing from an empty folder: the route databases of the
+sign-off runs come from m4, whose stages were run by hand from m3's synthesis. The cause of the 12% longer
+wire against m4 (a new synthesis and placement under the lower context cap and the lane register move) was
+not traced, and no run has tried a fix.

@@ -293,6 +293,38 @@ through every chain of its netlist, four-state simulation of the patched RTL, To
 the floorplan check fails the two rules that revision A fails (context channel 65.7%, three lane
 registers), and the clock tree check its targets (mean 2.581 ns, spread 0.823 ns at slow).
 
+Run s12: revision B's whole sign-off run on rb4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mstx_revb.toml -D reva=build/e14 -D revb=build/rb4 -j 6 --record`` (signoff 1.6d),
+the whole configuration with DRC, 6,778 s beside revision A's release run::
+
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 118 s
+    PASS  bench        16 of 16 items passed, 241 s
+    PASS  grid         7 of 7 items passed, 301 s
+    PASS  equiv        6 of 6 items passed, 462 s
+    PASS  slack        42 of 42 items passed, 760 s
+    PASS  frozen       9 of 9 items passed, 769 s
+    PASS  coverage     3 of 3 items passed, 1002 s
+    PASS  lvs          12 of 12 items passed, 1722 s
+    PASS  routing      6 of 6 items passed, 2737 s
+    PASS  ir           2 of 2 items passed, 3147 s
+    PASS  gatesim      24 of 24 items passed, 5236 s
+    PASS  mutants      2 of 2 items passed, 5299 s
+    PASS  drc          3 of 3 items passed, 6778 s
+            fail bench_max_express_latency: 1036 (at most 32) [open: the locked goal counts revision B's express latency from the offer, ...]
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN mstx_revb (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+(Shortened; lock, design, placement, antenna, crossings, parasitics, electrical, corners, macros,
+exceptions, constrained, clocks, sdc, power and rtl pass too.) Every check passes but the goals, which stay
+open on the locked goal ``bench_max_express_latency`` (1,036 cycles from the offer, ``signoff/pending``);
+the goal on ``bench_express_latency_allowed`` (29, at most 32) and ``eco_cells`` (76, at most 200) pass.
+Setup +0.013 ns at slow, hold +0.021 ns at fast, static drop 0.105% on VDD and 0.103% on VSS. The run wrote
+revision B's figures to ``runs/signoff.csv`` (rows ``mstx_revb``). Revision B is therefore not signed off:
+SIGNOFF OPEN is not a pass, and its database comes from revision A's hand-run ECO rounds.
+
 Open
 ----
 

@@ -35,3 +35,23 @@ mstx_r3,setup_slack_ns,-2.56101
 mstx_r3,synth_cells,66703
 mstx_r3,timed_endpoints,92499
 mstx_r3,wire_length_um,7.50308e+06
+mstx_revb,bench_block_cycles,10
+mstx_revb,bench_express_latency,1036
+mstx_revb,bench_express_latency_allowed,29
+mstx_revb,bench_mbps,1673.5
+mstx_revb,bench_steady_end_ns,139635
+mstx_revb,bench_steady_start_ns,67260
+mstx_revb,cell_area_um2,2.01962e+06
+mstx_revb,core_area_um2,4.08436e+06
+mstx_revb,die_area_um2,4.20945e+06
+mstx_revb,eco_cells,76
+mstx_revb,excepted_endpoints,838
+mstx_revb,exceptions,14
+mstx_revb,hold_slack_ns,0.020856
+mstx_revb,max_delays_ns,47.5
+mstx_revb,period_ns,7.5
+mstx_revb,power_mw,86.2826
+mstx_revb,setup_slack_ns,0.012934
+mstx_revb,synth_cells,60091
+mstx_revb,timed_endpoints,95363
+mstx_revb,wire_length_um,7.82872e+06

@@ -1,6 +1,25 @@
 Sign-off runs
 =============
 
+Run s13
+-------
+
+s13 is ``signoff run signoff/mstx.toml -j 5 --release`` on the same database as s11 (e14), run beside
+revision B's whole run s12, without ``--record``, so that its record check compares the figures that s11
+wrote::
+
+    PASS  slack        42 of 42 items passed, 816 s
+    PASS  antenna      1 of 1 items passed, 827 s
+    ...
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... setup_slack_ns=0.01765 hold_slack_ns=0.020842 ...
+    SIGNOFF PASS mstx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars nothing of revision A is open. This is no release of the project: revision B's
+whole run s12 ends SIGNOFF OPEN on its locked goal, neither revision has passed from one clean
+``make signoff``, and two of the project's own checks fail (``signoff/pending``).
+
 Run s11
 -------
 

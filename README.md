@@ -24,7 +24,9 @@ Revision A passes sign-off on one database: the whole run s11 (`signoff run sign
 all 29 checks, DRC included) ended in SIGNOFF PASS on e14, run m4's route database after the ECO rounds
 e5c, e6 and e11 to e14 (RTL of commit 2c8dde2, flow of commit 4c702c1; figures in `runs/signoff.csv`,
 record in `runs/signoff.rst`). Setup +0.018 ns at slow, hold +0.021 ns at fast, recovery and removal in
-both modes met, static drop 0.105% on VDD and 0.103% on VSS. What is not closed for revision A:
+both modes met, static drop 0.105% on VDD and 0.103% on VSS. The same database passes under the release
+bars too (run s13, `--release`: SIGNOFF PASS, 30 checks, the record compared). What is not closed for
+revision A:
 
 - The database came from ECO rounds run by hand while the stage's settings changed; make's three rounds
   have not run from a route database, and no `make signoff` has run from an empty build folder in one
@@ -36,14 +38,15 @@ both modes met, static drop 0.105% on VDD and 0.103% on VSS. What is not closed 
   `signoff/pending`.
 
 Revision B's layout ECO ran on e14 (run rb4): 76 cells added and 0 moved by sign-off's count, 438 nets
-routed again, every frozen item unchanged. Sign-off's frozen, placement, routing, antenna, LVS, equivalence
-against the patched RTL, slack (+0.013 ns setup, +0.021 ns hold), clocks, electrical, size and bench checks
-pass; its goals stay open on the locked express latency from the offer (`signoff/pending`). A whole
-revision B run is in `runs/revision_b.rst` once it has ended. So nothing is released: both revisions must
-pass from one clean `make signoff`, with the own checks passing.
+routed again, every frozen item unchanged. Its whole run s12 (`--record`, DRC included) passes 29 checks
+(setup +0.013 ns, hold +0.021 ns, DRC, LVS, routing and antennas clean) and ends SIGNOFF OPEN: its goals
+stay open on the locked express latency counted from the offer (1,036 cycles; from the allowed
+suspension, as the specification counts for revision B, 29), listed in `signoff/pending`. Revision B is
+not signed off, and nothing is released: both revisions must pass from one clean `make signoff`, with the
+own checks passing, and `make route` from an empty folder stops at global route today (run m5, below).
 
-CI passed in a clean clone of commit 4c702c1 on the previous landing; this session's commits change
-the timing model script, records and documents.
+CI passed all six steps in a clean clone of commit 59242b7 (run ci19); the commits after it change records
+and documents only.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -134,8 +137,8 @@ only the touched nets (run rb4 on e14, above).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns at slow | e14: +0.018 ns (every setup, recovery and pulse-width item passes); revision B on e14 (rb4): +0.013 ns; s8 on e11: -0.011 ns; s7 on e6: -0.104 ns; s5 on m3: -0.922 ns | s11 (`runs/signoff.rst`), rb4 (`runs/revision_b.rst`) |
-| hold | 50 ps, slow and fast | e14: +0.021 ns at fast, met at slow and typical; revision B (rb4) +0.021 ns; s8 on e11: -0.0007 ns at fast | s11, rb4 |
+| core clock | 7.5 ns at slow | e14: +0.018 ns (every setup, recovery and pulse-width item passes); revision B on e14 (rb4): +0.013 ns; s8 on e11: -0.011 ns; s7 on e6: -0.104 ns; s5 on m3: -0.922 ns | s11 (`runs/signoff.rst`), s12 on rb4 (`runs/revision_b.rst`) |
+| hold | 50 ps, slow and fast | e14: +0.021 ns at fast, met at slow and typical; revision B (rb4) +0.021 ns; s8 on e11: -0.0007 ns at fast | s11, s12 |
 | clock tree | fanout 8; mean insertion at most 2.0 ns, spread at most 0.35 ns at slow; clock-pin slew at typical at most 150 ps | e14, extracted and scaled to slow: mean 2.553 ns, spread 0.822 ns (rb4: 2.581 and 0.823 ns), not met after three attempts; s11: clocks check passes (no clock pin over 150 ps) | e14 and rb4 (`scripts/check_clock_tree.tcl`), s11, `runs/clock_tree.rst` |
 | macro channels after global route | at most 90% of tracks | m4: worst cut 84.6% (corridor to the notch, Metal4); m3: 86.9% | m4, m3 |
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
@@ -146,7 +149,7 @@ only the touched nets (run rb4 on e14, above).
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
 | bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below); revision B: bench 16 of 16 (rb4) | s11, rb4, CI |
-| routing, DRC, LVS, antennas, IR | clean; 3% per rail | e14: routing check, DRC with the kit's decks (862 KLayout rules; density not checked), LVS and antennas clean, IR 0.105% on VDD and 0.103% on VSS; revision B (rb4): routing, LVS and antennas clean, DRC and IR in its whole run; s8 on e11 had failed at one flipped clock delay cell | s11, rb4 (`runs/signoff.rst`, `runs/revision_b.rst`) |
+| routing, DRC, LVS, antennas, IR | clean; 3% per rail | e14: routing check, DRC with the kit's decks (862 KLayout rules; density not checked), LVS and antennas clean, IR 0.105% on VDD and 0.103% on VSS; revision B on rb4: the same (s12); s8 on e11 had failed at one flipped clock delay cell | s11, s12 (`runs/signoff.rst`, `runs/revision_b.rst`) |
 
 Open:
 
@@ -164,8 +167,11 @@ Open:
   62,000 markers after its first pass, with Metal2 and Metal3 at 62% of their derated tracks and Metal4 and
   Metal5 at 26% and 22%; derating Metal2 and Metal3 further (trial g5) left global route unable to clear its
   overflow, since north to south traffic passes the SA store only through its corridors
-  (`runs/global_route.rst`). Run m5 runs `make route` from an empty build folder on the flow of commit
-  4c702c1 (README table of runs in `runs/README.rst` once it has reached the route database).
+  (`runs/global_route.rst`). Run m5, `make route` from an empty build folder in a clean clone of commit
+  4c702c1, stopped in the global route stage after 2 h 52 min: its second global route (after the repairs
+  on routed lengths) left 200 overflowing edges (GRT-0116), most around `u_sa_lo` and east of it, with
+  11.3 m of wire against m4's 9.9 m. The committed flow therefore does not reach detailed routing from an
+  empty folder, and the route database of the sign-off runs is m4's, staged by hand.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
   settings, an own H-tree trunk, gate copies by region); e14 reads 2.553 ns and 0.822 ns at slow (m3 2.401
   and 0.783 ns at nominal RC). The free registers' own tree and the clock port's wire to the root set the
@@ -173,15 +179,17 @@ Open:
 - Floorplan check on e14: the context channel's cell density is 65.7% against 60% (the SRAM input buffers
   and delay cells at the context macros, clock and fanout tree buffers), and three lane registers stand past
   the SA macro ends (fixed in the flow after m4 was placed). The flow's cap is now 25% (trial p7: 57.5% after
-  the tree stage), which run m5 carries through. The suspend-leaf rule passes (largest leaf 6 sinks).
+  the tree stage); run m5 reads 60.6% after its tree stage, with the lane registers inside, and did not
+  reach routing. The suspend-leaf rule passes (largest leaf 6 sinks).
 - Revision B: the gate is registered, with a one-cycle hold against the accept and abort loop of review
   finding R4-1 (R4-4 fixed in the RTL). R4-2 (a first op in rounds counts as started, so an express frame
   waits behind the port's previous preemptable frame: 2,186 to 2,194 cycles from the offer in the bench
   case) follows the rule as specified and is not changed. The locked goal on express latency counts from
-  the offer, which the specification does not do for revision B (pending). Its whole sign-off run on rb4 is
-  recorded in `runs/revision_b.rst`.
+  the offer, which the specification does not do for revision B (pending); every other check of its whole
+  run s12 passes (`runs/revision_b.rst`).
 - Release 1.0 is not made: it needs both revisions to pass from one clean `make signoff` with the own checks
-  passing, and `signoff run --release` on both.
+  passing, and `signoff run --release` on both (revision A's passes on e14, s13; revision B's would fail on
+  its open goal and was not run).
 - A control mutant survives: `available_open` stuck at 1 in port 0's preemptable channel. The read count
   cannot pass the written frontier, so the compare is always true in operation and no test can kill it;
   signoff's equivalence proof of mutants does not settle it, and no proof of our own was written.
