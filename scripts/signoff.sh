@@ -29,7 +29,9 @@ verdict() {
 
 # SIGNOFF
 # Both configurations at once, seven cores each, so that revision B's checks run beside revision A's long
-# DRC. Revision A's main figures go to runs/signoff.csv.
+# DRC. Revision A's run writes its figures to runs/signoff.csv; revision B's run compares its figures with
+# the rows that its last recorded run wrote (mstx_revb), since two runs writing the file as they end could
+# lose one's rows.
 signoff run signoff/mstx.toml -j "${SIGNOFF_CORES:-7}" --record --out build/signoff/mstx > "$own/signoff.log" 2>&1 &
 reva_run=$!
 signoff run signoff/mstx_revb.toml -j "${SIGNOFF_CORES:-7}" --out build/signoff/mstx_revb > "$own/signoff_revb.log" 2>&1 &

@@ -10,7 +10,7 @@ SG13G2 at 7.5 ns, with nine SRAM macros, an AHB-Lite register port on a second c
 ![routed layout of run m4 after ECO round e14](runs/route/e14_final.png)
 
 The picture is run m4's routed layout after its ECO rounds (e5c, e6, e11 to e14), the database of sign-off
-run s10's checks (RTL of commit 2c8dde2, ECO stage of commit 1c6226a, `runs/route/e14_final.rpt`):
+runs s11 and s13 (RTL of commit 2c8dde2, ECO stage of commit 1c6226a, `runs/route/e14_final.rpt`):
 the SA store's two macros around the cipher lane at the top left, the context store under the notch, the
 five FIFO macros in the south. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
@@ -22,7 +22,7 @@ was seen to fail.
 
 Revision A passes sign-off on one database: the whole run s11 (`signoff run signoff/mstx.toml --record`,
 all 29 checks, DRC included) ended in SIGNOFF PASS on e14, run m4's route database after the ECO rounds
-e5c, e6 and e11 to e14 (RTL of commit 2c8dde2, flow of commit 4c702c1; figures in `runs/signoff.csv`,
+e5c, e6 and e11 to e14 (RTL of commit 2c8dde2, ECO stage of commit 1c6226a, run at commit 4c702c1; figures in `runs/signoff.csv`,
 record in `runs/signoff.rst`). Setup +0.018 ns at slow, hold +0.021 ns at fast, recovery and removal in
 both modes met, static drop 0.105% on VDD and 0.103% on VSS. The same database passes under the release
 bars too (run s13, `--release`: SIGNOFF PASS, 30 checks, the record compared). What is not closed for
