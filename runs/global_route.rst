@@ -311,6 +311,12 @@ The floorplan check on m5's tree database (``scripts/check_floorplan.tcl``) pass
 stage, trial p7 57.5%); placed utilization is 73.4%.
 
 So the committed flow does not reach detailed routing from an empty folder: the route databases of the
-sign-off runs come from m4, whose stages were run by hand from m3's synthesis. The cause of the 12% longer
-wire against m4 (a new synthesis and placement under the lower context cap and the lane register move) was
-not traced, and no run has tried a fix.
+sign-off runs come from m4, whose stages were run by hand from m3's synthesis.
+
+A first look at the longer wire: the half-perimeter wire length of the tree databases, summed by the
+driving cell's unit (a probe script in an OpenROAD session, one thread, not part of the flow; nets driven by cells
+without a unit prefix counted as "other"), is 7.12 m on m5 against 6.56 m on m4 (+8.5%). The scheduler's
+nets grew most (0.377 to 0.453 m, +20%), then the hash unit's (+16%), while the cipher lane, the output unit,
+the clock tree and the context store's own nets stayed within 4%; the unprefixed nets, most of the wire,
+grew 9.7%. The scheduler reads the context store, whose channel the lower placement cap (25%, m4 45%) keeps
+emptier, which fits the scheduler's growth but was not shown. No run has tried a fix.

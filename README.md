@@ -170,7 +170,8 @@ Open:
   (`runs/global_route.rst`). Run m5, `make route` from an empty build folder in a clean clone of commit
   4c702c1, stopped in the global route stage after 2 h 52 min: its second global route (after the repairs
   on routed lengths) left 200 overflowing edges (GRT-0116), most around `u_sa_lo` and east of it, with
-  11.3 m of wire against m4's 9.9 m. The committed flow therefore does not reach detailed routing from an
+  11.3 m of wire against m4's 9.9 m (at the tree stage the scheduler's nets were 20% longer than m4's, the
+  whole 8.5%). The committed flow therefore does not reach detailed routing from an
   empty folder, and the route database of the sign-off runs is m4's, staged by hand.
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
   settings, an own H-tree trunk, gate copies by region); e14 reads 2.553 ns and 0.822 ns at slow (m3 2.401
