@@ -224,6 +224,21 @@ at least 1.042 ns), on the optimistic latest-path arc (Limits, below). Lines of 
     fast   MAC CHANNELS                             core_clk output min   mac4_p_last        1.102 >=  1.042   0.060
     2628 port checks over 3 corners, 0 break their budget, 0 ports or arcs without a counterpart
 
+Run rb4 (revision B's final database)
+------------------------------------
+
+Revision B's views on rb4 (its layout ECO on e14) were written by the same scripts, and the mean arrivals
+measured the same way: ``core_clk`` 2.190, 1.428 and 0.998 ns at slow, typical and fast (e14: 2.180,
+1.421 and 0.992 ns), ``fab_clk`` unchanged (0.803, 0.537 and 0.378 ns)::
+
+    make port-arcs BUILD=/var/cache/mstx-build/rb4 ARRIVALS="slow:core_clk=2.190 typ:core_clk=1.428 \
+      fast:core_clk=0.998 slow:fab_clk=0.803 typ:fab_clk=0.537 fast:fab_clk=0.378"
+    2628 port checks over 3 corners, 0 break their budget, 0 ports or arcs without a counterpart
+
+Every check meets its budget, and the script exits with 0. The worst slack of each interface moves by at
+most 0.013 ns against e14 (MAC channels' output max at slow, scan output min at slow); the tightest is
+again the MAC channels' output min at fast, 0.059 ns (``mac4_p_last``).
+
 Failing inputs
 --------------
 
@@ -261,5 +276,5 @@ Limits
   column is optimistic, and an STA at the top that reads the model carries the same optimism.
 - The mean arrivals are inputs to the check. For another run they must come from that run's own
   measurement, as above. The script only marks a figure outside the model's clock tree.
-- The figures of run m1 are of its older RTL; those of run e14 are of revision A's final database. Revision B's
-  models have not been compared.
+- The figures of run m1 are of its older RTL; those of runs e14 and rb4 are of revision A's and revision B's
+  final databases.
