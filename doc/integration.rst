@@ -320,7 +320,8 @@ uncertainty, and each output has only its latest clock-to-output arc, so the min
 arc and is optimistic. On the views of e14 (revision A's final database) every one of the 2,628 checks
 meets its budget, the tightest by 0.060 ns (MAC channels' output min at fast, ``mac4_p_last``) and the
 MAC ready input setup at slow by 0.473 ns; the mean arrivals at slow are 2.180 ns (``core_clk``) and
-0.803 ns (``fab_clk``), measured without the driving cells as the models are written.
+0.803 ns (``fab_clk``), measured without the driving cells as the models are written. Revision B's views
+(rb4) meet every budget as well, each interface's worst within 0.013 ns of revision A's.
 
 The newest views are those of e14 (revision A: run m4's database after the ECO rounds e5c, e6 and e11 to
 e14, RTL of commit 2c8dde2) and rb4 (revision B: revision B's layout ECO on e14): ``flow/views.tcl``, the
