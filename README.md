@@ -45,8 +45,8 @@ suspension, as the specification counts for revision B, 29), listed in `signoff/
 not signed off, and nothing is released: both revisions must pass from one clean `make signoff`, with the
 own checks passing, and `make route` from an empty folder stops at global route today (run m5, below).
 
-CI passed all six steps in a clean clone of commit 59242b7 (run ci19); the commits after it change records
-and documents only.
+CI passed all six steps in clean clones of commits 59242b7 and d979f5d (runs ci19, ci20); the commits
+after them change records and documents only.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -159,7 +159,9 @@ Open:
   not in the RTL, with 0.018 ns of setup margin.
 - ECO stage: the rounds route clean with every other wire kept (e11 2,605 nets, e12 840, e13 511, e14 44),
   but e14 came from rounds run by hand while the stage's settings changed (e5c, e6 as in commit 9985a48,
-  e11 to e14 as in commits 4fa7485 to 1c6226a); make's three rounds have not run from a route database.
+  e11 to e14 as in commits 4fa7485 to 1c6226a). make's first round alone (e15, on m4's route database) took
+  setup from -0.205 to -0.145 ns and hold from -0.073 to -0.043 ns in 66 minutes with 0 markers and one
+  antenna net left; its second and third rounds have not run.
 - `make signoff` from an empty build folder has not run in one piece, and does not fit in one session yet:
   m4 took 5 h 30 min from its floorplan to the route database (global placement 24 min, the tree stage
   59 min, global route 63 min, detailed route 2 h 8 min, the antenna round 54 min), the ECO rounds 35 to
