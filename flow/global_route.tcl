@@ -52,16 +52,23 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 60 -congestion_report_file $build/global_route_congestion.rpt -verbose
 
 # REPAIR ON ROUTED LENGTHS
-# Nets that detour around the SA store come out far longer than placement estimated, so slew and
-# capacitance are repaired on the router's lengths, then setup. The repairs do not keep the router's
-# incremental state: in run m1 its edge usage overflowed during the setup repair (GRT-0228, usage 65483 on
-# one edge, the sign of a count below zero), so the whole design is routed again after them, which takes
-# about two minutes. Setup repair here only sizes, swaps and clones: in run m3 its buffering left a chain of
-# twelve sg13g2_buf_1 within 40 um on a MAC ready path (1.45 ns), which read -0.307 ns once routed again. Hold
-# is repaired on the router's lengths too, since the clock nets' routed delays moved hold by up to 0.3 ns
-# against the tree stage's estimate (m3: -0.289 ns at fast).
+# Nets that detour around the SA store come out far longer than placement estimated, so setup and hold are
+# repaired on the router's lengths. The repairs do not keep the router's incremental state: in run m1 its
+# edge usage overflowed during the setup repair (GRT-0228, usage 65483 on one edge, the sign of a count
+# below zero), so the whole design is routed again after them. Setup repair here only sizes, swaps and
+# clones: in run m3 its buffering left a chain of twelve sg13g2_buf_1 within 40 um on a MAC ready path
+# (1.45 ns), which read -0.307 ns once routed again. Hold is repaired on the router's lengths too, since the
+# clock nets' routed delays moved hold by up to 0.3 ns against the tree stage's estimate (m3: -0.289 ns at
+# fast).
+#
+# Slew, capacitance and fanout are not repaired here. From run m5's tree database that repair put 593
+# buffers on 465 nets (345 slew and 146 fanout misses, the latter from the diodes above, which sign-off
+# does not count as fanout), and the second global route then kept 200 overflowing edges after 313 extra
+# iterations (m5), also when routed incrementally (trial g6); without it the second global route
+# converged after 26 iterations (trial g8). The nets that detour around the SA store are those that cross
+# it from south to north: 606 on m5's tree database against 474 on m4's. The ECO stage repairs slew and
+# capacitance to the Liberty limits on extracted wires.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -max_utilization 80 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement

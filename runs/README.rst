@@ -903,6 +903,46 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 0 whole-die markers, 4,872 nets routed, 0 other wires changed; 1 antenna net left
      - not read
      - not read
+   * - g6
+     - m5's tree database, global route stage with the repairs on routed lengths between ``global_route -start_incremental`` and ``-end_incremental`` (flow of commit 3c06019 otherwise), four threads
+     - global route, stopped
+     - -0.381 (repair on routed lengths)
+     - not read
+     - not read
+     - not cleared after 60 incremental iterations (NDR taken off a clock net, a second round begun; 1 h 1 min)
+     - not routed
+     - not read
+     - not read
+   * - g7
+     - as g6 with a whole second global route and region adjustments meant to give Metal2 more room in the corridors beside ``u_sa_lo``
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - first global route not cleared after 75 extra iterations; the region adjustment lowered Metal2's resource further (488,966 to 484,028), so it did not test the idea
+     - not routed
+     - not read
+     - not read
+   * - g8
+     - m5's tree database, global route stage without slew, capacitance and fanout repair on routed lengths (flow of commit 3c06019 otherwise), four threads, 46 min
+     - global route
+     - -0.637 (TNS -31.5)
+     - -31.5
+     - -0.303 (worst of slow and fast)
+     - 0 (second global route converged after 26 iterations, 11.14 m)
+     - not routed
+     - not read
+     - not read
+   * - g9
+     - as g8 with slew, capacitance and fanout repair and without hold repair on routed lengths, four threads
+     - global route, stopped
+     - -0.144 (repair on routed lengths)
+     - not read
+     - not read
+     - not cleared after 30 iterations of the second global route (stopped for cores)
+     - not routed
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),

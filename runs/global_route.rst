@@ -320,3 +320,83 @@ nets grew most (0.377 to 0.453 m, +20%), then the hash unit's (+16%), while the 
 the clock tree and the context store's own nets stayed within 4%; the unprefixed nets, most of the wire,
 grew 9.7%. The scheduler reads the context store, whose channel the lower placement cap (25%, m4 45%) keeps
 emptier, which fits the scheduler's growth but was not shown. No run has tried a fix.
+
+m5's overflow: nets that cross the SA store
+-------------------------------------------
+
+Of the 197 congested gcells in m5's report, 168 have no capacity at all: 13 nets were left running straight
+across ``u_sa_lo``, 17 gcells each. Each joins cells south of the macro (y about 800 to 1,010 um) with cells
+in the lane's channel north of it (y about 1,240 to 1,570 um), for example ``net34287`` from
+``place34288`` (x 885, y 990 um) to ``_69272_`` (x 955, y 1,474 um). No vertical layer crosses an SRAM,
+so such a net has to go round the macro's ends, through the west corridor (x 0 to 470 um) or the east one
+(x 1,255 to 1,521 um, up to the notch).
+
+A probe script (an OpenROAD session, not part of the flow) counted the nets with pins both south and north
+of ``u_sa_lo`` whose pins' x range overlaps the macro, on the tree databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree database
+     - nets across ``u_sa_lo``
+     - clock nets among them
+     - sum of the detours to the nearer end (um)
+   * - m4
+     - 474
+     - 25
+     - 178,991
+   * - p7 (m4's floorplan, placement cap 25%)
+     - 474
+     - 18
+     - 179,388
+   * - m5
+     - 606
+     - 29
+     - 234,865
+
+Grouped by the units named on each net, the growth is in nets between unnamed cells (252 to 305), the
+hash unit's (49 to 74) and the gate copies' (6 to 31). The registers lie on the same sides in both runs:
+the scheduler has 2,714 of its 5,698 registers north of the macro in m4 and 2,649 in m5, the hash unit
+138 and 123 of 1,148, the lane 696 and 695 of 913.
+
+The placement cap is not the cause: p7 (cap 25%) gives m4's count. The global placement logs of m4, p7 and
+m5 start from the same netlist (the same synthesis file, by checksum) and run alike up to the first
+timing-driven reweighting at iteration 322 (HPWL 5.31 m in all three); at iteration 340 m4 and p7 read
+4.74 m and m5 5.05 m, and m5 stays 6 to 7% longer to the end. Between p7's flow (commit 9985a48) and m5's,
+the only change read by global placement is the wire resistance at the corners (the ECO stage's commit
+4fa7485: resistance as extracted at slow and fast, where it had been scaled by 1.12 and 0.88). So a
+small change of the timing seen by the timing-driven reweighting moved about 130 nets across the macro.
+This has not been tried the other way (m5's floorplan placed with the old scaling), and no placement
+constraint that keeps the crossing count down has been tried.
+
+Trials g6 to g9: the second global route
+----------------------------------------
+
+All four start from m5's tree database, four threads each; the first global route is m5's (0 overflow
+after 17 iterations, 11.0 m).
+
+- g6 kept the router's incremental state through the repairs (``global_route -start_incremental`` ahead of
+  them, ``-end_incremental`` after the legalizer), as the stock flow does. It ran the full 60 iterations
+  without clearing the overflow, took the non-default rule off a clock net (``GRT-0273``) and began a
+  second round; stopped after 1 h 1 min.
+- g7 tried to give Metal2 more room in the corridors beside ``u_sa_lo`` with
+  ``set_global_routing_region_adjustment`` 0.10. The tool applies a region adjustment on top of the layer's
+  (Metal2's resource fell from 488,966 to 484,028), and the first global route no longer cleared in 75
+  iterations. Stopped; it did not test the idea.
+- g8 left out the slew, capacitance and fanout repair on routed lengths (593 buffers on 465 nets in m5:
+  345 slew misses, 146 fanout misses from the diodes at gate copies, which sign-off counts as capacitance
+  and not as fanout). The second global route converged after 26 iterations (9 min 8 s)::
+
+      Total          2673309       1216087           45.49%             0 /  0 /  0
+      [INFO GRT-0018] Total wirelength: 11141258 um
+
+  After the antenna round: setup -0.637 ns (TNS -31.5 ns) and hold -0.303 ns, the worst of the slow and
+  fast corners on the router's lengths (m4's stage: -0.156 ns and -0.073 ns). The setup repair on routed
+  lengths had ended at -0.487 ns.
+- g9 kept that repair and left out the hold repair instead. Its second global route had not cleared after
+  30 iterations when it was stopped to free cores for the route of g8's database.
+
+The flow takes g8's stage (commit following 3c06019): slew and capacitance are repaired to the Liberty
+limits by the ECO stage on extracted wires. g9 did not run long enough to show whether the repair's
+buffers alone push the second global route over. The setup and hold left at g8's global route are larger
+than m4's, and "timing nearly met" at global route is not reached on this placement.
