@@ -943,12 +943,22 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - not routed
      - not read
      - not read
+   * - e15 (ECO, rounds 2 and 3)
+     - make's second and third rounds on e15's eco1.odb (commit 3c06019), four threads, 2 h 24 min
+     - ECO, final.odb
+     - -0.065 (round 2: -0.221)
+     - not read
+     - +0.033 (round 2: +0.026)
+     - 0
+     - 0 whole-die markers, 829 and 912 nets routed, 0 other wires changed, 0 antenna nets
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g5, m1, m2, m2k, m3, m4, m5 and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4),
+``global_route.rst`` (runs g1 to g9, m1, m2, m2k, m3, m4, m5, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb4).
 

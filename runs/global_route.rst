@@ -396,7 +396,7 @@ after 17 iterations, 11.0 m).
 - g9 kept that repair and left out the hold repair instead. Its second global route had not cleared after
   30 iterations when it was stopped to free cores for the route of g8's database.
 
-The flow takes g8's stage (commit following 3c06019): slew and capacitance are repaired to the Liberty
+The flow takes g8's stage from commit 9b1be55: slew and capacitance are repaired to the Liberty
 limits by the ECO stage on extracted wires. g9 did not run long enough to show whether the repair's
 buffers alone push the second global route over. The setup and hold left at g8's global route are larger
 than m4's, and "timing nearly met" at global route is not reached on this placement.
