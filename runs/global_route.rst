@@ -400,3 +400,28 @@ The flow takes g8's stage from commit 9b1be55: slew and capacitance are repaired
 limits by the ECO stage on extracted wires. g9 did not run long enough to show whether the repair's
 buffers alone push the second global route over. The setup and hold left at g8's global route are larger
 than m4's, and "timing nearly met" at global route is not reached on this placement.
+
+Trial p8: partial blockages over the corridors beside ``u_sa_lo``
+----------------------------------------------------------------
+
+The crossing nets have to pass ``u_sa_lo`` through the corridors at its ends, and the placer had filled
+them: in a band from 60 um below to 60 um above the macro, the rows west of it (100,424 um2) held 79.6%
+cells on m4's tree database and 84.0% on m5's, the rows east of it up to the notch (50,434 um2) 67.6% and
+67.1%, against 73% placed utilization over the core (a probe script in an OpenROAD session, not part of
+the flow). p8 took m5's grid database, added two partial blockages of 50% over those bands (a probe script
+writing the database; not in ``flow/macros.tcl``), and ran global placement, scan stitching, placement,
+the tree stage and the global route stage of commit 9b1be55 at four threads from 06:48.
+
+At placement the bands held 35.9% and 35.3% (m5 68.1% and 57.7%), global placement's wire length was m5's
+(HPWL 5.22 m at iteration 460, m5 5.23 m), and 522 nets crossed the macro (m5's placed database 539). The
+tree stage then stopped in its legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+    [INFO DPL-0035]  u_sched.entry_data\[1093\]$_DFF_PN0_
+    [INFO DPL-0035]  u_sched.entry_data\[709\]$_DFF_PN0_
+    [INFO DPL-0035]  _60160_
+    [ERROR DPL-0036] Detailed placement failed.
+
+So the blockages emptied the corridors but did not reach global route; why three cells found no site was
+not looked into (the cells that left the bands raise the density elsewhere, and the tree stage adds its
+buffers and about 770 hold buffers). The flow does not take the blockages.

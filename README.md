@@ -45,8 +45,8 @@ suspension, as the specification counts for revision B, 29), listed in `signoff/
 not signed off, and nothing is released: both revisions must pass from one clean `make signoff`, with the
 own checks passing, and `make route` from an empty folder stops at global route today (run m5, below).
 
-CI passed all six steps in clean clones of commits 59242b7 and d979f5d (runs ci19, ci20); the commits
-after them change records and documents only.
+CI passed all six steps in a clean clone of commit 9b1be55 (run ci21, 34 min with an empty HOME), the
+commit that changed the global route stage; the commits after it change records and documents only.
 
 The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
 2c8dde2, for timing:
@@ -95,7 +95,10 @@ Flow changes since the freeze, each judged at placement, the tree or global rout
   stitching.
 - The global route stage repairs setup on routed lengths without buffering (its buffering had strung twelve
   `sg13g2_buf_1` on one path) and repairs hold there too (m3: hold TNS at fast -13.1 to -3.2 ns,
-  `runs/global_route.rst`).
+  `runs/global_route.rst`). Since commit 9b1be55 it no longer repairs slew, capacitance and fanout there:
+  on run m5's tree database those 593 buffers left the second global route with 200 overflowing edges,
+  and without them it converged after 26 iterations (trial g8); the ECO stage repairs them on extracted
+  wires.
 - The tree stage names each gate copy's output net apart from the copy, since one name for both made the
   written netlist illegal (sign-off run s4).
 - One antenna repair iteration on routed wires. The ECO stages keep the routed wires through extraction,
@@ -159,9 +162,10 @@ Open:
   not in the RTL, with 0.018 ns of setup margin.
 - ECO stage: the rounds route clean with every other wire kept (e11 2,605 nets, e12 840, e13 511, e14 44),
   but e14 came from rounds run by hand while the stage's settings changed (e5c, e6 as in commit 9985a48,
-  e11 to e14 as in commits 4fa7485 to 1c6226a). make's first round alone (e15, on m4's route database) took
-  setup from -0.205 to -0.145 ns and hold from -0.073 to -0.043 ns in 66 minutes with 0 markers and one
-  antenna net left; its second and third rounds have not run.
+  e11 to e14 as in commits 4fa7485 to 1c6226a). make's three rounds as written, run on m4's route database
+  (e15), end at -0.065 ns of setup and +0.033 ns of hold (rounds: -0.205 to -0.145, -0.221, -0.065 ns),
+  each with 0 markers and every other wire kept, in 3 h 30 min: they do not close the database that the
+  hand-run rounds closed (`runs/route.rst`).
 - `make signoff` from an empty build folder has not run in one piece, and does not fit in one session yet:
   m4 took 5 h 30 min from its floorplan to the route database (global placement 24 min, the tree stage
   59 min, global route 63 min, detailed route 2 h 8 min, the antenna round 54 min), the ECO rounds 35 to
