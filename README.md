@@ -43,7 +43,8 @@ routed again, every frozen item unchanged. Its whole run s12 (`--record`, DRC in
 stay open on the locked express latency counted from the offer (1,036 cycles; from the allowed
 suspension, as the specification counts for revision B, 29), listed in `signoff/pending`. Revision B is
 not signed off, and nothing is released: both revisions must pass from one clean `make signoff`, with the
-own checks passing, and `make route` from an empty folder stops at global route today (run m5, below).
+own checks passing, and no `make route` from an empty folder has yet written a route database (runs m5,
+g8 and m6, below).
 
 CI passed all six steps in a clean clone of commit 9b1be55 (run ci21, 34 min with an empty HOME), the
 commit that changed the global route stage; the commits after it change records and documents only.
@@ -177,8 +178,17 @@ Open:
   4c702c1, stopped in the global route stage after 2 h 52 min: its second global route (after the repairs
   on routed lengths) left 200 overflowing edges (GRT-0116), most around `u_sa_lo` and east of it, with
   11.3 m of wire against m4's 9.9 m (at the tree stage the scheduler's nets were 20% longer than m4's, the
-  whole 8.5%). The committed flow therefore does not reach detailed routing from an
-  empty folder, and the route database of the sign-off runs is m4's, staged by hand.
+  whole 8.5%). The cause: 606 nets cross `u_sa_lo` from south to north on m5's tree database against 474
+  on m4's, and must turn through corridors that the placer had filled to 84% (west) and 67% (east). The
+  only change that global placement reads between them is the corner scaling of wire resistance, so the
+  crossing count is sensitive to the timing-driven reweighting. Since commit 9b1be55 the global route
+  stage leaves slew, capacitance and fanout repair to the ECO stage; on m5's tree database its second
+  global route then converges with 0 overflow (trial g8: setup -0.637 ns and hold -0.303 ns on the
+  router's lengths, `runs/global_route/g8_global_route.rpt`), and the route stage (run m6, ten threads)
+  brought the router to 133 markers after nine passes (m4 64), most at the west end of `u_sa_lo`. m6's
+  database was lost when the build disk filled while it was written, so no route database from an empty
+  folder exists yet. Partial blockages over the corridors (trial p8) emptied them to 36% but stopped the
+  tree stage's legalizer (DPL-0036) and are not in the flow (`runs/global_route.rst`, `runs/route.rst`).
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
   settings, an own H-tree trunk, gate copies by region); e14 reads 2.553 ns and 0.822 ns at slow (m3 2.401
   and 0.783 ns at nominal RC). The free registers' own tree and the clock port's wire to the root set the
