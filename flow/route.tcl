@@ -1,4 +1,18 @@
 set build $::env(BUILD)
+
+# FREE SPACE
+# The stage writes two databases of about 200 MB each after some three hours of routing, and run m6 lost its
+# route when the build disk filled at that point. It stops at the start instead when less than
+# ROUTE_MIN_FREE_GB (default 5) is free beside the build folder.
+set min_free_gb 5
+if {[info exists ::env(ROUTE_MIN_FREE_GB)]} { set min_free_gb $::env(ROUTE_MIN_FREE_GB) }
+set free_kb [lindex [regexp -all -inline {\S+} [lindex [split [exec df -Pk $build] "\n"] end]] 3]
+if {![string is integer -strict $free_kb]} { error "route: could not read the free space beside $build" }
+if {$free_kb < $min_free_gb * 1024 * 1024} {
+  error [format "route: %.1f GB free beside %s, less than %s GB" [expr {$free_kb / 1048576.0}] $build $min_free_gb]
+}
+puts [format "route: %.1f GB free beside %s" [expr {$free_kb / 1048576.0}] $build]
+
 read_db $build/global_route.odb
 source $::env(FLOW)/liberty.tcl
 source $::env(FLOW)/rc.tcl

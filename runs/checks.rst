@@ -64,6 +64,11 @@ checks are not tested here.
        _000001_ _000008_)``; ``probe case 2 stopped: eco: 0 kept nets with a changed wire (first: ), 2
        nets to route again with a wire (first: _000001_ _000008_)``: the antenna repair drew wires from the
        global routes on the unrouted nets. ``probe: 2 of 2 bad inputs stopped the guard``
+   * - ``flow/route.tcl``, free space beside the build folder (at least ``ROUTE_MIN_FREE_GB``, 5 by
+       default), added after run m6 lost its database to a full disk
+     - ``ROUTE_MIN_FREE_GB=10000`` on an empty build folder; then 5 as a control
+     - ``route: 32.5 GB free beside /var/cache/mstx-build/dfcheck, less than 10000 GB``, stopped; with 5 it
+       printed ``route: 32.5 GB free`` and went on to read the (missing) database
 
 Weakness found while writing the four-state check: removing the reset of ``output_valid`` (the MAC
 ``valid`` flops) is not caught, because the FIFO clock gate is enabled during reset and the flop loads 0
