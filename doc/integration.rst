@@ -37,28 +37,13 @@ asynchronous.
 
 The port budgets count from the mean register arrival rather than from the clock pin, which the top must
 allow for when it balances its own tree against the block's. We aim at a mean insertion of at most 2.0 ns
-and a spread of register arrivals of at most 0.35 ns within each clock at the slow corner. Neither is met
-yet, and no tree of the current RTL has been routed.
+and a spread of register arrivals of at most 0.35 ns within each clock at the slow corner. Neither is met.
+Revision A's routed database e14 (run m4 after its ECO rounds, RTL of commit 2c8dde2), extracted and scaled
+to slow, measures a mean insertion of 2.553 ns and a spread of 0.822 ns at the core registers, and revision
+B's (rb4) 2.581 and 0.823 ns. Every register is behind one clock gate at most.
 
-Since the last RTL revision every register is behind one clock gate at most, as the output unit's nested gates
-are gone. The latest tree measured on the revised RTL is clock tree trial t1, built on an earlier floorplan
-(fp2) and read at placement parasitics. The routed tree of run ECO 5 is of the RTL before that revision, when
-the builder delayed the free-running registers to match the nested gates. Arrivals at the core registers, slow
-corner:
-
-=======================================  ===========  ===========  =========  =========
-tree                                     RTL          parasitics   mean       spread
-=======================================  ===========  ===========  =========  =========
-ECO 5 (14,832 registers)                 before the   extracted    4.032 ns   1.441 ns
-                                         revision
-t1 (15,105 registers)                    revised      placement    3.127 ns   0.648 ns
-t1, 300 um buffer distance, no repair    revised      placement    2.852 ns   0.537 ns
-target                                                             2.0 ns     0.35 ns
-=======================================  ===========  ===========  =========  =========
-
-The second t1 row is the tree built again on t1's placed database with the 300 um between tree buffers that
-the clock tree stage now uses. The 203 fabric registers saw the clock 1.117 to 1.388 ns after the pin in t1
-(mean 1.241 ns), and 0.827 to 0.920 ns in ECO 5.
+``fab_clk`` must run while ``core_clk`` runs. Interrupt events cross to the fabric side as toggles, so
+events that occur while ``fab_clk`` is stopped can be lost.
 
 Resets
 ------
@@ -147,10 +132,12 @@ The block relies on these rules at its boundary.
   ready bit low for a few tens of cycles between frames.
 - Framing. ``qm_len`` must equal the bytes sent, and ``qm_sof``, ``qm_eof`` and ``qm_bytes`` must agree
   with it. The engine frames each stream by ``qm_len`` and does not read the other three.
-- MAC merge. The two channels of a port are independent, and the MAC merge sublayer chooses between them.
-  A frame's first beat appears only once the cipher lane has started that frame. Port 0's preemptable
-  channel starts a frame only with 384 bytes of it, or all of it, in its FIFO. With ``ready`` held high
-  there is no gap in ``valid`` in mid-frame at line rate.
+- MAC merge. The MAC merge sublayer chooses between a port's two channels. The port's next preemptable
+  frame is not started while its express frame is being encrypted, so an express channel that is not read
+  holds it back; in revision B an express frame also waits until 64 bytes of the port's current preemptable
+  fragment have been read. A frame's first beat appears only once the cipher lane has started that frame.
+  Port 0's preemptable channel starts a frame only with 384 bytes of it, or all of it, in its FIFO. With
+  ``ready`` held high there is no gap in ``valid`` in mid-frame at line rate.
 
 Preemption and the minimum fragment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,17 +197,18 @@ patch of its own to the testbench, applied to a copy of the sources. It is synth
 functional ECO replaces the suspend decision's cells in revision A's final database. No other cell moves, and
 macros, pins, supply grid, clock tree and scan order stay as in revision A. The decision grows from 11 to 75
 cells, 15 of them flops (run m3's synthesis). An earlier trial of the ECO, on a placed database of revision A
-and with the combinational gate, added 89 cells, removed 20 and moved none; the stage does not yet place the
-new flops on clock leaves or stitch them into the scan chains. The make targets are ``revb-sources``, ``revb-synth``, ``revb-eco`` and ``revb-views``, and
-they build into ``build/mstx_revb/``.
+and with the combinational gate, added 89 cells, removed 20 and moved none. The stage places the new flops
+on existing clock leaves and stitches them into the existing scan chains (run rb4 on e14: 76 cells added and
+0 moved by sign-off's count). The make targets are ``revb-sources``, ``revb-synth``, ``revb-eco`` and
+``revb-views``, and they build into ``build/mstx_revb/``.
 
 Express latency
 ~~~~~~~~~~~~~~~
 
-The bound is 32 ``core_clk`` cycles from the cycle in which an express frame's first beat is offered, with no
-other express frame in progress, to the cycle in which the first beat of its first ciphertext block (output
-byte 28) is valid at that port's express channel, with the MAC always ready. In revision B the bound counts
-from the cycle in which suspension is allowed.
+With no other express frame in progress and the MAC always ready, byte 28 (the first beat of the first
+ciphertext block) is valid at the port's express channel at most 32 ``core_clk`` cycles after the cycle in
+which the first beat is offered. In revision B the bound counts from the cycle in which suspension is
+allowed.
 
 The testbench's express run covers 30 start alignments with SA changes and the review cases R3-3 (the hash
 unit behind the lane), R3-4 (an express first beat just behind one or two preemptable first beats) and R3-4
@@ -253,8 +241,8 @@ Scan
 
 The block has full scan in nine chains. Chains 0 to 7 hold the core-clock flops in equal shares and chain 8
 the 203 fabric-clock flops. No chain crosses a clock domain, and none ends on the first stage of a
-synchronizer. Before the last RTL revision the core chains held 1,854 flops each. No run record gives the
-chain lengths of the current RTL.
+synchronizer. In run m3 the core chains held 1,890 or 1,891 flops each, and revision B's layout ECO adds
+its 15 new flops to existing chains.
 
 =================================  ==================================================================
 port                               function
@@ -275,8 +263,8 @@ The chains are ordered by location after global placement. The core flops are cu
 count from south to north, and each chain runs east along the lower half of its band and back west along the
 upper half, so both ends lie near the test pins. The fabric chain is ordered the same way as one band. The
 flow writes no scan DEF. The order is in the netlist and in the chain report of the stitching step
-(``scan_chains.rpt`` in the build folder). Run s2 shifted through all nine chains of the final netlist in
-simulation, on the RTL before its last revision.
+(``scan_chains.rpt`` in the build folder). The scan flush shifted through all nine chains of e14's and
+rb4's final netlists in simulation.
 
 Hand-off views
 --------------

@@ -212,10 +212,12 @@ can take a key for the SA on ``key_sa`` and that SA has no frame in the engine. 
 that SA are admitted or in flight, and it rises two cycles after the last of them is finished and
 ``key_sa`` is stable.
 
-When the first word of a key is taken, the SA is marked invalid, so frames offered for it from then on are
-discarded. The SA becomes valid again, with next PN 1, once all eleven round keys and H are written, about
-150 cycles after the fourth word when traffic is light. A key whose ``key_last`` is not on its fourth word
-is dropped and the SA stays invalid.
+The SA is marked invalid two cycles before the first word of its key can move, once the SA has no frame in
+the engine. Every first beat for the SA that moves from three cycles before that word on is discarded. The
+SA becomes valid again, with next PN 1, once all eleven round keys and H are written, about 150 cycles
+after the fourth word when traffic is light. A key whose ``key_last`` is not on its fourth word is dropped
+and the SA stays invalid. A key ends at the word with ``key_last``, so every word up to the next
+``key_last`` is dropped with it.
 
 Rule of the integration: every installation must use a fresh key, never one used before, also after a
 core reset. The engine restarts the PN at 1 at each installation and keeps no PN across a core reset.
@@ -224,8 +226,10 @@ MAC channels
 ------------
 
 Each channel carries the frames of its stream in the order they were taken from the queue manager, each
-the input frame plus 32 bytes, as the specification's output frame table gives. The express and
-preemptable channels of a port are independent: the MAC merge sublayer chooses between them.
+the input frame plus 32 bytes, as the specification's output frame table gives. The MAC merge sublayer
+chooses between a port's two channels. The port's next preemptable frame is not started while its express
+frame is being encrypted, so an express channel that is not read holds it back; in revision B an express
+frame also waits until 64 bytes of the port's current preemptable fragment have been read.
 
 ``valid``, ``data``, ``last`` and ``keep`` come from flops and hold while ``valid`` is high and ``ready``
 is low. A frame's first beat appears only once the engine's cipher lane has started that frame, so a header
@@ -280,7 +284,7 @@ Unused bits read 0 and ignore writes. A write to a read-only register is ignored
      - fabric
      - RW
      - 0
-     - bits 1:0; ``irq`` = OR of IRQ_STATUS and IRQ_ENABLE
+     - bits 1:0; ``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE
    * - 0x010
      - SCI_MAC_HI
      - fabric
@@ -310,7 +314,7 @@ Unused bits read 0 and ignore writes. A write to a read-only register is ignored
      - core
      - RW
      - 0
-     - read: the SA's next PN; write: sets the next PN if the value written is greater
+     - read: the SA's next PN (0xFFFFFFFF once PN 0xFFFFFFFF has been handed out); write: sets the next PN if the value written is greater
    * - 0x180 to 0x1A4
      - FRAMES0 to FRAMES9
      - core
@@ -328,14 +332,15 @@ Unused bits read 0 and ignore writes. A write to a read-only register is ignored
      - core
      - RO
      - 0
-     - [15:0]: preemptable operations of port p given up for an express frame of the same port, modulo 2^16
+     - [15:0]: times the lane's preemptable frame of port p was suspended for an express frame of the same
+       port, modulo 2^16
    * - 0x200 to 0x210
      - FRAGMENT0 to FRAGMENT4
      - core
      - RO
      - 0
      - [10:0]: bytes of the lane's current preemptable frame of port p taken in its current fragment;
-       [26:16]: bytes of it that remain
+       [26:16]: bytes of its output frame (length + 32) not yet taken
 
 Configuration (SCI_MAC_HI, SCI_MAC_LO, PORT_ID) is copied to the core domain after every write and after
 every core reset. A frame uses the configuration that the core domain holds when its first beat is decoded.
@@ -368,13 +373,15 @@ Where requests meet
      - ``key_ready`` stays low until they are finished; frames offered meanwhile are taken as usual
    * - a first beat for SA x while its key is being installed
      - the frame is discarded and counted
-   * - a first beat for SA x and the first key word for SA x within a cycle or two
-     - if the key's lock came first the frame is discarded and counted; otherwise the frame is admitted and
-       ``key_ready`` falls until it is finished
+   * - a first beat for SA x that moves three cycles or fewer before the first key word for SA x, or later
+     - the frame is discarded and counted; a frame admitted earlier keeps ``key_ready`` low until it is
+       finished
    * - an AHB write of SA_PN x and a PN allocation of SA x in the same cycle
      - the allocation first; the write then applies if still greater than the next PN
    * - SA x hands out PN 0xFFFFFFFF
      - SA x becomes invalid at once; IRQ_STATUS bit 0 is set
+   * - an interrupt event and a W1C of its IRQ_STATUS bit in the same ``fab_clk`` cycle
+     - the bit stays set
    * - AHB read of a statistics counter while it counts
      - the value before or after the event; the order is free
    * - AHB write of SCI_MAC or PORT_ID during traffic
@@ -423,6 +430,8 @@ below flush every pipeline, synchronizer and both directions of both handshakes.
 The core domain does not take a separate synchronized copy of ``fab_rst_n``. A fabric reset clears both
 request flops at once, and the core side sees it through their synchronizers, which is the only thing the
 core domain must do on a fabric reset.
+
+``fab_clk`` must run while ``core_clk`` runs; interrupt events that occur while it is stopped can be lost.
 
 A transfer may start on the AHB in the first ``fab_clk`` cycle after ``fab_rst_n`` rises. The core units
 leave reset at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, so ``qm_ready`` rises at

@@ -302,9 +302,9 @@ dry in mid-frame.
 Express bound
 ~~~~~~~~~~~~~
 
-The bound of 32 cycles runs from the cycle in which an express frame's first beat is offered (no other
-express frame in progress) to the cycle in which the first beat of its first ciphertext block (output
-byte 28) is valid at that port's express MAC channel, with the MAC always ready.
+With no other express frame in progress and the MAC always ready, byte 28 (the first beat of the first
+ciphertext block) is valid at the port's express MAC channel at most 32 cycles after the cycle in which
+the first beat is offered.
 
 .. list-table:: Express budget
    :header-rows: 1

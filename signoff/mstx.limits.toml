@@ -105,8 +105,8 @@ figure = "bench_block_cycles"      # FIGURE block_cycles: steady-state cycles pe
 max = 11
 
 [[goal]]
-figure = "bench_max_express_latency"   # FIGURE express_latency: offered express frame to first ciphertext beat, cycles
-max = 32
+figure = "bench_max_express_latency"   # FIGURE express_latency: offered express frame to first ciphertext beat, cycles;
+max = 32                                 # with the minimum-fragment rule (revision B), from the cycle in which suspension is allowed
 
 # OUTLINE AT RTL FREEZE
 
