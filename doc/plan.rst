@@ -243,8 +243,10 @@ A stream's ready bit is high only while all of these hold:
   1 + ceil((len+32)/4) words, at the frame's end;
 - on ports 1 to 4, at most 44 words are reserved (descriptor and header, 128 bytes and the ICV), so an
   express burst on a slow port cannot hold the lane away from the backbone for long;
-- for a first beat, the stream's previous frame has its ICV written, and the front end's header buffer for
-  its class (express or preemptable) is free.
+- for a first beat, the stream's previous frame has its ICV written, the front end's header buffer for
+  its class (express or preemptable) is free, and the region has room for the frame's start and its next
+  two beats (15 words). The header needs the second beat, so a header buffer, once taken, never waits for
+  the port's MAC channel to be read.
 
 Since the front end learns of a move one cycle after it happened, ``qm_ready`` is computed as if every
 offered beat at a high ready bit had moved.

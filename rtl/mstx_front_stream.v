@@ -202,11 +202,15 @@ module mstx_front_stream #(
   wire       case_a = ~left0_after & ~left1_after &
                       (drop_after | ~pushy_second | (block_room & ~pushy_next));
 
+  // A sof is let in only with room for its 11 words and the 4 looked ahead while
+  // ready is high, so ready stays high from the cycle after the sof is seen until
+  // beat 1 moves. The class's header buffer waits for beat 1 and must never wait
+  // on this port's MAC channel.
   reg  [3:0] ahead;
 
   always @* begin
     if (idle_after)
-      ahead = 4'd11;
+      ahead = 4'd15;
     else if (drop_after)
       ahead = 4'd0;
     else if (ready)

@@ -240,6 +240,7 @@ reg       undo_valid;
 reg [9:0] undo_stream;
 reg       undo_j0;
 reg       undo_h;
+reg [4:0] undo_express_port;  // port of the express op that aborted, one-hot
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,12 +248,14 @@ always @(posedge clk or negedge rst_n) begin
         undo_stream <= 10'd0;
         undo_j0 <= 1'b0;
         undo_h <= 1'b0;
+        undo_express_port <= 5'd0;
     end
     else begin
         undo_valid <= op_abort;
         undo_stream <= rounds_stream;
         undo_j0 <= rounds_j0;
         undo_h <= rounds_h;
+        undo_express_port <= {select_stream[9], select_stream[7], select_stream[5], select_stream[3], select_stream[1]};
     end
 end
 
@@ -679,15 +682,16 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // PREEMPTION EVENTS
-// A preemptable frame counts once per interruption, whether it loses an op in rounds, is left for
-// its own port's express frame, or both.
+// A preemptable frame counts once per interruption by its own port's express frame, whether it
+// loses an op in rounds to that frame, is left for it, or both. An abort for another port's express
+// frame is not counted.
 reg  [4:0] suspended;
 wire [4:0] preemptable_left;
 wire [4:0] preemptable_resumed;
 
 generate
     for (port = 0; port < 5; port = port + 1) begin : g_preempt
-        assign preemptable_left[port] = (undo_valid & undo_stream[2*port]) | (release_now[2*port+1] & frame_started[2*port]);
+        assign preemptable_left[port] = (undo_valid & undo_stream[2*port] & undo_express_port[port]) | (release_now[2*port+1] & frame_started[2*port]);
         assign preemptable_resumed[port] = accept & select_stream[2*port];
     end
 endgenerate
