@@ -17,7 +17,7 @@ module mstx_tb;
   localparam int MAX_PHASES  = 16;
   localparam int FRAME_WORDS = 12;
   localparam int KEY_WORDS   = 10;
-  localparam int PHASE_WORDS = 52;
+  localparam int PHASE_WORDS = 64;
   localparam int SCRIPT      = 64;
   localparam int LONG_WAIT   = 40;              // four operation times
   localparam int ROOM_READ_AHEAD = 6;           // descriptor, read register, tags, channel queue and output register
@@ -46,7 +46,7 @@ module mstx_tb;
   localparam int TRIGGER_BEAT     = 1;
   localparam int TRIGGER_DONE     = 2;
   localparam int TRIGGER_QUIET    = 3;          // every frame ahead of the trigger frame received
-  localparam int BOUND_CASES      = 5;
+  localparam int BOUND_CASES      = 7;
   localparam int BOUND_LOAD       = 4;
   localparam int EXPRESS_BOUND    = 32;
 
@@ -84,6 +84,11 @@ module mstx_tb;
   localparam int PH_FRAMES        = 34;
   localparam int PH_DISCARDS      = 44;
   localparam int PH_KEYS_VALID    = 49;         // SA_VALID once the phase's keys are installed
+  localparam int PH_HELD          = 50;         // channels held unread from the phase's start
+  localparam int PH_HELD_CYCLES   = 51;         // most cycles they stay held
+  localparam int PH_PACED         = 52;         // channels pulled at line rate, the others as the run's MAC mode
+  localparam int PH_PREEMPTS_CARE = 53;         // ports whose PREEMPTS count over the phase is known
+  localparam int PH_PREEMPTS      = 54;         // five words, one a port
 
   // frame states
   localparam int F_WAIT    = 0;
@@ -371,6 +376,7 @@ module mstx_tb;
   int          phase_rx      [0:MAX_PHASES-1];
   int          phase_keys    [0:MAX_PHASES-1];
   int          phase_sent    [0:MAX_PHASES-1];
+  int          phase_first   [0:MAX_PHASES-1];
 
   // key port
   int          key_state   [0:MAX_KEYS-1];      // 0 idle, 1 queued, 2 offered, 3 sent
@@ -399,6 +405,11 @@ module mstx_tb;
   bit          hold_mid_frame;                  // ready held low on channels in mid-frame
   reg  [9:0]   mac_hold;
   longint      mac_stall_until [0:9];
+  reg  [9:0]   held_channels;                   // held unread while holding is set
+  bit          holding;
+  longint      held_until;
+  reg  [9:0]   paced_channels;
+  longint      paced_due [0:9];
   int          mm_state  [0:4];
   longint      mm_due    [0:4];
   int          mm_frag   [0:4];
@@ -423,6 +434,13 @@ module mstx_tb;
   int          frag_reads    [0:FRAG_STATES-1][0:4];
   int          frag_misses;
   string       frag_first_miss;
+
+  // misses of the held-channel phases and of the PREEMPTS counts
+  int          held_misses;
+  string       held_first_miss;
+  int          preempts_before [0:4];
+  int          preempt_misses;
+  string       preempt_misses_seen;
 
   // FIFO room reserved on each stream, seen from both sides of the engine
   int          room_charged [0:9];
@@ -514,6 +532,8 @@ module mstx_tb;
       2:       return "R3-3";
       3:       return "R3-4";
       4:       return "R3-4-load";
+      5:       return "held-channel";
+      6:       return "line-rate";
       default: return $sformatf("%0d", b);
     endcase
   endfunction
@@ -1075,10 +1095,11 @@ module mstx_tb;
     end
     case (mac_mode)
       MAC_ALWAYS: begin
-        // express first: the preemptable channel is pulled only while its port has no express beat to send
+        // express first: the preemptable channel is pulled only while its port has no express beat to send,
+        // or while its express channel is held
         for (int p = 0; p < 5; p++) begin
           mac_ready[2*p+1] = 1'b1;
-          mac_ready[2*p] = !mac_valid[2*p+1] && rx_frame[2*p+1] < 0;
+          mac_ready[2*p] = (holding && held_channels[2*p+1]) || (!mac_valid[2*p+1] && rx_frame[2*p+1] < 0);
         end
       end
       MAC_RANDOM: for (int s = 0; s < 10; s++) mac_ready[s] = random_below(100) < 55;
@@ -1094,6 +1115,8 @@ module mstx_tb;
       for (int s = 0; s < 10; s++) if (mac_valid[s] && rx_frame[s] >= 0) mac_hold[s] = 1'b1;
     mac_ready = mac_ready & ~mac_hold;
     for (int s = 0; s < 10; s++) if (cycle < mac_stall_until[s]) mac_ready[s] = 1'b0;
+    for (int s = 0; s < 10; s++) if (paced_channels[s] && now_ps < paced_due[s]) mac_ready[s] = 1'b0;
+    if (holding) mac_ready = mac_ready & ~held_channels;
     check_express_active();
     for (int s = 0; s < 10; s++) begin
       if (rx_frame[s] >= 0 && mac_ready[s] && !mac_valid[s]) begin
@@ -1109,6 +1132,7 @@ module mstx_tb;
         f = rx_frame[s] >= 0 ? rx_frame[s] : next_output(s);
         take_beat(s, mac_data[16*s +: 16], mac_last[s], mac_keep[s]);
         if (mac_mode == MAC_LINE) merge_taken(s / 2, s % 2, mac_last[s], mac_keep[s], now_ps);
+        if (paced_channels[s]) paced_due[s] = now_ps + ((mac_keep[s] ? 2 : 1) + (mac_last[s] ? 24 : 0)) * byte_ps(s / 2);
         if (f >= 0) fragment_beat(s, f, mac_keep[s] ? 2 : 1, mac_last[s]);
       end
     end
@@ -1918,6 +1942,7 @@ module mstx_tb;
       if (care[sa]) reg_expect(R_SA_PN + 4 * sa, 32'hFFFF_FFFF, phase_word(p, PH_NEXT_PN + sa));
     for (int s = 0; s < 10; s++) reg_expect(R_FRAMES + 4 * s, 32'hFFFF_FFFF, phase_word(p, PH_FRAMES + s));
     for (int i = 0; i < 5; i++) reg_expect(R_DISCARDS + 4 * i, 32'hFFFF, phase_word(p, PH_DISCARDS + i));
+    preempts_check(p);
     irq_want = phase_word(p, PH_IRQ);
     reg_expect(R_IRQ_STATUS, 32'hFFFF_FFFF, irq_want);
     wait_fab(2);
@@ -1928,6 +1953,75 @@ module mstx_tb;
       wait_fab(2);
       if (irq) fail("irq still high after IRQ_STATUS was cleared");
     end
+  endtask
+
+  // PREEMPTS counts over a phase
+  task automatic preempts_start(input int p);
+    logic [31:0] care;
+    logic [31:0] value;
+    care = phase_word(p, PH_PREEMPTS_CARE);
+    for (int i = 0; i < 5; i++) begin
+      if (!care[i]) continue;
+      reg_read(R_PREEMPTS + 4 * i, value);
+      preempts_before[i] = int'(value[15:0]);
+    end
+  endtask
+
+  task automatic preempts_check(input int p);
+    logic [31:0] care;
+    logic [31:0] value;
+    int counted [0:4];
+    string why;
+    care = phase_word(p, PH_PREEMPTS_CARE);
+    if (care == 0) return;
+    why = "";
+    for (int i = 0; i < 5; i++) begin
+      counted[i] = -1;
+      if (!care[i]) continue;
+      reg_read(R_PREEMPTS + 4 * i, value);
+      counted[i] = (int'(value[15:0]) - preempts_before[i]) & 16'hFFFF;
+      if (counted[i] != int'(phase_word(p, PH_PREEMPTS + i)))
+        why = {why, pick(why == "", "", ", "), $sformatf("PREEMPTS%0d counted %0d, expected %0d", i, counted[i],
+                                                          phase_word(p, PH_PREEMPTS + i))};
+    end
+    $display("PREEMPTS phase %0d, ports 0 to 4: counted %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d", p, counted[0], counted[1],
+             counted[2], counted[3], counted[4], phase_word(p, PH_PREEMPTS), phase_word(p, PH_PREEMPTS + 1),
+             phase_word(p, PH_PREEMPTS + 2), phase_word(p, PH_PREEMPTS + 3), phase_word(p, PH_PREEMPTS + 4));
+    if (why == "") return;
+    preempt_misses_seen = {preempt_misses_seen, pick(preempt_misses == 0, "", "; "), $sformatf("phase %0d: %s", p, why)};
+    preempt_misses++;
+  endtask
+
+  // A held channel is released once every frame of the phase on the other channels is out, or after the
+  // phase's hold limit, with the frames still missing reported.
+  task automatic held_step(input int p);
+    int missing;
+    string which;
+    string stuck;
+    missing = 0;
+    which = "";
+    stuck = "";
+    for (int f = phase_first[p]; f < phase_first[p] + phase_frames[p]; f++) begin
+      if (held_channels[f_stream(f)]) begin
+        stuck = {stuck, $sformatf(" %0d (%0d of %0d beats)", f, fr_beats[f], (f_len(f) + 7) / 8)};
+        continue;
+      end
+      if (fr_state[f] == F_DONE || f_discard(f)) continue;
+      missing++;
+      if (missing <= 3)
+        which = {which, $sformatf("; frame %0d on %s, %0d of %0d beats taken, %s", f, stream_name(f_stream(f)), fr_beats[f],
+                                  (f_len(f) + 7) / 8, pick(fr_first_offer[f] < 0, "not offered yet",
+                                                           $sformatf("first offered at cycle %0d", fr_first_offer[f])))};
+    end
+    if (missing > 0 && cycle < held_until) return;
+    holding = 0;
+    $display("HELD phase %0d: channels %b released after %0d cycles with %0d frames of other channels not out%s; frames on the held channels:%s",
+             p, held_channels, cycle - release_cycle, missing, which, stuck);
+    if (missing == 0) return;
+    if (held_misses == 0)
+      held_first_miss = $sformatf("phase %0d, channels %b held %0d cycles, %0d frames not out%s", p, held_channels,
+                                  cycle - release_cycle, missing, which);
+    held_misses++;
   endtask
 
   // MAC ready is held low on each channel found in mid-frame until every port has one
@@ -1989,11 +2083,17 @@ module mstx_tb;
     for (int w = 0; w < 2; w++)
       if (phase_word(p, PH_PN_WRITES + 2 * w) != 32'hFF)
         reg_write(R_SA_PN + 4 * phase_word(p, PH_PN_WRITES + 2 * w), phase_word(p, PH_PN_WRITES + 2 * w + 1));
+    preempts_start(p);
 
     // frames
     @(negedge core_clk);
     release_cycle = cycle;
     released_phase = p;
+    held_channels = 10'(phase_word(p, PH_HELD));
+    holding = held_channels != 0;
+    held_until = cycle + longint'(phase_word(p, PH_HELD_CYCLES));
+    paced_channels = 10'(phase_word(p, PH_PACED));
+    for (int s = 0; s < 10; s++) paced_due[s] = 0;
     frag_watch = mac_mode == MAC_LINE;
     cut_after = int'(phase_word(p, PH_CUT_AFTER));
     fab_done = phase_word(p, PH_FAB_AFTER) == 0;
@@ -2011,9 +2111,11 @@ module mstx_tb;
         fab_reset_mid_access();
         fab_done = 1;
       end
+      if (holding) held_step(p);
       if (phase_done[p] >= phase_frames[p] && phase_sent[p] >= phase_keys[p]) break;
     end
     frag_watch = 0;
+    paced_channels = 0;
     end_checks(p);
     $display("PHASE %0d: %0d frames, %0d keys, registers checked%s", p, phase_frames[p], phase_keys[p],
              pick(test_mode, " in test mode", ""));
@@ -2300,6 +2402,7 @@ module mstx_tb;
     real cycles;
     real mbps;
     string over;
+    string why;
     longint first;
     longint last;
     int waits;
@@ -2362,9 +2465,20 @@ module mstx_tb;
              frames_rx, bytes_out, frames_discarded, frames_lost, bytes_in);
     $display("CHECKED %0d keys, %0d AHB transfers, %0d core resets, %0d fabric resets", keys_sent, ahb_transfers, core_resets,
              fab_resets);
-    if (over != "") fail($sformatf("express latency above the bound of %0d cycles: %s", EXPRESS_BOUND, over));
-    if (frag_misses > 0) fail($sformatf("%0d FRAGMENT reads outside the values their fields had during the read; first: %s",
-                                        frag_misses, frag_first_miss));
+
+    // every failed check of the report in one line
+    why = "";
+    if (over != "") why = $sformatf("express latency above the bound of %0d cycles: %s", EXPRESS_BOUND, over);
+    if (held_misses > 0)
+      why = {why, pick(why == "", "", "; "), $sformatf("%0d held-channel phases with frames of other ports not out while the channel was held; first: %s",
+                                                        held_misses, held_first_miss)};
+    if (preempt_misses > 0)
+      why = {why, pick(why == "", "", "; "), $sformatf("PREEMPTS counts wrong in %0d phases (%s)", preempt_misses,
+                                                        preempt_misses_seen)};
+    if (frag_misses > 0)
+      why = {why, pick(why == "", "", "; "), $sformatf("%0d FRAGMENT reads outside the values their fields had during the read; first: %s",
+                                                        frag_misses, frag_first_miss)};
+    if (why != "") fail(why);
   endtask
 
   // MAIN
@@ -2465,6 +2579,7 @@ module mstx_tb;
       rx_span_start[i] = -1;
     end
     for (int p = 0; p < MAX_PHASES; p++) begin
+      phase_first[p] = 0;
       phase_frames[p] = 0;
       phase_done[p] = 0;
       phase_rx[p] = 0;
@@ -2490,6 +2605,7 @@ module mstx_tb;
       s = f_stream(f);
       st_frames[s][st_total[s]] = f;
       st_total[s]++;
+      if (phase_frames[f_phase(f)] == 0) phase_first[f_phase(f)] = f;
       phase_frames[f_phase(f)]++;
     end
     for (int k = 0; k < MAX_KEYS; k++) begin
@@ -2520,7 +2636,17 @@ module mstx_tb;
     hold_mid_frame = 0;
     mac_hold = 0;
     for (int s = 0; s < 10; s++) mac_stall_until[s] = 0;
+    held_channels = 0;
+    holding = 0;
+    held_until = 0;
+    paced_channels = 0;
+    for (int s = 0; s < 10; s++) paced_due[s] = 0;
+    held_misses = 0;
+    held_first_miss = "";
+    preempt_misses = 0;
+    preempt_misses_seen = "";
     for (int p = 0; p < 5; p++) begin
+      preempts_before[p] = 0;
       mm_state[p] = MM_IDLE;
       mm_due[p] = 0;
       mm_frag[p] = 0;

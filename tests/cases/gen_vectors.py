@@ -14,7 +14,7 @@ VERSION = 2
 HEADER_WORDS = 32
 FRAME_WORDS = 12
 KEY_WORDS = 10
-PHASE_WORDS = 52
+PHASE_WORDS = 64
 NO_SA = 0xFF
 
 # FLAGS SHARED WITH THE TESTBENCH
@@ -44,9 +44,16 @@ BOUND_ALIGN = 1
 BOUND_HASH = 2
 BOUND_HEADER = 3
 BOUND_LOAD = 4
+BOUND_HELD = 5
+BOUND_PACED = 6
 
 QUIET_DELAY = 12                        # cycles from the last frame out to a trial's start
 RELEASE_PAUSE = 200                     # cycles held after the second beat, beyond the MAC stall of 120
+HELD_CYCLES = 16600                     # a 1,550-byte frame at 100 Mb/s, which the sublayer may send whole meanwhile
+HELD_DELAY = 600                        # cycles from the filling frame's last beat to the other ports' frames
+HELD_TRIALS = [(3, 102), (2, 102), (1, 312), (0, 569)]     # held stream and the length that fills its reservation
+PACED_FRAMES = 9
+PACED_HEADER = 16                       # cycles from port 1's first beat to the earliest offer of port 0
 
 DEFAULT_MAC = bytes(6)
 DEFAULT_PORT_ID = [p + 1 for p in range(model.PORTS)]
@@ -68,7 +75,8 @@ class Case:
     # PHASES
 
     def phase(self, config=None, core_reset=False, fab_reset=False, sweep=False, pn_writes=(), cut_after=0,
-              cut_delay=0, fab_after=0, beat_round=False, test_mode=False, cut_busy=False):
+              cut_delay=0, fab_after=0, beat_round=False, test_mode=False, cut_busy=False, held=(), paced=(),
+              preempts=None):
         if self.phases:
             self.finish_phase()
         flags = PHASE_BEAT_ROUND if beat_round else 0
@@ -102,7 +110,10 @@ class Case:
         self.phases.append({"flags": flags, "sci": self.model.sci_mac, "port_id": list(self.model.port_id),
                             "writes": writes, "cut_after": cut_after, "cut_delay": cut_delay,
                             "fab_after": fab_after, "fg_valid": self.model.sa_valid_mask(), "sas": {},
-                            "late_keys": set(), "pn_writes_done": False})
+                            "late_keys": set(), "pn_writes_done": False, "held": mask(held),
+                            "held_cycles": HELD_CYCLES if held else 0, "paced": mask(paced),
+                            "preempts_care": 0 if preempts is None else (1 << model.PORTS) - 1,
+                            "preempts": list(preempts or [0] * model.PORTS)})
         return len(self.phases) - 1
 
     def current(self):
@@ -246,6 +257,7 @@ class Case:
             words += [phase["cut_after"], phase["cut_delay"], phase["fab_after"], phase["valid"], phase["irq"],
                       phase["pn_care"]]
             words += phase["next_pn"] + phase["frames"] + phase["discards"] + [phase["fg_valid"]]
+            words += [phase["held"], phase["held_cycles"], phase["paced"], phase["preempts_care"]] + phase["preempts"]
             words += [0] * (PHASE_WORDS - len(words))
             assert len(words) == PHASE_WORDS
             table += words
@@ -263,6 +275,10 @@ class Case:
             for word in words:
                 handle.write("%08x\n" % (word & 0xFFFFFFFF))
         return path, len(words)
+
+
+def mask(streams):
+    return sum(1 << stream for stream in streams)
 
 
 def pack_bytes(data):
@@ -419,6 +435,55 @@ def express():
         held = case.frame(own, own, case.rng.randint(60, 200), pause=RELEASE_PAUSE, hold_late=True)
         filler = 5 if port == 1 else 3
         case.frame(filler, 10 if port == 1 else 12, 1518, trigger=(TRIGGER_BEAT, held, 0))
+
+    # HELD CHANNEL
+    # The channel of one stream is held unread from the phase's start. A frame of LENGTH fills that
+    # stream's reservation, so that the next frame of the stream has room for its first beat alone. The
+    # other ports' express frames follow one at a time, then preemptable frames of the held port and two
+    # others together, all while the channel stays held.
+    for stream, length in HELD_TRIALS:
+        case.phase(held=(stream,))
+        filling = case.frame(stream, stream, length)
+        case.frame(stream, stream, 200)
+        trigger = (TRIGGER_BEAT, filling, (length + 7) // 8 - 1)
+        delay = HELD_DELAY
+        express_ports = [port for port in range(model.PORTS) if port != stream // 2] if stream % 2 else []
+        for port in express_ports:
+            offered = case.frame(2 * port + 1, 2 * port + 1, case.rng.randint(60, 100), trigger=trigger, delay=delay,
+                                 bound=BOUND_HELD)
+            trigger = (TRIGGER_DONE, offered, 0)
+            delay = QUIET_DELAY
+        others = [port for port in range(model.PORTS) if port != stream // 2]
+        for port in ([stream // 2] + others[:2]) if stream % 2 else others:
+            case.frame(2 * port, 2 * port, 300, trigger=trigger, delay=delay)
+
+    # LINE RATE
+    # Port 1's express frames back to back with its channel pulled at 100 Mb/s, so that each next frame
+    # finds the reservation nearly full. A port 0 express frame is offered at an offset across the wait
+    # for room after each of their first beats, and another one in the middle of the frame. Offsets start
+    # after port 1's header is out of the shared express header buffer: an offer during that header has
+    # another express frame in progress, which the express bound leaves out.
+    case.phase(paced=(3,))
+    slow = [case.frame(3, 3, case.rng.randint(60, 300)) for _ in range(PACED_FRAMES)]
+    for index, frame in enumerate(slow[1:]):
+        delay = PACED_HEADER + (index * 9) % 64
+        case.frame(1, 1, 60, trigger=(TRIGGER_BEAT, frame, 0), delay=delay, bound=BOUND_PACED)
+        middle = (len(case.frames[frame]["data"]) + 7) // 16
+        case.frame(1, 1, 60, trigger=(TRIGGER_BEAT, frame, middle), delay=case.rng.randint(0, 40), bound=BOUND_PACED)
+
+    # PREEMPTS
+    # Three long preemptable frames of port 0 with port 1's express frames cutting in: no suspension of
+    # either port counts. Then the same with one express frame of port 0 in the middle of the second
+    # frame, which counts once for port 0.
+    for own in (False, True):
+        case.phase(preempts=[int(own), 0, 0, 0, 0])
+        long_frames = [case.frame(0, 0, 1518) for _ in range(3)]
+        trigger = (TRIGGER_BEAT, long_frames[0], 20)
+        for _ in range(12):
+            cut = case.frame(3, 3, 60, trigger=trigger, delay=case.rng.randint(100, 300))
+            trigger = (TRIGGER_BEAT, cut, 0)
+        if own:
+            case.frame(1, 1, 60, trigger=(TRIGGER_BEAT, long_frames[1], 90))
     return case
 
 
