@@ -49,8 +49,11 @@ set_output_delay {*}$core_outside -max 3.8 $mac_outputs
 set_output_delay {*}$core_outside -min 0.0 $mac_outputs
 
 # CORE_CLK: CORE RESET
-# core_rst_n is asserted asynchronously and only reaches the reset synchronizer, so it has no clock of its own.
-# Bound it to one core period so that assertion reaches every reset pin within a cycle.
+# core_rst_n is asserted asynchronously and has no clock of its own. OpenSTA leaves clear-to-output arcs out
+# by default, so this bound ends at the synchronizer's two clear pins, where it holds the rising edge less the
+# recovery time, and at the bypass gate. The assertion through the clear arcs to every core reset pin and to
+# the fabric side's synchronizer is held to 7.5 ns by our own check (scripts/check_reset_bound.tcl), in both
+# modes and at every corner.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
 # Release is timed by the synchronizer, so there is no hold relation to the pin.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -68,8 +68,13 @@ scheduler, the cipher lane, the key expansion unit and the hash unit, one for ea
 FIFO controllers and one for the register block's core-clock half. They release at the same edge, so the
 units leave reset together at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, one core
 cycle later than the synchronizer alone would give. ``qm_ready`` rises at the fourth edge at the earliest.
-The SDC bounds the pin to every reset pin at 7.5 ns, so an assertion reaches the whole core domain within a
-core cycle.
+An assertion of ``core_rst_n`` must reach every core reset pin, and the fabric side's synchronizer of the
+core reset state, within 7.5 ns, in both modes and at every corner. The static timer follows the pin only as
+far as the synchronizer's clear pins, so the SDC's maximum delay bounds just that. Our own check in ``make
+signoff`` (``scripts/check_reset_bound.sh``) times the assertion through the clear arcs of the synchronizer
+and the release flops to all 15,132 reset pins and to the fabric synchronizer, and fails above 7.5 ns. On run
+m8's tree stage database (placement parasitics) the latest reset pin saw the assertion 3.8 ns after the pin
+at slow, and the fabric synchronizer 1.8 ns after it.
 
 While ``core_rst_n`` is low, ``qm_ready``, ``key_ready`` and every MAC ``valid`` are 0, and AHB accesses to
 core registers end with ERROR. Fabric registers keep their values, and STATUS bit 0 reads 1. It falls only
@@ -110,7 +115,8 @@ ports                              clock              in    out   pins
 
 Delays are in ns, for ``func``. The scan ports are quiet in ``func`` but keep their budget there, against the
 clock of their chain (``mstx.func.sdc``). ``core_rst_n`` (west edge beside ``core_clk``) has no clock there,
-and the SDC bounds it to 7.5 ns to every reset pin. ``scan_en`` and ``test_mode`` (west edge with the scan
+and its assertion is held to 7.5 ns to every core reset pin by our own sign-off check, since the SDC's
+maximum delay ends at the reset synchronizer. ``scan_en`` and ``test_mode`` (west edge with the scan
 data) are held at 0. Queue manager and key inputs enter an input register before any decoding. MAC outputs,
 ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` leave from flops. ``ahb_hsel``, ``ahb_htrans`` and
 ``ahb_hready`` are decoded in the address phase straight into the data-phase flops.
@@ -257,7 +263,8 @@ port                               function
 
 Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. In ``test_mode`` the core reset synchronizer and
 the eleven release flops are bypassed, so ``core_rst_n`` reaches the core reset pins through two
-multiplexers and each unit's buffer tree. ``fab_rst_n`` needs no bypass, as it is used directly anyway.
+multiplexers and each unit's buffer tree. The same own check holds this path to 7.5 ns in ``shift`` (3.2 ns
+at slow on m8's tree stage database). ``fab_rst_n`` needs no bypass, as it is used directly anyway.
 
 The chains are ordered by location after global placement. The core flops are cut into eight bands of equal
 count from south to north, and each chain runs east along the lower half of its band and back west along the

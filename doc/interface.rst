@@ -412,8 +412,9 @@ below flush every pipeline, synchronizer and both directions of both handshakes.
      - 40 ns
      - the fabric side must see the core reset through its synchronizer and drop both requests, and that
        drop must reach the core side before the register block's core-clock half leaves reset, one cycle
-       after the core's reset synchronizer releases; with crossing delays bounded at one core period this
-       needs 22.5 ns
+       after the core's reset synchronizer releases; with crossing delays bounded at one core period and the
+       assertion at the fabric synchronizer within 7.5 ns (timed through the reset synchronizer's clear
+       arcs by our own sign-off check) this needs 22.5 ns
    * - ``fab_rst_n``
      - 40 ns
      - the core side must see both requests fall and drop its acknowledges before the fabric side samples

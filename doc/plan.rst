@@ -753,8 +753,9 @@ multiplexers and the unit's tree, and it is timed as an input.
 
 The release cycle holds the register block's core-clock half in reset 7.5 ns longer, which shortens the core
 reset that the handshakes need. With crossing delays bounded at one core period, a request falls at the core
-side at most 45 ns after ``core_rst_n`` falls (7.5 ns to the fabric synchronizer, two fabric periods through
-it, one more for the request flop, 7.5 ns back). The core-clock half's request synchronizers first sample
+side at most 45 ns after ``core_rst_n`` falls (7.5 ns to the fabric synchronizer, through the reset synchronizer's
+clear arcs as our own sign-off check times it, two fabric periods through it, one more for the request flop,
+7.5 ns back). The core-clock half's request synchronizers first sample
 22.5 ns after ``core_rst_n`` rises, at the edge after the release flop's, as the synchronizer's first edge
 may come at once. The requests are therefore low in time if the reset lasts 45 - 22.5 = 22.5 ns, where the
 synchronizer alone needed 30 ns. The fabric side still takes the synchronizer's output, which rises one core

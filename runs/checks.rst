@@ -106,3 +106,10 @@ clock-pin slew at typical (150 ps) is judged by the sign-off's clocks check.
    * - ``scripts/rename_clone_nets.tcl`` (nets named like an instance)
      - run m3's placed database with net ``_00100_`` renamed to the instance name ``_42776_``
      - ``Error: rename_clone_nets.tcl, 18 nets named like an instance: _42776_``, no database written
+   * - ``scripts/check_reset_bound.sh`` (assertion of ``core_rst_n`` through the clear arcs to every core
+       reset pin and the fabric side's synchronizer, both modes, three corners)
+     - run m8's tree stage database with ``RESET_BOUND_NS=1.0``; a copy with one scheduler
+       flop's ``RESET_B`` disconnected; SPEF files holding one net
+     - ``15130 over 1.00 ns``; ``15131 timed`` and ``FAIL func slow: no path from core_rst_n to
+       u_sched.entry_data[849]$_DFF_PN0_/RESET_B``; ``3405 drivers on reset paths without parasitics``;
+       ``6 of 6 sessions failed``, exit 1 each time. The same database passes (worst 3.832 ns at slow)

@@ -46,7 +46,7 @@ revb_verdict=$(verdict "$own/signoff_revb.log")
 # The SDC sets no transition limit on clock paths, so there is no clock-tree slew check of our own.
 # The clock-pin slew at typical is judged by signoff's clocks check.
 for revision in a b; do
-  if [ "$revision" = a ]; then folder=$build; rtl=rtl; else folder=$revb; rtl=$revb/src/rtl; fi
+  if [ "$revision" = a ]; then folder=$build; rtl=rtl; toml=signoff/mstx.toml; else folder=$revb; rtl=$revb/src/rtl; toml=signoff/mstx_revb.toml; fi
   step "revision $revision: scan shift through every chain of the final netlist" scan_flush_$revision \
     sh scripts/scan_flush.sh "$folder/views/mstx.v" "$folder/scan_chains.rpt" "$folder/scan_flush"
   step "revision $revision: four-state simulation after reset" xcheck_$revision \
@@ -57,6 +57,8 @@ for revision in a b; do
   step "revision $revision: clock insertion and register spread at slow" clock_tree_$revision \
     env CHECK_DB="$folder/final.odb" SPEF="$folder/views/mstx_slow.spef" openroad -no_init -no_splash -exit -threads 4 \
     scripts/check_clock_tree.tcl
+  step "revision $revision: core reset assertion within 7.5 ns of every reset pin, both modes, three corners" reset_bound_$revision \
+    sh scripts/check_reset_bound.sh "$folder" "$toml"
   step "revision $revision: no shape on TopMetal2" topmetal2_$revision "$PYTHON_EXE" scripts/check_topmetal2.py "$folder/final.gds" mstx
   step "revision $revision: hand-off LEF pins equal the RTL ports" lef_pins_$revision \
     "$PYTHON_EXE" scripts/check_lef_pins.py "$folder/views/mstx.lef"
