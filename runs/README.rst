@@ -975,12 +975,24 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 133 router markers after pass 8 (91 spacing, 42 shorts; m4 64), 85 at the west end of ``u_sa_lo``; antenna round not run
      - not read
      - not read
+   * - m8
+     - RTL of commit 275783b (first beat admitted with room for 15 words, PREEMPTS by own port), flow of
+       commit 9b1be55 to 14ec259 (unchanged since), ``make global-route`` from an empty folder in a clean
+       clone at eight threads, 18:35 to 19:56
+     - global route
+     - -0.604
+     - -3.688
+     - -0.036
+     - 0 (both global routes; 10.60 m of wire)
+     - not routed at this row
+     - 91,925
+     - 2,040,808
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, run m6),
+``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, run m6),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb4).
 

@@ -425,3 +425,53 @@ tree stage then stopped in its legalization::
 So the blockages emptied the corridors but did not reach global route; why three cells found no site was
 not looked into (the cells that left the bands raise the density elsewhere, and the tree stage adds its
 buffers and about 770 hold buffers). The flow does not take the blockages.
+
+Run m8: make global-route from an empty folder, RTL of commit 275783b
+----------------------------------------------------------------------
+
+After the front end's admission change (a first beat needs room for 15 words) and the PREEMPTS change, the
+layout was made again from an empty build folder, in a clean clone whose flow is that of commit 9b1be55
+(the global route stage without slew, capacitance and fanout repair; unchanged up to 14ec259), at eight
+threads: synthesis 18:35, global placement 18:37 to 19:00, scan stitching and placement to 19:01, the tree
+stage to 19:18, the global route stage to 19:56.
+
+Both global routes converged with 0 overflow, the first after 10 extra iterations and the second, after
+setup and hold repair, after 11::
+
+    Metal2          488966        313200           64.05%             0 /  0 /  0
+    Metal3          655340        419812           64.06%             0 /  0 /  0
+    Metal4          759786        220826           29.06%             0 /  0 /  0
+    Metal5          769217        204520           26.59%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 10602964 um
+
+The stage report (``runs/global_route/m8_global_route.rpt``, with the router's lengths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - m4 (hand-run stages)
+     - g8 (m5's tree database, stage of 9b1be55)
+     - m8
+   * - wire (m)
+     - 9.9
+     - 11.14
+     - 10.60
+   * - setup WNS / TNS at slow (ns)
+     - -0.156 / not kept
+     - -0.637 / -31.5
+     - -0.604 / -3.688
+   * - hold WNS / TNS at fast (ns)
+     - not kept
+     - -0.303 / not kept
+     - -0.036 / -0.210
+   * - core register arrivals at slow (ns)
+     - not kept
+     - not kept
+     - 2.587 to 3.493, mean 2.892
+
+The macro-channel check (``scripts/check_channels.tcl``) passes on m8's global route database: worst cut
+85.2% (corridor to the notch, Metal4), context channel 53.8% on Metal5, FIFO channels 57.2% at most. Scan
+stitching gave eight core chains of 1,891 or 1,892 flops and the fabric chain of 203. Crossing nets over
+``u_sa_lo`` were not counted on m8 (the probe scripts of the m5 analysis are not in the repository). Its
+route stage started at 20:01 at twelve threads (``runs/route.rst``).
