@@ -20,37 +20,46 @@ was seen to fail.
 
 ## Status
 
-Revision A passes sign-off on one database: the whole run s11 (`signoff run signoff/mstx.toml --record`,
-all 29 checks, DRC included) ended in SIGNOFF PASS on e14, run m4's route database after the ECO rounds
-e5c, e6 and e11 to e14 (RTL of commit 2c8dde2, ECO stage of commit 1c6226a, run at commit 4c702c1; figures in `runs/signoff.csv`,
-record in `runs/signoff.rst`). Setup +0.018 ns at slow, hold +0.021 ns at fast, recovery and removal in
-both modes met, static drop 0.105% on VDD and 0.103% on VSS. The same database passes under the release
-bars too (run s13, `--release`: SIGNOFF PASS, 30 checks, the record compared). What is not closed for
-revision A:
+Nothing of the current RTL is signed off. The RTL changed at commit 275783b, and its layout is being made
+again from an empty build folder (run m8).
 
-- The database came from ECO rounds run by hand while the stage's settings changed; make's three rounds
-  have not run from a route database, and no `make signoff` has run from an empty build folder in one
-  session (m4 took 5 h 30 min from its floorplan to the route database, beside other runs, and s11 2 h 6 min).
-- The project's own checks pass scan shift through every chain, four-state simulation, TopMetal2, LEF pins
-  and channels on e14, and fail two: the floorplan check (context channel density 65.7% against 60%, three
-  lane registers past the SA macro ends, placed before the flow's fix) and the clock tree targets (mean
-  insertion 2.553 ns against 2.0 ns, register spread 0.822 ns against 0.35 ns at slow). Both are in
-  `signoff/pending`.
+- Front end admission: a first beat now needs room for 15 words in its FIFO region, so the class's header
+  buffer, which waits for beat 1, never waits for the port's MAC channel to be read. Before, one stream with
+  a full reservation held every other port's frames of its class for as long as its channel stayed unread.
+- PREEMPTSp counts only suspensions for an express frame of port p; an abort for another port's express
+  frame no longer counts.
+- The bench's express run gained the cases that show both faults (held channels on port 1 and port 0, port 1
+  at line rate, PREEMPTS over a phase). They fail on the RTL before 275783b and pass on it: bench 15 of 15,
+  coverage 99.76% of lines and 99.27% of branches, mutants 30 of 30 and 19 of 20 control (run of
+  `signoff run --only lock,design,bench,coverage,mutants` on commit 6dadca0). Revision B's bench passes 16 of
+  16 and now gives `FIGURE express_latency` from the cycle in which suspension is allowed, as the locked
+  limit counts it for revision B: 29 cycles (1,036 from the offer, printed as `express_latency_offered`).
+- The core reset's assertion is timed through the clear arcs of the synchronizer and the release flops to all
+  15,132 reset pins by an own check (`scripts/check_reset_bound.sh`) that `make signoff` runs on both
+  revisions, since the SDC's maximum delay ends at the synchronizer. On m8's tree database it reads 3.8 ns at
+  slow in `func` and 3.2 ns in `shift` (placement parasitics), so the minimum reset lengths stand.
 
-Revision B's layout ECO ran on e14 (run rb4): 76 cells added and 0 moved by sign-off's count, 438 nets
-routed again, every frozen item unchanged. Its whole run s12 (`--record`, DRC included) passes 29 checks
-(setup +0.013 ns, hold +0.021 ns, DRC, LVS, routing and antennas clean) and ends SIGNOFF OPEN: its goals
-stay open on the locked express latency counted from the offer (1,036 cycles; from the allowed
-suspension, as the specification counts for revision B, 29), listed in `signoff/pending`. Revision B is
-not signed off, and nothing is released: both revisions must pass from one clean `make signoff`, with the
-own checks passing, and no `make route` from an empty folder has yet written a route database (runs m5,
-g8 and m6, below).
+Run m8 (`make global-route` from an empty folder in a clean clone, eight threads) took 1 h 21 min to its
+global route database: both global routes converged with 0 overflow, 10.60 m of wire, setup -0.604 ns
+(TNS -3.688 ns) and hold -0.036 ns on the router's lengths, every macro channel within 85.2% of its tracks
+(`runs/global_route.rst`). Its route stage started at 20:01 at twelve threads; the figures of the route stage
+are in `runs/route.rst` as far as it got. The ECO rounds, the views, revision B's layout ECO and sign-off of
+both revisions on the new layout have not run.
 
-CI passed all six steps in a clean clone of commit 9b1be55 (run ci21, 34 min with an empty HOME), the
-commit that changed the global route stage; the commits after it change records and documents only.
+The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
+run m4's route database after the hand-run ECO rounds (e14): the whole run s11 (`signoff run
+signoff/mstx.toml --record`, all 29 checks, DRC included) ended in SIGNOFF PASS, with setup +0.018 ns at
+slow, hold +0.021 ns at fast and static drop 0.105% on VDD and 0.103% on VSS (`runs/signoff.csv`,
+`runs/signoff.rst`), and the release run s13 passed too. Revision B's layout ECO on e14 (rb4) passed 29
+checks in its whole run s12 and ended SIGNOFF OPEN on the locked express latency counted from the offer,
+which the locked limit now counts from the allowed suspension for revision B. Those databases were lost
+with the build machine and are not of the current RTL. The picture above is e14.
 
-The RTL was frozen at commit 0448541 with the reasons listed here, and changed once after that, at commit
-2c8dde2, for timing:
+CI passed all six steps in a clean clone of commit 9b1be55 (run ci21, 34 min with an empty HOME); run ci23
+on commit 2069efd is in the run table once it ends.
+
+The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
+listed here, and at commit 275783b for the two faults above:
 
 - Output FIFO turns: at global route about 20 endpoints in all five ports' FIFO controllers missed setup
   by up to 0.32 ns, about 40 logic levels behind the front end's header select. The read requests and
@@ -139,6 +148,9 @@ sign-off configuration (`signoff/mstx_revb.toml`). The layout ECO puts the regis
 existing clock leaves and into the existing scan chains, frees the kept wires over their pins and routes
 only the touched nets (run rb4 on e14, above).
 
+Layout figures in this table (core clock, hold, clock tree, IR, routing) are of e14 and rb4, on the RTL of
+commit 2c8dde2; the function figures are of the current RTL.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 7.5 ns at slow | e14: +0.018 ns (every setup, recovery and pulse-width item passes); revision B on e14 (rb4): +0.013 ns; s8 on e11: -0.011 ns; s7 on e6: -0.104 ns; s5 on m3: -0.922 ns | s11 (`runs/signoff.rst`), s12 on rb4 (`runs/revision_b.rst`) |
@@ -148,68 +160,52 @@ only the touched nets (run rb4 on e14, above).
 | throughput | at least 1,400 Mb/s | 1,673.5 Mb/s (`FIGURE mbps`) | bench, test=workload, commit 2c8dde2 |
 | block cycles | at most 11 | 10 | bench, test=workload |
 | express latency | at most 32 cycles | 32 worst (R3-4 under load), 29 over the R2-6 sweep | bench, test=express |
-| revision B express latency | at most 32 cycles from the cycle suspension is allowed | 29 (`express_latency_allowed`); 1,036 from the offer behind port 0's hold-back (the locked goal counts from the offer, pending) | revision B bench, sign-off run rb4 |
+| revision B express latency | at most 32 cycles from the cycle suspension is allowed | 29 (`FIGURE express_latency` of revision B's bench); 1,036 from the offer behind port 0's hold-back, printed as `express_latency_offered` and not judged | revision B bench on commit 6dadca0 (`signoff run --only design,bench`) |
 | size | about 31,000 placed cells (planned) | 59,947 synthesized with the macros, 84,582 placed at global route: the plan is corrected, see the record | m3, `runs/synthesis.rst` |
 | utilization | 50% at the first floorplan | 49.8% at the freeze; 50.0% with the current RTL and the &nf mapper in the same outline, 61.6% placed | m3 (floorplan check) |
 | scan | eight core chains within 10%, fabric flops on their own | eight chains of 1,890 or 1,891 core flops and a ninth of the fabric flops; shift through every chain of the final netlist passes | m3, floorplan check, scan flush |
-| bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.8%, branches 99.3%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below); revision B: bench 16 of 16 (rb4) | s11, rb4, CI |
+| bench, coverage, mutants | every run passes; 90% lines and branches; mutant bars | 15 of 15 bench items; lines 99.76%, branches 99.27%; 30 of 30 mutants caught, 19 of 20 control mutants (the survivor is the equivalent `available_open` mutant, below); revision B: bench 16 of 16 | `signoff run --only` on commit 6dadca0 |
 | routing, DRC, LVS, antennas, IR | clean; 3% per rail | e14: routing check, DRC with the kit's decks (862 KLayout rules; density not checked), LVS and antennas clean, IR 0.105% on VDD and 0.103% on VSS; revision B on rb4: the same (s12); s8 on e11 had failed at one flipped clock delay cell | s11, s12 (`runs/signoff.rst`, `runs/revision_b.rst`) |
 
 Open:
 
-- Timing is met in sign-off on e14 (s11) and on revision B's rb4. The scheduler's express choice and
-  pending-SA logic (22 levels into `u_aes.op_hold`, the clock gate enables from the same logic) is what the
-  ECO rounds fought; it is closed by placement-level fixes (useful skew at five capture registers, sizing),
-  not in the RTL, with 0.018 ns of setup margin.
-- ECO stage: the rounds route clean with every other wire kept (e11 2,605 nets, e12 840, e13 511, e14 44),
-  but e14 came from rounds run by hand while the stage's settings changed (e5c, e6 as in commit 9985a48,
-  e11 to e14 as in commits 4fa7485 to 1c6226a). make's three rounds as written, run on m4's route database
-  (e15), end at -0.065 ns of setup and +0.033 ns of hold (rounds: -0.205 to -0.145, -0.221, -0.065 ns),
-  each with 0 markers and every other wire kept, in 3 h 30 min: they do not close the database that the
-  hand-run rounds closed (`runs/route.rst`).
-- `make signoff` from an empty build folder has not run in one piece, and does not fit in one session yet:
-  m4 took 5 h 30 min from its floorplan to the route database (global placement 24 min, the tree stage
-  59 min, global route 63 min, detailed route 2 h 8 min, the antenna round 54 min), the ECO rounds 35 to
-  60 min each, and a whole sign-off run 2 h 6 min (s11, most of it DRC), each beside other runs. Detailed routing starts from about
-  62,000 markers after its first pass, with Metal2 and Metal3 at 62% of their derated tracks and Metal4 and
-  Metal5 at 26% and 22%; derating Metal2 and Metal3 further (trial g5) left global route unable to clear its
-  overflow, since north to south traffic passes the SA store only through its corridors
-  (`runs/global_route.rst`). Run m5, `make route` from an empty build folder in a clean clone of commit
-  4c702c1, stopped in the global route stage after 2 h 52 min: its second global route (after the repairs
-  on routed lengths) left 200 overflowing edges (GRT-0116), most around `u_sa_lo` and east of it, with
-  11.3 m of wire against m4's 9.9 m (at the tree stage the scheduler's nets were 20% longer than m4's, the
-  whole 8.5%). The cause: 606 nets cross `u_sa_lo` from south to north on m5's tree database against 474
-  on m4's, and must turn through corridors that the placer had filled to 84% (west) and 67% (east). The
-  only change that global placement reads between them is the corner scaling of wire resistance, so the
-  crossing count is sensitive to the timing-driven reweighting. Since commit 9b1be55 the global route
-  stage leaves slew, capacitance and fanout repair to the ECO stage; on m5's tree database its second
-  global route then converges with 0 overflow (trial g8: setup -0.637 ns and hold -0.303 ns on the
-  router's lengths, `runs/global_route/g8_global_route.rpt`), and the route stage (run m6, ten threads)
-  brought the router to 133 markers after nine passes (m4 64), most at the west end of `u_sa_lo`. m6's
-  database was lost when the build disk filled while it was written, so no route database from an empty
-  folder exists yet. Partial blockages over the corridors (trial p8) emptied them to 36% but stopped the
-  tree stage's legalizer (DPL-0036) and are not in the flow (`runs/global_route.rst`, `runs/route.rst`).
-- Clock tree: the targets (mean 2.0 ns, spread 0.35 ns) are not met after three attempts (the builder's
-  settings, an own H-tree trunk, gate copies by region); e14 reads 2.553 ns and 0.822 ns at slow (m3 2.401
-  and 0.783 ns at nominal RC). The free registers' own tree and the clock port's wire to the root set the
-  mean. Clock-pin slews pass since the ECO stage split the far-sink buffers.
-- Floorplan check on e14: the context channel's cell density is 65.7% against 60% (the SRAM input buffers
-  and delay cells at the context macros, clock and fanout tree buffers), and three lane registers stand past
-  the SA macro ends (fixed in the flow after m4 was placed). The flow's cap is now 25% (trial p7: 57.5% after
-  the tree stage); run m5 reads 60.6% after its tree stage, with the lane registers inside, and did not
-  reach routing. The suspend-leaf rule passes (largest leaf 6 sinks).
-- Revision B: the gate is registered, with a one-cycle hold against the accept and abort loop of review
-  finding R4-1 (R4-4 fixed in the RTL). R4-2 (a first op in rounds counts as started, so an express frame
-  waits behind the port's previous preemptable frame: 2,186 to 2,194 cycles from the offer in the bench
-  case) follows the rule as specified and is not changed. The locked goal on express latency counts from
-  the offer, which the specification does not do for revision B (pending); every other check of its whole
-  run s12 passes (`runs/revision_b.rst`).
+- The current RTL (commit 275783b) has no routed database yet. Run m8 reached global route from an empty
+  folder (above); its route stage, the ECO rounds, the views, revision B's layout ECO and the sign-off of
+  both revisions, with the reset-bound check on extracted parasitics, are still to run. `make signoff` from
+  an empty folder does not fit in one session: m8 took 1 h 21 min to global route, the route stage took
+  about 3 h in runs m4 and m6, make's three ECO rounds 3 h 30 min on m4's database (e15), and a whole
+  sign-off run about 2 h (s11).
+- ECO stage: make's three rounds as written, run on m4's route database (e15), ended at -0.065 ns of setup
+  and +0.033 ns of hold with 0 markers and every other wire kept; e14 was closed by rounds run by hand while
+  the stage's settings changed (e5c, e6, e11 to e14). On e14 the scheduler's express choice and pending-SA
+  logic into `u_aes.op_hold` was closed by useful skew at five capture registers and sizing, with 0.018 ns
+  of margin (`runs/route.rst`).
+- The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
+  of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
+  blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
+  (`runs/global_route.rst`).
+- Clock tree: the targets (mean 2.0 ns, spread 0.35 ns at slow) are not met after three attempts (the
+  builder's settings, an own H-tree trunk, gate copies by region); e14 read 2.553 ns and 0.822 ns, and m8's
+  tree reads a mean of 2.892 ns and arrivals from 2.587 to 3.493 ns on the router's lengths. The free
+  registers' own tree and the clock port's wire to the root set the mean.
+- Floorplan check on e14: the context channel's cell density was 65.7% against 60%, and three lane registers
+  stood past the SA macro ends (fixed in the flow after m4 was placed; m8 moved none back). Not yet read on
+  m8.
+- Revision B: R4-2 (a first op in rounds counts as started, so an express frame waits behind the port's
+  previous preemptable frame: 2,186 to 2,194 cycles from the offer in the bench case) follows the rule as
+  specified and is not changed (`signoff/pending`).
 - Release 1.0 is not made: it needs both revisions to pass from one clean `make signoff` with the own checks
-  passing, and `signoff run --release` on both (revision A's passes on e14, s13; revision B's would fail on
-  its open goal and was not run).
+  passing, and `signoff run --release` on both.
 - A control mutant survives: `available_open` stuck at 1 in port 0's preemptable channel. The read count
   cannot pass the written frontier, so the compare is always true in operation and no test can kill it;
   signoff's equivalence proof of mutants does not settle it, and no proof of our own was written.
+- The PREEMPTS case catches a wrong count but not a double count: in the own-port case the abort and the
+  release fall in one cycle, and a copy without the once-per-interruption guard still reads 1.
+- The held-channel case holds a channel for at most 16,600 cycles (a 1,550-byte frame at 100 Mb/s) as a
+  sample of "however long", its filling-frame lengths were found by sweeps on the RTL before 275783b, and the
+  line-rate case offers port 0's express frames from 16 cycles after port 1's first beat on, since an earlier
+  offer has another express frame in progress and waits for the shared express header buffer (39 cycles at
+  offset 0, outside the bound's terms).
 - The four-state check cannot see a missing reset on a flop that is reloaded every cycle (found while
   writing it, `runs/checks.rst`).
 - The design is about three times the planned size. The specification's size rule corrects the plan
@@ -228,7 +224,7 @@ Verilog, KLayout, Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`; `make model
 | `make ci` | the test command (about 20 minutes on 15 cores): reference model against published vectors, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through legal placement with its checks, `signoff run --early` and the floorplan check; it ends with `N passed, M failed` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make views` | the flow stages, each saving its database in `build/mstx/`; `route` ends with the ECO stage (`final.odb`), `views` writes LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC to `build/mstx/views/` and the GDS to `build/mstx/final.gds` |
 | `make revb-sources`, `make revb-synth`, `make revb-eco`, `make revb-views` | revision B: the patched copy of the sources, its synthesis, the layout ECO on revision A's `final.odb` and its views, in `build/mstx_revb/` |
-| `make signoff` | rebuilds what changed in both revisions up to their views, then runs `signoff run` on `signoff/mstx.toml` and `signoff/mstx_revb.toml` side by side and the project's own checks on each (scan flush, four-state simulation, floorplan, clock gates and leaves, clock insertion and spread, channel tracks, TopMetal2, LEF pins); outside CI |
+| `make signoff` | rebuilds what changed in both revisions up to their views, then runs `signoff run` on `signoff/mstx.toml` and `signoff/mstx_revb.toml` side by side and the project's own checks on each (scan flush, four-state simulation, floorplan, clock gates and leaves, clock insertion and spread, core reset assertion bound, channel tracks, TopMetal2, LEF pins); outside CI |
 | `make units` | cell count of each unit |
 | `make model` | the Murphi models of the preemption protocol and of the scheduler pipeline |
 | `python3 tests/cases/gen_vectors.py` | regenerates the bench vectors from the reference model |
