@@ -472,6 +472,9 @@ The stage report (``runs/global_route/m8_global_route.rpt``, with the router's l
 
 The macro-channel check (``scripts/check_channels.tcl``) passes on m8's global route database: worst cut
 85.2% (corridor to the notch, Metal4), context channel 53.8% on Metal5, FIFO channels 57.2% at most. Scan
-stitching gave eight core chains of 1,891 or 1,892 flops and the fabric chain of 203. Crossing nets over
+stitching gave eight core chains of 1,891 or 1,892 flops and the fabric chain of 203. The floorplan check
+(``scripts/check_floorplan.tcl``) passes on m8's placed database (context channel 49.0%) and on its global
+route database (58.9% against 60%, no lane register outside the SA channel, 741 clock gates with none
+behind another, the suspend decision's leaves at 6 sinks at most). Crossing nets over
 ``u_sa_lo`` were not counted on m8 (the probe scripts of the m5 analysis are not in the repository). Its
 route stage started at 20:01 at twelve threads (``runs/route.rst``).

@@ -188,9 +188,9 @@ Open:
   builder's settings, an own H-tree trunk, gate copies by region); e14 read 2.553 ns and 0.822 ns, and m8's
   tree reads a mean of 2.892 ns and arrivals from 2.587 to 3.493 ns on the router's lengths. The free
   registers' own tree and the clock port's wire to the root set the mean.
-- Floorplan check on e14: the context channel's cell density was 65.7% against 60%, and three lane registers
-  stood past the SA macro ends (fixed in the flow after m4 was placed; m8 moved none back). Not yet read on
-  m8.
+- Floorplan check: on e14 the context channel's cell density was 65.7% against 60%, and three lane registers
+  stood past the SA macro ends (fixed in the flow after m4 was placed). On m8 it passes at global route
+  (58.9%, no lane register outside), but the ECO rounds added 1.6 points on m4, so it may fail again.
 - Revision B: R4-2 (a first op in rounds counts as started, so an express frame waits behind the port's
   previous preemptable frame: 2,186 to 2,194 cycles from the offer in the bench case) follows the rule as
   specified and is not changed (`signoff/pending`).
