@@ -987,12 +987,23 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - not routed at this row
      - 91,925
      - 2,040,808
+   * - m8 route
+     - route stage of commit 14ec259 on m8's global route database, twelve threads, 20:01 to 23:11
+     - detailed route and antenna round, ``route.odb`` written
+     - not read
+     - not read
+     - not read
+     - 0
+     - 49 router markers after pass 8 (Metal2: 37 spacing, 11 shorts in the report), 55 after the antenna
+       round's route, 5 antenna nets
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, run m6),
+``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, runs m6 and m8),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb4).
 

@@ -42,9 +42,10 @@ again from an empty build folder (run m8).
 Run m8 (`make global-route` from an empty folder in a clean clone, eight threads) took 1 h 21 min to its
 global route database: both global routes converged with 0 overflow, 10.60 m of wire, setup -0.604 ns
 (TNS -3.688 ns) and hold -0.036 ns on the router's lengths, every macro channel within 85.2% of its tracks
-(`runs/global_route.rst`). Its route stage started at 20:01 at twelve threads; the figures of the route stage
-are in `runs/route.rst` as far as it got. The ECO rounds, the views, revision B's layout ECO and sign-off of
-both revisions on the new layout have not run.
+(`runs/global_route.rst`). Its route stage (twelve threads, 20:01 to 23:11) wrote the first route database from an
+empty folder: 49 router markers after pass 8 (m4 64, m6 133), 55 after the antenna round's route and 5 antenna
+nets left, for the ECO rounds to clear (`runs/route.rst`). The ECO rounds, the views, revision B's layout
+ECO and sign-off of both revisions on the new layout have not run.
 
 The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
 run m4's route database after the hand-run ECO rounds (e14): the whole run s11 (`signoff run
@@ -55,8 +56,8 @@ checks in its whole run s12 and ended SIGNOFF OPEN on the locked express latency
 which the locked limit now counts from the allowed suspension for revision B. Those databases were lost
 with the build machine and are not of the current RTL. The picture above is e14.
 
-CI passed all six steps in a clean clone of commit 9b1be55 (run ci21, 34 min with an empty HOME); run ci23
-on commit 2069efd is in the run table once it ends.
+CI passed all six steps in a clean clone of commit 2069efd (run ci23, with an empty HOME); the commits after it
+change records and documents only.
 
 The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
 listed here, and at commit 275783b for the two faults above:
@@ -169,8 +170,8 @@ commit 2c8dde2; the function figures are of the current RTL.
 
 Open:
 
-- The current RTL (commit 275783b) has no routed database yet. Run m8 reached global route from an empty
-  folder (above); its route stage, the ECO rounds, the views, revision B's layout ECO and the sign-off of
+- The current RTL (commit 275783b) has a route database from an empty folder (run m8, 55 markers and 5
+  antenna nets left for the ECO stage) but no closed one: the ECO rounds, the views, revision B's layout ECO and the sign-off of
   both revisions, with the reset-bound check on extracted parasitics, are still to run. `make signoff` from
   an empty folder does not fit in one session: m8 took 1 h 21 min to global route, the route stage took
   about 3 h in runs m4 and m6, make's three ECO rounds 3 h 30 min on m4's database (e15), and a whole
