@@ -94,11 +94,17 @@ proc skew_late_captures {} {
 # LONG NETS
 # A resized cell's pins change shape, so its nets are routed again, and a long net's new route need not
 # match its extracted one: in e10 the 960 um net from place35175 (resized to buf_16) to _84110_ came back
-# 0.18 ns slower. Cells with a pin on a net whose pins span more than SPAN um are not resized.
-proc keep_long_nets {span} {
+# 0.18 ns slower. Cells with a pin on a net whose pins span more than SPAN um are not resized, except the
+# driver of a long net whose output slew at slow is over SLEW ns: on run m8's route database the two worst
+# paths ran through sg13g2_buf_1 cells driving 0.29 and 0.34 pF at 1.83 and 2.14 ns (place32604 and
+# place31464, 1.49 and 1.59 ns of delay), which repair could not touch (-0.841 ns at u_out's port 4 turn
+# register, and -0.645 ns at the port 4 FIFO macro); each as sg13g2_buf_8 took its path to -0.424 ns and
+# +0.997 ns on the same parasitics.
+proc keep_long_nets {span slew} {
   set block [ord::get_db_block]
   set limit [expr {$span * [$block getDefUnits]}]
   set kept [dict create]
+  set freed [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     set iterms [$net getITerms]
@@ -115,12 +121,21 @@ proc keep_long_nets {span} {
     foreach iterm $iterms {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} continue
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > $slew} {
+          dict set freed [$inst getName] 1
+          continue
+        }
+      }
       dict set kept [$inst getName] 1
     }
   }
+  foreach name [dict keys $freed] { dict unset kept $name }
   foreach name [dict keys $kept] { set_dont_touch [get_cells $name] }
   set ::eco_kept_cells [dict keys $kept]
-  puts "eco: [dict size $kept] cells on nets spanning more than $span um kept at their size"
+  puts "eco: [dict size $kept] cells on nets spanning more than $span um kept at their size,\
+    [dict size $freed] drivers over $slew ns left free"
 }
 
 # REPAIR ROUND
@@ -416,7 +431,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   puts "eco: $electrical electrical misses after the splits"
   if {$electrical > 0} { repair_design -slew_margin 5 -cap_margin 5 }
   skew_late_captures
-  keep_long_nets 300
+  keep_long_nets 300 0.8
   # The repairs of run e6 (commit 9985a48), the best routed result so far (sign-off s7: setup -0.104 ns,
   # hold -0.010 ns at fast). Each round's repair reads 0.2 to 0.3 ns better than its routed result (e5c
   # +0.022 to -0.183 ns, e6 0.05 margin to -0.128 ns, e7 +0.130 above a 0.15 ns margin to -0.141 ns): pin

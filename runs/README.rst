@@ -998,12 +998,46 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
        round's route, 5 antenna nets
      - not read
      - not read
+   * - s14
+     - sign-off's timing checks (``--only slack,clocks,electrical,corners,parasitics``) on m8's route
+       database, three cores, 21 minutes
+     - detailed route, sign-off's extraction
+     - -0.841
+     - -13.76 (91 endpoints)
+     - -0.049 (13 endpoints)
+     - 0
+     - not checked; electrical: 6 slew and 25 capacitance misses at slow
+     - not read
+     - not read
+   * - e16 (ECO)
+     - make's first ECO round (stage of commit 1c6226a) on m8's route database, twelve threads, 01:03 to
+       04:48, stopped
+     - ECO repairs and three scratch routing rounds; database not written
+     - -0.841 before, -0.488 after repair (unrouted)
+     - not read
+     - -0.049 before, +0.031 after repair
+     - 0
+     - 8,684 nets routed again; 249 nets with markers (2,106 markers, 1,988 at the east end of
+       ``u_sa_lo``) after the third scratch round
+     - not read
+     - not read
+   * - e17 (ECO)
+     - make's three rounds with long-net drivers over 0.8 ns free to be resized, on m8's route database,
+       twelve threads, from 04:48
+     - running when this row was written
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, runs m6 and m8),
+``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, runs m6 and m8, rounds e16 and e17 on m8),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb4).
 

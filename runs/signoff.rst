@@ -1,6 +1,44 @@
 Sign-off runs
 =============
 
+Run s14
+-------
+
+s14 is ``signoff run signoff/mstx.toml -j 3 --only slack,clocks,electrical,corners,parasitics`` on run m8's
+route database (``route.odb``, RTL of commit 275783b, before any ECO round), in a clean clone of commit
+7a8d039 with ``files.odb`` pointing at that database, 04:08 to 04:29 beside ECO round e16. Its output is
+``runs/signoff/s14.log`` (its log folder written as ``build/signoff/s14``)::
+
+    PASS  parasitics   3 of 3 items passed, 514 s
+    FAIL  electrical   11 of 19 items passed, 514 s
+            fail slew/func/slow_1p08V_125C: 6 pins over; worst done_sa[0]$_DFF_PN0_/D 2.771 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 25 pins over; worst place42026/X 433.2 fF (at most 300)
+    PASS  corners      12 of 12 items passed, 517 s
+    FAIL  slack        39 of 42 items passed, 518 s
+            fail setup/func/slow_1p08V_125C: -0.84104 ns (at least 0), ...length[0]$_DFF_PN0_/Q to
+              u_out.g_port[4].u_ctrl.write_turn$_DFF_PN1_/D; 91 of 32058 endpoints miss, by 13.76 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.04922 ns (at least 0); 13 of 31913 endpoints miss
+    PASS  clocks       16 of 16 items passed, 1244 s
+    SIGNOFF FAIL mstx (not signed off): 3 passed; failed: slack, electrical; not run: ...
+
+(Lines shortened; the shift mode fails the same items with the same figures.) The ECO stage's own
+extraction of the same database (round e16) read -0.841 ns of setup and -0.049 ns of hold, equal to
+sign-off's. The worst setup path runs through ``place32604``, an ``sg13g2_buf_1`` from placement's
+repair that drives 0.29 pF at a slew of 1.83 ns (1.49 ns of delay); the second, -0.645 ns at the port 4
+FIFO macro's data pin, through ``place31464`` (``sg13g2_buf_1``, 0.34 pF, 2.14 ns, 1.59 ns of delay).
+Both slews lie within Liberty's 2.507 ns, so no electrical repair touches them. The electrical misses
+(slew and capacitance over Liberty's limits) are of the kind the ECO rounds repair.
+
+The project's own checks on the same database with s14's parasitics (``build/m8rt`` links the database and
+the three SPEF files as a build folder's ``final.odb`` and ``views/mstx_CORNER.spef``):
+
+- ``scripts/check_reset_bound.sh``: 15,132 reset pins timed in each of 6 sessions, none over 7.5 ns; worst
+  3.800 ns in ``func`` at slow (typ 2.465, fast 1.707 ns), 3.224 ns in ``shift`` at slow; the fabric
+  side's synchronizer at 1.456 ns (``func``) and 1.802 ns (``shift``) at slow. Passes.
+- ``scripts/check_clock_tree.tcl``: ``core_clk`` 15,141 registers, mean insertion 2.460 ns (limit 2.00),
+  spread 0.942 ns (limit 0.35), fails as on every earlier layout (``signoff/pending``); ``fab_clk`` 203
+  registers, mean 1.302 ns, spread 0.081 ns.
+
 Run s13
 -------
 

@@ -36,16 +36,32 @@ again from an empty build folder (run m8).
   limit counts it for revision B: 29 cycles (1,036 from the offer, printed as `express_latency_offered`).
 - The core reset's assertion is timed through the clear arcs of the synchronizer and the release flops to all
   15,132 reset pins by an own check (`scripts/check_reset_bound.sh`) that `make signoff` runs on both
-  revisions, since the SDC's maximum delay ends at the synchronizer. On m8's tree database it reads 3.8 ns at
-  slow in `func` and 3.2 ns in `shift` (placement parasitics), so the minimum reset lengths stand.
+  revisions, since the SDC's maximum delay ends at the synchronizer. On m8's route database with sign-off's
+  extracted parasitics (run s14) it reads 3.800 ns at slow in `func` and 3.224 ns in `shift`, and 1.456 ns
+  to the fabric side's synchronizer, so the minimum reset lengths stand.
 
 Run m8 (`make global-route` from an empty folder in a clean clone, eight threads) took 1 h 21 min to its
 global route database: both global routes converged with 0 overflow, 10.60 m of wire, setup -0.604 ns
 (TNS -3.688 ns) and hold -0.036 ns on the router's lengths, every macro channel within 85.2% of its tracks
-(`runs/global_route.rst`). Its route stage (twelve threads, 20:01 to 23:11) wrote the first route database from an
+(`runs/global_route.rst`). Its route stage (twelve threads, 3 h 10 min) wrote the first route database from an
 empty folder: 49 router markers after pass 8 (m4 64, m6 133), 55 after the antenna round's route and 5 antenna
-nets left, for the ECO rounds to clear (`runs/route.rst`). The ECO rounds, the views, revision B's layout
-ECO and sign-off of both revisions on the new layout have not run.
+nets left, for the ECO rounds to clear (`runs/route.rst`).
+
+Sign-off's timing checks on that route database (run s14, `signoff run --only
+slack,clocks,electrical,corners,parasitics`, `runs/signoff.rst`): setup -0.841 ns at slow (91 endpoints),
+hold -0.049 ns at fast (13 endpoints), 6 slew and 25 capacitance misses against Liberty's limits; clocks,
+corners and parasitics pass. The two worst paths each run through an `sg13g2_buf_1` from placement's repair
+that drives about 0.3 pF at a slew of 1.8 to 2.1 ns.
+
+make's first ECO round on it (run e16, 3 h 45 min) did not converge and was stopped: its repairs touched
+8,684 nets (pushing 1,625 cells aside to make room for 254 grown ones), and after three scratch routing
+rounds 2,106 markers were left, 1,988 of them in two 100 um tiles at the east end of `u_sa_lo`. The
+scratch session holds every other wire, so a touched net that crosses that crowded channel finds no free
+track there; this cause is read from the markers and was not tested. Its setup repair stopped at -0.488 ns, since the round keeps cells
+on nets spanning more than 300 um at their size, the worst path's `sg13g2_buf_1` among them. The ECO stage
+now frees such a driver when its slew is over the flow's 0.8 ns (129 on m8); run e17, make's rounds with
+that stage, started at 04:48 and had not ended when this README was written (`runs/route.rst`). The views,
+revision B's layout ECO and the whole sign-off of both revisions on the current RTL have not run.
 
 The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
 run m4's route database after the hand-run ECO rounds (e14): the whole run s11 (`signoff run
@@ -170,24 +186,23 @@ commit 2c8dde2; the function figures are of the current RTL.
 
 Open:
 
-- The current RTL (commit 275783b) has a route database from an empty folder (run m8, 55 markers and 5
-  antenna nets left for the ECO stage) but no closed one: the ECO rounds, the views, revision B's layout ECO and the sign-off of
-  both revisions, with the reset-bound check on extracted parasitics, are still to run. `make signoff` from
-  an empty folder does not fit in one session: m8 took 1 h 21 min to global route, the route stage took
-  about 3 h in runs m4 and m6, make's three ECO rounds 3 h 30 min on m4's database (e15), and a whole
-  sign-off run about 2 h (s11).
-- ECO stage: make's three rounds as written, run on m4's route database (e15), ended at -0.065 ns of setup
-  and +0.033 ns of hold with 0 markers and every other wire kept; e14 was closed by rounds run by hand while
-  the stage's settings changed (e5c, e6, e11 to e14). On e14 the scheduler's express choice and pending-SA
-  logic into `u_aes.op_hold` was closed by useful skew at five capture registers and sizing, with 0.018 ns
-  of margin (`runs/route.rst`).
+- The current RTL (commit 275783b) has a route database from an empty folder (run m8) but no closed one:
+  sign-off's timing checks read -0.841 ns of setup and -0.049 ns of hold on it (s14). The ECO rounds, the
+  views, revision B's layout ECO and the sign-off of both revisions are still to run. `make signoff` from
+  an empty folder does not fit in one session: m8 took 1 h 21 min to global route, 3 h 10 min to route,
+  one ECO round more than 3 h 45 min (e16), and a whole sign-off run takes about 2 h (s11).
+- ECO stage: its routing of the touched nets with every other wire held does not converge on m8 (e16:
+  8,684 nets, 249 nets with markers after three scratch rounds, stopped). On m4's route database make's three
+  rounds (e15) ended at -0.065 ns of setup and +0.033 ns of hold with 0 markers; e14 was closed by rounds run
+  by hand while the stage's settings changed (e5c, e6, e11 to e14). The long-net drivers over 0.8 ns are
+  now free to be resized (run e17 under way); the routing of a large touched set is not mended.
 - The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
   of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
   blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
   (`runs/global_route.rst`).
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns at slow) are not met after three attempts (the
   builder's settings, an own H-tree trunk, gate copies by region); e14 read 2.553 ns and 0.822 ns, and m8's
-  tree reads a mean of 2.892 ns and arrivals from 2.587 to 3.493 ns on the router's lengths. The free
+  route database 2.460 ns and 0.942 ns with s14's parasitics. The free
   registers' own tree and the clock port's wire to the root set the mean.
 - Floorplan check: on e14 the context channel's cell density was 65.7% against 60%, and three lane registers
   stood past the SA macro ends (fixed in the flow after m4 was placed). On m8 it passes at global route
