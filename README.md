@@ -57,10 +57,11 @@ make's first ECO round on it (run e16, 3 h 45 min) did not converge and was stop
 8,684 nets (pushing 1,625 cells aside to make room for 254 grown ones), and after three scratch routing
 rounds 2,106 markers were left, 1,988 of them in two 100 um tiles at the east end of `u_sa_lo`. The
 scratch session holds every other wire, so a touched net that crosses that crowded channel finds no free
-track there; this cause is read from the markers and was not tested. Its setup repair stopped at -0.488 ns, since the round keeps cells
-on nets spanning more than 300 um at their size, the worst path's `sg13g2_buf_1` among them. The ECO stage
-now frees such a driver when its slew is over the flow's 0.8 ns (129 on m8); run e17, make's rounds with
-that stage, started at 04:48 and had not ended when this README was written (`runs/route.rst`). The views,
+track there; this cause is read from the markers and was not tested. Its setup repair stopped at
+-0.488 ns, since the round keeps cells on nets spanning more than 300 um at their size, the worst path's
+`sg13g2_buf_1` among them. The ECO stage now frees such a driver when its slew is over the flow's 0.8 ns (129 on m8): in run e17, make's rounds with
+that stage, setup repair reached -0.055 ns before routing (e16 -0.488 ns); its routing, by the same method
+as e16's, had not ended when this README was written (`runs/route.rst`). The views,
 revision B's layout ECO and the whole sign-off of both revisions on the current RTL have not run.
 
 The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
@@ -73,7 +74,8 @@ which the locked limit now counts from the allowed suspension for revision B. Th
 with the build machine and are not of the current RTL. The picture above is e14.
 
 CI passed all six steps in a clean clone of commit 2069efd (run ci23, with an empty HOME); the commits after it
-change records and documents only.
+change records, documents and the ECO stage (`flow/eco.tcl`), which CI does not run, and CI was not run on
+them.
 
 The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
 listed here, and at commit 275783b for the two faults above:
