@@ -208,7 +208,8 @@ Open:
   registers' own tree and the clock port's wire to the root set the mean.
 - Floorplan check: on e14 the context channel's cell density was 65.7% against 60%, and three lane registers
   stood past the SA macro ends (fixed in the flow after m4 was placed). On m8 it passes at global route
-  (58.9%, no lane register outside), but the ECO rounds added 1.6 points on m4, so it may fail again.
+  (58.9%, no lane register outside) and on the route database (59.0%), but the ECO rounds added 1.6 points
+  on m4, so it may fail again.
 - Revision B: R4-2 (a first op in rounds counts as started, so an express frame waits behind the port's
   previous preemptable frame: 2,186 to 2,194 cycles from the offer in the bench case) follows the rule as
   specified and is not changed (`signoff/pending`).
