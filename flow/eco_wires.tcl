@@ -390,12 +390,25 @@ proc held_session {folder lefs passes} {
   set fixed [special_boxes]
   puts "eco: scratch session holds $held nets as $boxes special boxes ([expr {[clock seconds] - $start}] s), $fixed special boxes in all"
 
+  # The global router counts special wires as obstructions only on supply nets, so the held nets are
+  # marked as ground while it runs and get their own type back before the detailed router. Without this
+  # it saw none of the held wires (e16 on m8: Metal2 usage 17% in a corridor that held wires filled) and
+  # sent the touched nets where the detailed router found no free track.
+  set types [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set types [$net getName] [$net getSigType]
+    $net setSigType GROUND
+  }
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.35
   set_global_routing_layer_adjustment Metal3 0.30
   set_global_routing_layer_adjustment Metal4 0.05
   set_global_routing_layer_adjustment Metal5 0.15
   global_route -allow_congestion -verbose
+  set block [ord::get_db_block]
+  dict for {name type} $types { [$block findNet $name] setSigType $type }
+  puts "eco: scratch global route saw [dict size $types] held nets as obstructions"
   set start [clock seconds]
   detailed_route -output_drc $folder/held_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
   puts "eco: scratch router [expr {[clock seconds] - $start}] s"

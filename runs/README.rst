@@ -1022,8 +1022,8 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - not read
      - not read
    * - e17 (ECO)
-     - make's three rounds with long-net drivers over 0.8 ns free to be resized, on m8's route database,
-       twelve threads, from 04:48
+     - make's three rounds with long-net drivers over 0.8 ns free to be resized and the held nets marked
+       as ground for the scratch global route, on m8's route database, twelve threads, from 04:48
      - running when this row was written
      - not read
      - not read

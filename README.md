@@ -56,12 +56,15 @@ that drives about 0.3 pF at a slew of 1.8 to 2.1 ns.
 make's first ECO round on it (run e16, 3 h 45 min) did not converge and was stopped: its repairs touched
 8,684 nets (pushing 1,625 cells aside to make room for 254 grown ones), and after three scratch routing
 rounds 2,106 markers were left, 1,988 of them in two 100 um tiles at the east end of `u_sa_lo`. The
-scratch session holds every other wire, so a touched net that crosses that crowded channel finds no free
-track there; this cause is read from the markers and was not tested. Its setup repair stopped at
+scratch session holds every other wire, and its global route did not see them (below). Its setup repair stopped at
 -0.488 ns, since the round keeps cells on nets spanning more than 300 um at their size, the worst path's
 `sg13g2_buf_1` among them. The ECO stage now frees such a driver when its slew is over the flow's 0.8 ns (129 on m8): in run e17, make's rounds with
-that stage, setup repair reached -0.055 ns before routing (e16 -0.488 ns); its routing, by the same method
-as e16's, had not ended when this README was written (`runs/route.rst`). The views,
+that stage, setup repair reached -0.055 ns before routing (e16 -0.488 ns). e16's scratch routing failed
+because OpenROAD's global router takes special wires as obstructions only on supply nets, so the scratch
+session's global route saw none of the held wiring (Metal2 usage 17%). The scratch session now marks the
+held nets as ground for its global route, which takes Metal2's tracks from 811,132 to 226,873 on e16's last
+scratch input. e17 runs with both changes. Its routing had not ended when this README was written
+(`runs/route.rst`). The views,
 revision B's layout ECO and the whole sign-off of both revisions on the current RTL have not run.
 
 The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
@@ -197,7 +200,8 @@ Open:
   8,684 nets, 249 nets with markers after three scratch rounds, stopped). On m4's route database make's three
   rounds (e15) ended at -0.065 ns of setup and +0.033 ns of hold with 0 markers; e14 was closed by rounds run
   by hand while the stage's settings changed (e5c, e6, e11 to e14). The long-net drivers over 0.8 ns are
-  now free to be resized (run e17 under way); the routing of a large touched set is not mended.
+  now free to be resized, and the scratch global route sees the held wires (run e17 under way); whether
+the touched nets then route clean is not yet known.
 - The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
   of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
   blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
