@@ -63,7 +63,9 @@ that stage, setup repair reached -0.055 ns before routing (e16 -0.488 ns). e16's
 because OpenROAD's global router takes special wires as obstructions only on supply nets, so the scratch
 session's global route saw none of the held wiring (Metal2 usage 17%). The scratch session now marks the
 held nets as ground for its global route, which takes Metal2's tracks from 811,132 to 226,873 on e16's last
-scratch input. e17 runs with both changes. Its routing had not ended when this README was written
+scratch input. e17 runs with both changes. Its first round routed its 8,707 touched nets in two scratch
+rounds to 0 markers, with every other wire unchanged (e16: 249 nets with markers after three). Its antenna
+passes, its timing after routing and rounds 2 and 3 had not ended when this README was written
 (`runs/route.rst`). The views,
 revision B's layout ECO and the whole sign-off of both revisions on the current RTL have not run.
 
@@ -76,9 +78,8 @@ checks in its whole run s12 and ended SIGNOFF OPEN on the locked express latency
 which the locked limit now counts from the allowed suspension for revision B. Those databases were lost
 with the build machine and are not of the current RTL. The picture above is e14.
 
-CI passed all six steps in a clean clone of commit 2069efd (run ci23, with an empty HOME); the commits after it
-change records, documents and the ECO stage (`flow/eco.tcl`), which CI does not run, and CI was not run on
-them.
+CI passed all six steps in a clean clone of commit 8734d06 (run ci24, with an empty HOME, 05:33 to 06:14); the
+commits after it change records and documents only.
 
 The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
 listed here, and at commit 275783b for the two faults above:
@@ -200,8 +201,8 @@ Open:
   8,684 nets, 249 nets with markers after three scratch rounds, stopped). On m4's route database make's three
   rounds (e15) ended at -0.065 ns of setup and +0.033 ns of hold with 0 markers; e14 was closed by rounds run
   by hand while the stage's settings changed (e5c, e6, e11 to e14). The long-net drivers over 0.8 ns are
-  now free to be resized, and the scratch global route sees the held wires (run e17 under way); whether
-the touched nets then route clean is not yet known.
+  now free to be resized, and the scratch global route sees the held wires. Run e17, still running, routed
+its first round's 8,707 touched nets to 0 markers. Its slack after routing is not yet known.
 - The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
   of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
   blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
