@@ -78,7 +78,7 @@ checks in its whole run s12 and ended SIGNOFF OPEN on the locked express latency
 which the locked limit now counts from the allowed suspension for revision B. Those databases were lost
 with the build machine and are not of the current RTL. The picture above is e14.
 
-CI passed all six steps in a clean clone of commit 8734d06 (run ci24, with an empty HOME, 05:33 to 06:14); the
+CI passed all six steps in a clean clone of commit 8734d06 (run ci24, with an empty HOME, 05:33 to 06:17); the
 commits after it change records and documents only.
 
 The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
