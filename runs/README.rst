@@ -1024,12 +1024,12 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
    * - e17 (ECO)
      - make's three rounds with long-net drivers over 0.8 ns free to be resized and the held nets marked
        as ground for the scratch global route, on m8's route database, twelve threads, from 04:48
-     - first round: repairs, two scratch routing rounds, antenna pass under way at 06:17
-     - -0.055 after repair (unrouted)
+     - first round, ``eco1.odb`` written 06:43; rounds 2 and 3 running
+     - -0.055 after repair (unrouted), -1.647 after routing
      - not read
-     - +0.031 after repair
+     - +0.031 after repair, -0.182 after routing
      - 0
-     - 8,707 nets routed again; 6 nets with markers after scratch round 1, 0 after round 2
+     - 8,720 nets routed again; 0 markers on the whole die, 0 antenna nets
      - not read
      - not read
 

@@ -64,9 +64,10 @@ because OpenROAD's global router takes special wires as obstructions only on sup
 session's global route saw none of the held wiring (Metal2 usage 17%). The scratch session now marks the
 held nets as ground for its global route, which takes Metal2's tracks from 811,132 to 226,873 on e16's last
 scratch input. e17 runs with both changes. Its first round routed its 8,707 touched nets in two scratch
-rounds to 0 markers, with every other wire unchanged (e16: 249 nets with markers after three). Its antenna
-passes, its timing after routing and rounds 2 and 3 had not ended when this README was written
-(`runs/route.rst`). The views,
+rounds to 0 markers, with every other wire unchanged (e16: 249 nets with markers after three). It also left
+no antenna net. Its slack after routing is far worse: setup -1.647 ns and hold -0.182 ns (the route database
+read -0.841 ns). The likely reason is that the touched nets now detour round the held wiring; their paths
+were not read. Rounds 2 and 3 had not ended when this README was written (`runs/route.rst`). The views,
 revision B's layout ECO and the whole sign-off of both revisions on the current RTL have not run.
 
 The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
@@ -201,8 +202,9 @@ Open:
   8,684 nets, 249 nets with markers after three scratch rounds, stopped). On m4's route database make's three
   rounds (e15) ended at -0.065 ns of setup and +0.033 ns of hold with 0 markers; e14 was closed by rounds run
   by hand while the stage's settings changed (e5c, e6, e11 to e14). The long-net drivers over 0.8 ns are
-  now free to be resized, and the scratch global route sees the held wires. Run e17, still running, routed
-its first round's 8,707 touched nets to 0 markers. Its slack after routing is not yet known.
+  now free to be resized, and the scratch global route sees the held wires. Run e17 routed its first round's
+  8,707 touched nets to 0 markers, but read -1.647 ns of setup and -0.182 ns of hold after that routing
+  (detours are the likely cause, not yet read); its later rounds are still running.
 - The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
   of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
   blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
