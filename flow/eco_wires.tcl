@@ -373,8 +373,6 @@ proc check_special_boxes {expected} {
 
 # The scratch session. It reads the DEF with the kit's LEFs, holds the kept nets, routes the touched
 # ones from its own global route and writes its database for the main session to take their wires from.
-# The global router counts special wiring of supply nets only, so its guides ignore the held wires and the
-# detailed router finds its way around them.
 proc held_session {folder lefs passes} {
   set start [clock seconds]
   foreach lef $lefs { read_lef $lef }
@@ -400,11 +398,16 @@ proc held_session {folder lefs passes} {
     dict set types [$net getName] [$net getSigType]
     $net setSigType GROUND
   }
+  # No layer is derated. The route stage's adjustments keep room for wires that its global route only
+  # estimates; here every other wire is held and counted, and the global router scales what the held
+  # wires leave free. Where held wires fill a corridor, the free tracks are about those that the touched
+  # nets' old wires left, and a derating of 35% would leave room there for about two thirds of the nets
+  # that crossed it.
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2 0.35
-  set_global_routing_layer_adjustment Metal3 0.30
-  set_global_routing_layer_adjustment Metal4 0.05
-  set_global_routing_layer_adjustment Metal5 0.15
+  set_global_routing_layer_adjustment Metal2 0.0
+  set_global_routing_layer_adjustment Metal3 0.0
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.0
   global_route -allow_congestion -verbose
   set block [ord::get_db_block]
   dict for {name type} $types { [$block findNet $name] setSigType $type }
