@@ -1024,7 +1024,7 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
    * - e17 (ECO)
      - make's three rounds with long-net drivers over 0.8 ns free to be resized and the held nets marked
        as ground for the scratch global route, on m8's route database, twelve threads, from 04:48
-     - first round, ``eco1.odb`` written 06:43; rounds 2 and 3 running
+     - first round, ``eco1.odb`` written 06:43; rounds 2 and 3 lost unread with the build folder
      - -0.055 after repair (unrouted), -1.647 after routing
      - not read
      - +0.031 after repair, -0.182 after routing
@@ -1032,12 +1032,45 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 8,720 nets routed again; 0 markers on the whole die, 0 antenna nets
      - not read
      - not read
+   * - m9
+     - m8 again from an empty folder (RTL of commit 275783b, flow of commit 22214da, unchanged up to the
+       route stage since 14ec259), ``make global-route`` at eight threads in a clean clone, 18:22 to 19:39
+     - global route
+     - -0.604
+     - -3.691
+     - -0.036
+     - 0 (both global routes; 10.60 m of wire)
+     - not routed at this row
+     - not read
+     - not read
+   * - m9 route
+     - route stage on m9's global route database, twelve threads, 19:39 to 22:17
+     - detailed route and antenna round, ``route.odb`` written
+     - -0.841 (ECO stage's and stage report's extraction)
+     - -13.757
+     - -0.049 at fast
+     - 0
+     - 48 router markers after pass 8, 55 after the antenna round's route (44 Metal2 spacing, 11 Metal2
+       shorts), 5 antenna nets
+     - 91,988 (stage report)
+     - 2,041,151 without fill
+   * - e18 (ECO)
+     - make's three rounds with the scratch global route derating no layer (commit fe7d5b2), on m9's
+       route database, twelve threads, from 22:18
+     - first round, ``eco1.odb`` written 00:09; round 2 running
+     - -0.841 before, -0.141 after routing (ECO stage's extraction)
+     - -13.76 before, not read after
+     - -0.049 before, -0.094 after routing
+     - 0
+     - 8,723 nets routed again; 10 markers on 8 nets on the whole die, 0 other nets with a changed wire
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, runs m6 and m8, rounds e16 and e17 on m8),
+``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, runs m6, m8 and m9, rounds e16 and e17 on m8 and e18 on m9),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb4).
 

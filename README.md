@@ -20,8 +20,8 @@ was seen to fail.
 
 ## Status
 
-Nothing of the current RTL is signed off. The RTL changed at commit 275783b, and its layout is being made
-again from an empty build folder (run m8).
+Nothing of the current RTL is signed off. The RTL changed at commit 275783b. Its layout was made from an
+empty build folder in run m8, whose folder was then lost, and again in run m9 (below).
 
 - Front end admission: a first beat now needs room for 15 words in its FIFO region, so the class's header
   buffer, which waits for beat 1, never waits for the port's MAC channel to be read. Before, one stream with
@@ -79,8 +79,18 @@ checks in its whole run s12 and ended SIGNOFF OPEN on the locked express latency
 which the locked limit now counts from the allowed suspension for revision B. Those databases were lost
 with the build machine and are not of the current RTL. The picture above is e14.
 
-CI passed all six steps in a clean clone of commit 8734d06 (run ci24, with an empty HOME, 05:33 to 06:17); the
-commits after it change records and documents only.
+The build folder with m8 and e17 was lost before e17's later rounds were read. Run m9 built the same RTL
+and flow again from an empty folder (global route 18:22 to 19:39, route stage 19:39 to 22:17 at twelve
+threads): setup -0.604 ns at global route, 0 overflow, 10.60 m; 55 markers and 5 antenna nets on the route
+database, which the ECO stage's extraction reads at -0.841 ns and -0.049 ns, as s14 read m8's
+(`runs/route.rst`, picture `runs/route/m9_route.png`). The scratch session's global route no longer
+derates the layers, since every other wire is held and counted there (commit fe7d5b2). With that, make's
+first ECO round on m9 (run e18) reads setup -0.141 ns and hold -0.094 ns after routing its 8,723 touched
+nets (e17 with derating: -1.647 and -0.182 ns), with 10 whole-die markers on 8 nets for the next round.
+Its paths were not read. Rounds 2 and 3 were running when this README was written.
+
+CI passed all six steps in a clean clone of commit fe7d5b2 (run ci25, with an empty HOME, 19:56 to 20:40); the
+commits after it change probes, records and documents only.
 
 The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
 listed here, and at commit 275783b for the two faults above:
@@ -202,9 +212,9 @@ Open:
   8,684 nets, 249 nets with markers after three scratch rounds, stopped). On m4's route database make's three
   rounds (e15) ended at -0.065 ns of setup and +0.033 ns of hold with 0 markers; e14 was closed by rounds run
   by hand while the stage's settings changed (e5c, e6, e11 to e14). The long-net drivers over 0.8 ns are
-  now free to be resized, and the scratch global route sees the held wires. Run e17 routed its first round's
-  8,707 touched nets to 0 markers, but read -1.647 ns of setup and -0.182 ns of hold after that routing
-  (detours are the likely cause, not yet read); its later rounds are still running.
+  now free to be resized, and the scratch global route sees the held wires without derating them. On m9
+  the first round (e18) reads -0.141 ns of setup and -0.094 ns of hold after routing, 10 markers left;
+  rounds 2 and 3, the views, revision B and sign-off have not run to an end.
 - The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
   of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
   blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
