@@ -51,7 +51,7 @@ report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_c
 puts "probe: paths written to $out/setup.rpt and $out/hold.rpt"
 
 # The other database's worst endpoints, for a path against path comparison: PROBE_ENDPOINTS names a file
-# of lines "setup PIN" or "hold PIN".
+# of lines "setup NAME" or "hold NAME", NAME a pin or a register's instance.
 if {[info exists ::env(PROBE_ENDPOINTS)]} {
   set f [open $::env(PROBE_ENDPOINTS)]
   set lines [split [string trim [read $f]] "\n"]
@@ -59,15 +59,21 @@ if {[info exists ::env(PROBE_ENDPOINTS)]} {
   close [open $out/setup_named.rpt w]
   close [open $out/hold_named.rpt w]
   foreach line $lines {
-    lassign $line check pin
-    if {[llength [get_pins -quiet $pin]] == 0} {
-      puts "probe: endpoint $pin not in this database"
+    lassign $line check name
+    # A report's endpoint is a pin, or a register's instance; brackets in names are escaped for the match.
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set to [get_pins -quiet $pattern]
+    if {[llength $to] == 0} {
+      set to [get_cells -quiet $pattern]
+    }
+    if {[llength $to] == 0} {
+      puts "probe: endpoint $name not in this database"
       continue
     }
     if {$check eq "setup"} {
-      report_checks -path_delay max -corner slow -to [get_pins $pin] {*}$fields >> $out/setup_named.rpt
+      report_checks -path_delay max -corner slow -to $to {*}$fields >> $out/setup_named.rpt
     } else {
-      report_checks -path_delay min -corner fast -to [get_pins $pin] {*}$fields >> $out/hold_named.rpt
+      report_checks -path_delay min -corner fast -to $to {*}$fields >> $out/hold_named.rpt
     }
   }
   puts "probe: [llength $lines] named endpoints written to $out/setup_named.rpt and $out/hold_named.rpt"
