@@ -123,7 +123,7 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 
 ECO_SIZING := -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-# The closing repairs run on the routed database with extracted parasitics, in three rounds: routing the
+# The closing repairs run on the routed database with extracted parasitics, in four rounds: routing the
 # touched nets again costs a round part of the slack that its repairs found (run e5c: +0.022 ns at the
 # repair, -0.183 ns once routed; a second round on its database, e6: -0.128 ns).
 $(BUILD)/eco1.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
@@ -136,12 +136,18 @@ $(BUILD)/eco2.odb: $(BUILD)/eco1.odb
 	ECO_IN=$(BUILD)/eco1.odb ECO_MARKERS=$(BUILD)/eco1/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco2 ECO_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
 
-# The last round resizes only, and leaves the cells on long nets at their size, so that the nets it routes
-# again come back close to their extracted values (runs e9 to e11).
-$(BUILD)/final.odb: $(BUILD)/eco2.odb
+# The last two rounds resize only, and leave the cells on long nets at their size, so that the nets they
+# route again come back close to their extracted values (runs e9 to e11). On m9 the third round left
+# -0.036 ns of setup and one antenna net (run e18), which a fourth round of the same kind takes up.
+$(BUILD)/eco3.odb: $(BUILD)/eco2.odb
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/eco2.odb ECO_MARKERS=$(BUILD)/eco2/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco3 ECO_OUT=$@ \
 	  ECO_SETUP_MOVES="$(ECO_SIZING)" ECO_SETUP_MARGIN=0.1 $(OPENROAD) -log $(BUILD)/eco3.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco3.odb
+	@date +"%T $@"
+	ECO_IN=$(BUILD)/eco3.odb ECO_MARKERS=$(BUILD)/eco3/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco4 ECO_OUT=$@ \
+	  ECO_SETUP_MOVES="$(ECO_SIZING)" ECO_SETUP_MARGIN=0.1 $(OPENROAD) -log $(BUILD)/eco4.log flow/eco.tcl
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds

@@ -1,6 +1,6 @@
 # ROUNDS
 # A round reads a routed database (ECO_IN) and the marker report of the router or of the last round
-# (ECO_MARKERS), keeps its own files in ECO_DIR and writes ECO_OUT. The Makefile runs three rounds, the
+# (ECO_MARKERS), keeps its own files in ECO_DIR and writes ECO_OUT. The Makefile runs four rounds, the
 # last with ECO_SETUP_MOVES limiting setup repair to resizing.
 set work $::env(ECO_DIR)
 set ::eco_work $work
