@@ -123,7 +123,7 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 
 ECO_SIZING := -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-# The closing repairs run on the routed database with extracted parasitics, in four rounds: routing the
+# The closing repairs run on the routed database with extracted parasitics, in five rounds: routing the
 # touched nets again costs a round part of the slack that its repairs found (run e5c: +0.022 ns at the
 # repair, -0.183 ns once routed; a second round on its database, e6: -0.128 ns).
 $(BUILD)/eco1.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
@@ -136,18 +136,26 @@ $(BUILD)/eco2.odb: $(BUILD)/eco1.odb
 	ECO_IN=$(BUILD)/eco1.odb ECO_MARKERS=$(BUILD)/eco1/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco2 ECO_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
 
-# The last two rounds resize only, and leave the cells on long nets at their size, so that the nets they
+# The last three rounds resize only, and leave the cells on long nets at their size, so that the nets they
 # route again come back close to their extracted values (runs e9 to e11). On m9 the third round left
-# -0.036 ns of setup and one antenna net (run e18), which a fourth round of the same kind takes up.
+# -0.036 ns of setup and one antenna net (run e18), and a fourth round of the same kind -0.083 ns at the same
+# endpoint, ct_valid, whose path runs through a fanout split buffer driving a 1.6 mm net at 0.58 ns of
+# slew, kept at its size. The fifth round frees long nets' drivers from 0.5 ns of output slew.
 $(BUILD)/eco3.odb: $(BUILD)/eco2.odb
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/eco2.odb ECO_MARKERS=$(BUILD)/eco2/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco3 ECO_OUT=$@ \
 	  ECO_SETUP_MOVES="$(ECO_SIZING)" ECO_SETUP_MARGIN=0.1 $(OPENROAD) -log $(BUILD)/eco3.log flow/eco.tcl
 
-$(BUILD)/final.odb: $(BUILD)/eco3.odb
+$(BUILD)/eco4.odb: $(BUILD)/eco3.odb
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/eco3.odb ECO_MARKERS=$(BUILD)/eco3/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco4 ECO_OUT=$@ \
 	  ECO_SETUP_MOVES="$(ECO_SIZING)" ECO_SETUP_MARGIN=0.1 $(OPENROAD) -log $(BUILD)/eco4.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco4.odb
+	@date +"%T $@"
+	ECO_IN=$(BUILD)/eco4.odb ECO_MARKERS=$(BUILD)/eco4/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco5 ECO_OUT=$@ \
+	  ECO_SETUP_MOVES="$(ECO_SIZING)" ECO_SETUP_MARGIN=0.1 ECO_KEEP_SLEW=0.5 $(OPENROAD) -log $(BUILD)/eco5.log \
+	  flow/eco.tcl
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds

@@ -1,7 +1,7 @@
 # ROUNDS
 # A round reads a routed database (ECO_IN) and the marker report of the router or of the last round
-# (ECO_MARKERS), keeps its own files in ECO_DIR and writes ECO_OUT. The Makefile runs four rounds, the
-# last with ECO_SETUP_MOVES limiting setup repair to resizing.
+# (ECO_MARKERS), keeps its own files in ECO_DIR and writes ECO_OUT. The Makefile runs five rounds, the
+# last three with ECO_SETUP_MOVES limiting setup repair to resizing.
 set work $::env(ECO_DIR)
 set ::eco_work $work
 file mkdir $work
@@ -27,6 +27,9 @@ set ::eco_setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)]} { set ::eco_setup_margin $::env(ECO_SETUP_MARGIN) }
 set ::eco_hold_margin 0.03
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set ::eco_hold_margin $::env(ECO_HOLD_MARGIN) }
+# Output slew at slow above which the driver of a long net may be resized (LONG NETS below).
+set ::eco_keep_slew 0.8
+if {[info exists ::env(ECO_KEEP_SLEW)]} { set ::eco_keep_slew $::env(ECO_KEEP_SLEW) }
 
 # EXTRACTED TIMING
 # Extracted once with the technology LEF's cut resistances and scaled to each corner (rc.tcl). On run m4's
@@ -431,7 +434,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0 || [l
   puts "eco: $electrical electrical misses after the splits"
   if {$electrical > 0} { repair_design -slew_margin 5 -cap_margin 5 }
   skew_late_captures
-  keep_long_nets 300 0.8
+  keep_long_nets 300 $::eco_keep_slew
   # The repairs of run e6 (commit 9985a48), the best routed result so far (sign-off s7: setup -0.104 ns,
   # hold -0.010 ns at fast). Each round's repair reads 0.2 to 0.3 ns better than its routed result (e5c
   # +0.022 to -0.183 ns, e6 0.05 margin to -0.128 ns, e7 +0.130 above a 0.15 ns margin to -0.141 ns): pin

@@ -171,7 +171,8 @@ Flow changes since the freeze, each judged at placement, the tree or global rout
   path by 22 to 85 um), gives new cells their row's orientation and stops if one is left out of it, puts a
   delay cell on the clock of a capture register that misses setup while its outputs have slack
   (`u_aes.op_hold` and four others in e11), and leaves cells on nets spanning more than 300 um at their size.
-  make runs four rounds, the last two sizing only to a 0.1 ns margin.
+  make runs five rounds, the last three sizing only to a 0.1 ns margin, the fifth also resizing drivers of long
+  nets from 0.5 ns of output slew.
 
 Revision B is built as a patch to the suspend decision (`eco/revb/`), which now registers the gate with a
 one-cycle hold, and its own bench patch with the accept and abort windows of review finding R4-1 and the
