@@ -42,7 +42,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/tree_groups.tcl flow/timing.tcl flow/l
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,route,flow/route.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_wires.tcl flow/eco_room.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
-$(eval $(call stamp,eco_diodes,flow/eco_diodes.tcl flow/eco_wires.tcl flow/eco_room.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
+$(eval $(call stamp,eco_finish,flow/eco_finish.tcl flow/eco_wires.tcl flow/eco_room.tcl flow/tree_groups.tcl flow/timing.tcl flow/liberty.tcl flow/rc.tcl constraints/mstx.func.sdc,))
 $(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl flow/liberty.tcl flow/rc.tcl,))
 $(eval $(call stamp,gds,flow/stream_gds.sh,))
 
@@ -158,12 +158,13 @@ $(BUILD)/eco5.odb: $(BUILD)/eco4.odb
 	  ECO_SETUP_MOVES="$(ECO_SIZING)" ECO_SETUP_MARGIN=0.1 ECO_KEEP_SLEW=0.5 $(OPENROAD) -log $(BUILD)/eco5.log \
 	  flow/eco.tcl
 
-# Gate pins that the rounds' antenna repair left in breach get a diode beside their cell (flow/eco_diodes.tcl);
-# without any, the database passes through unchanged.
-$(BUILD)/final.odb: $(BUILD)/eco5.odb $(STAMPS)/eco_diodes.sum
+# The last misses that the rounds leave and cannot reach are mended on extracted wires (flow/eco_finish.tcl):
+# diodes beside gates in antenna breach, drivers over their capacitance limit one size up, delay cells before
+# hold misses. Without any, the database passes through unchanged.
+$(BUILD)/final.odb: $(BUILD)/eco5.odb $(STAMPS)/eco_finish.sum
 	@date +"%T $@"
-	ECO_IN=$(BUILD)/eco5.odb ECO_DIR=$(BUILD)/eco_diodes ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_diodes.log \
-	  flow/eco_diodes.tcl
+	ECO_IN=$(BUILD)/eco5.odb ECO_DIR=$(BUILD)/eco_finish ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_finish.log \
+	  flow/eco_finish.tcl
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds
