@@ -15,8 +15,9 @@
 #   u_ghash.slot1[85]. Each such pin with 1 ns of setup room gets an sg13g2_dlygate4sd1_1 before it.
 #
 # The cells' nets, the nets of every pushed cell and the kept nets over their pins are routed again with
-# every other wire held (route_held, as in the rounds); diodes are then added the same way for any breach
-# that this routing makes, up to three passes in all. A database with nothing to mend is written unchanged.
+# every other wire held (route_held, as in the rounds). Breaches that this routing makes are repaired as in
+# the rounds, up to three times, and any left then get diodes beside their gates once more. A database with
+# nothing to mend is written unchanged.
 set work $::env(ECO_DIR)
 set ::eco_work $work
 file mkdir $work
@@ -260,11 +261,25 @@ set holds [hold_pins $hold_margin $work/eco_hold_before.rpt]
 puts "eco: [llength $breached] gate pins in antenna breach, [llength $resizes] drivers over their capacitance limit, [llength $holds] pins under [expr {$hold_margin * 1000}] ps of hold"
 if {[llength $breached] + [llength $resizes] + [llength $holds] > 0} {
   mend_pass 1 $breached $resizes $holds
-  for {set pass 2} {$pass <= 3} {incr pass} {
-    check_antennas -report_file $work/eco_antenna_$pass.rpt
+  # Breaches that this routing makes are repaired first as in the rounds (repair_antennas, the diodes' nets
+  # routed again), since a diode beside the gate pushes cells whose nets are then routed again too: on e18's
+  # round 5 the first pass made 11 breaches, a second pass of diodes beside gates cleared them and made 9.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    check_antennas -report_file $work/eco_antenna_repair_$pass.rpt
     if {[ant::antenna_violation_count] == 0} break
-    mend_pass $pass [breached_pins $work/eco_antenna_$pass.rpt] {} {}
+    remove_fillers
+    set cells [instance_names]
+    set before [census]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    set repaired [dict create]
+    foreach name [diode_nets $cells] { dict set repaired $name 1 }
+    puts "eco: antenna repair $pass, [dict size $repaired] nets with new diodes routed again"
+    set routed [route_held $repaired $work/eco_antenna_held_$pass 8]
+    set moved [rerouted $before [census] $routed]
+    if {[llength $moved] > 0} { error "eco: [llength $moved] kept nets with a changed wire (first: [lrange $moved 0 9])" }
   }
+  check_antennas -report_file $work/eco_antenna_2.rpt
+  if {[ant::antenna_violation_count] > 0} { mend_pass 2 [breached_pins $work/eco_antenna_2.rpt] {} {} }
   check_antennas -report_file $work/eco_antenna.rpt
   puts "eco: [ant::antenna_violation_count] antenna nets left"
   drt::check_drc -output_file $work/eco_check_drc.rpt

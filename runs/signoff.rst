@@ -1,6 +1,20 @@
 Sign-off runs
 =============
 
+Run s15
+-------
+
+s15 is ``signoff run signoff/mstx.toml -j 3 --only slack,clocks,electrical,corners,parasitics`` on run e18's
+round 5 database (``final.odb`` written by make at commit a9304f0, where the last step found no antenna
+net and wrote round 5's database unchanged), in m9's clone, 05:14 to 05:33. Its output is
+``runs/signoff/s15.log``: setup +0.0046 ns at slow, hold -0.0019 ns at fast at one endpoint of 31,913 (the
+scan input of ``u_ghash.slot1[85]``, from ``u_ghash.slot0[85]``, in both modes), and 10 drivers over the
+0.30 pF limit at slow in both modes (worst ``u_aes.last_key[7]``'s output, 334.1 fF); parasitics, corners
+and clocks pass. The round's own extraction had read +0.005 ns and -0.002 ns. The ten drivers are nine
+``sg13g2_sdfrbpq_1`` outputs and one ``sg13g2_buf_1`` (``place33325``) that round 5's start had listed
+too (12 electrical misses): its ``repair_design`` estimates wires from placement and does not see the
+routed detours that took them over the limit.
+
 Run s14
 -------
 
