@@ -160,10 +160,16 @@ $(BUILD)/eco5.odb: $(BUILD)/eco4.odb
 
 # The last misses that the rounds leave and cannot reach are mended on extracted wires (flow/eco_finish.tcl):
 # diodes beside gates in antenna breach, drivers over their capacitance limit one size up, delay cells before
-# hold misses. Without any, the database passes through unchanged.
-$(BUILD)/final.odb: $(BUILD)/eco5.odb $(STAMPS)/eco_finish.sum
+# hold misses. Without any, the database passes through unchanged. The step runs twice, since the nets that
+# it routes again can go over a limit in turn (trial f2 on e18: ten drivers mended, three others over).
+$(BUILD)/finish1.odb: $(BUILD)/eco5.odb $(STAMPS)/eco_finish.sum
 	@date +"%T $@"
-	ECO_IN=$(BUILD)/eco5.odb ECO_DIR=$(BUILD)/eco_finish ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_finish.log \
+	ECO_IN=$(BUILD)/eco5.odb ECO_DIR=$(BUILD)/eco_finish1 ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_finish1.log \
+	  flow/eco_finish.tcl
+
+$(BUILD)/final.odb: $(BUILD)/finish1.odb
+	@date +"%T $@"
+	ECO_IN=$(BUILD)/finish1.odb ECO_DIR=$(BUILD)/eco_finish2 ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_finish2.log \
 	  flow/eco_finish.tcl
 
 # HAND-OFF VIEWS

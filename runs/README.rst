@@ -1055,14 +1055,53 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
      - 91,988 (stage report)
      - 2,041,151 without fill
    * - e18 (ECO)
-     - make's three rounds with the scratch global route derating no layer (commit fe7d5b2), on m9's
-       route database, twelve threads, from 22:18
-     - first round, ``eco1.odb`` written 00:09; round 2 running
-     - -0.841 before, -0.141 after routing (ECO stage's extraction)
+     - make's rounds with the scratch global route derating no layer (commit fe7d5b2), on m9's route
+       database, twelve threads; round 3 run again after the session's end had stopped it; rounds 4 and 5
+       added to make (commits bf79254, 8d8479d)
+     - round 1 ``eco1.odb`` 00:09, round 2 01:13, round 3 03:37, round 4 04:28, round 5 05:09
+     - -0.841 before; after routing -0.141, -0.275, -0.036, -0.083, +0.005 (ECO stage's extraction)
      - -13.76 before, not read after
-     - -0.049 before, -0.094 after routing
+     - -0.049 before; after routing -0.094, -0.021, +0.009, +0.022, -0.002
      - 0
-     - 8,723 nets routed again; 10 markers on 8 nets on the whole die, 0 other nets with a changed wire
+     - nets routed 8,723, 3,045, 2,993, 1,073, 404; whole-die markers 10, 2, 0, 0, 0; antenna nets left 0,
+       0, 1, 1, 0
+     - not read
+     - not read
+   * - s15
+     - sign-off's timing checks (``--only slack,clocks,electrical,corners,parasitics``) on e18's round 5
+       database, three cores, 05:14 to 05:33
+     - detailed route, sign-off's extraction
+     - +0.0046
+     - 0
+     - -0.0019 (1 endpoint)
+     - 0
+     - not checked; electrical: 10 capacitance misses at slow (up to 334.1 fF against 300)
+     - not read
+     - not read
+   * - s16
+     - whole sign-off (``signoff run -j 7``, without ``--record``) on e18's round 5 database, from m9's clone
+       (``lock`` N/A there), 05:29 to 07:13
+     - sign-off
+     - +0.0046
+     - 0
+     - -0.0019 (1 endpoint)
+     - 0
+     - DRC, LVS, routing and antenna pass; 26 of 29 checks pass; fails slack, electrical (10 capacitance
+       misses) and record (wire length)
+     - not read
+     - 2,050,800
+   * - f1, f2, f3 (ECO)
+     - the last step (``flow/eco_finish.tcl``) on e18's round 5 database, outside make: f1 with diodes
+       beside gates as the only antenna remedy (four threads), f2 as committed at 1f355fa (six threads), f3
+       the same step on f2's output (eight threads)
+     - f1 stopped after its third pass; f2 ``out.odb`` 07:03; f3 08:06
+     - f2 and f3: +0.005 after routing (ECO stage's extraction)
+     - not read
+     - f2: +0.035; f3: +0.034
+     - 0
+     - f1: 342 nets routed, then 11, 9 and 4 antenna nets left; f2: 342 and 11 nets routed, 0 antenna nets,
+       0 whole-die markers, 3 drivers over 0.30 pF; f3: 92 and 85 nets routed, 1 antenna net, 1 whole-die
+       short, 1 driver over 0.30 pF
      - not read
      - not read
 

@@ -1,6 +1,20 @@
 Sign-off runs
 =============
 
+Run s16
+-------
+
+s16 is the whole ``signoff run signoff/mstx.toml -j 7`` (without ``--record``) on the same database as s15
+(e18's round 5), from m9's clone, 05:29 to 07:13 beside the ECO trials. The clone lies outside the project's
+usual place, so its ``lock`` check was N/A there (no limits to compare); the locked limits in that clone
+equal the repository's. Its output is ``runs/signoff/s16.log``: 26 checks pass, among them DRC (the kit's
+decks, 104 minutes; density not checked, the tool's note), LVS, routing, antenna, grid, macros, placement,
+crossings, equiv, rtl, gatesim 22 of 22, bench 15 of 15, coverage, mutants, power (87.0 mW) and ir (0.125%
+worst static drop). It fails slack and electrical with s15's figures (hold -0.0019 ns at one scan input,
+ten capacitance misses), and ``record``: the wire length, 8.505 m, against the 7.806 m that the last
+recorded run (s11, of the RTL before commit 275783b) wrote. Figures: cell area 2,050,800 um2, setup
++0.0046 ns, 95,275 timed endpoints.
+
 Run s15
 -------
 

@@ -67,8 +67,7 @@ scratch input. e17 runs with both changes. Its first round routed its 8,707 touc
 rounds to 0 markers, with every other wire unchanged (e16: 249 nets with markers after three). It also left
 no antenna net. Its slack after routing is far worse: setup -1.647 ns and hold -0.182 ns (the route database
 read -0.841 ns). The likely reason is that the touched nets now detour round the held wiring; their paths
-were not read. Rounds 2 and 3 had not ended when this README was written (`runs/route.rst`). The views,
-revision B's layout ECO and the whole sign-off of both revisions on the current RTL have not run.
+were not read, and its build folder was lost before rounds 2 and 3 were read (`runs/route.rst`).
 
 The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
 run m4's route database after the hand-run ECO rounds (e14): the whole run s11 (`signoff run
@@ -79,18 +78,45 @@ checks in its whole run s12 and ended SIGNOFF OPEN on the locked express latency
 which the locked limit now counts from the allowed suspension for revision B. Those databases were lost
 with the build machine and are not of the current RTL. The picture above is e14.
 
-The build folder with m8 and e17 was lost before e17's later rounds were read. Run m9 built the same RTL
-and flow again from an empty folder (global route 18:22 to 19:39, route stage 19:39 to 22:17 at twelve
-threads): setup -0.604 ns at global route, 0 overflow, 10.60 m; 55 markers and 5 antenna nets on the route
-database, which the ECO stage's extraction reads at -0.841 ns and -0.049 ns, as s14 read m8's
-(`runs/route.rst`, picture `runs/route/m9_route.png`). The scratch session's global route no longer
-derates the layers, since every other wire is held and counted there (commit fe7d5b2). With that, make's
-first ECO round on m9 (run e18) reads setup -0.141 ns and hold -0.094 ns after routing its 8,723 touched
-nets (e17 with derating: -1.647 and -0.182 ns), with 10 whole-die markers on 8 nets for the next round.
-Its paths were not read. Rounds 2 and 3 were running when this README was written.
+Run m9 built the same RTL and flow again from an empty folder (global route 18:22 to 19:39, route stage
+19:39 to 22:17 at twelve threads): setup -0.604 ns at global route, 0 overflow, 10.60 m; 55 markers and 5
+antenna nets on the route database, which the ECO stage's extraction reads at -0.841 ns and -0.049 ns, as
+s14 read m8's (`runs/route.rst`, picture `runs/route/m9_route.png`). The scratch session's global route no
+longer derates the layers, since every other wire is held and counted there (commit fe7d5b2). make's ECO
+rounds on m9 (run e18, twelve threads; after routing, the stage's extraction):
 
-CI passed all six steps in a clean clone of commit fe7d5b2 (run ci25, with an empty HOME, 19:56 to 20:40); the
-commits after it change probes, records and documents only.
+| round | setup | hold | nets routed | left |
+|---|---|---|---|---|
+| 1 | -0.141 | -0.094 | 8,723 | 10 markers on 8 nets |
+| 2 | -0.275 | -0.021 | 3,045 | 2 markers |
+| 3 (sizing only) | -0.036 | +0.009 | 2,993 | 1 antenna net |
+| 4 (sizing only, added this session) | -0.083 | +0.022 | 1,073 | 1 antenna net |
+| 5 (sizing only, long-net drivers free from 0.5 ns of slew) | +0.005 | -0.002 | 404 | none |
+
+Each round routes the nets it touches with every other wire held, and some of them come back far longer
+than their span (up to 1,147 um longer in round 3, read with `scripts/probe_eco_routed.tcl`); round 4's
+worst path, `ct_valid`, ran through a fanout split buffer on such a net that the rounds kept at its size.
+Sign-off's timing checks on round 5's database (run s15, `runs/signoff.rst`) read setup +0.0046 ns, hold
+-0.0019 ns at one scan input and ten drivers over the 0.30 pF limit (up to 0.334 pF), which the rounds'
+`repair_design` does not see, since it estimates wires from placement. The whole sign-off run on the
+same database (s16, from m9's clone, where `lock` was N/A) passed 26 checks, DRC with the kit's decks, LVS,
+routing, antenna, power (87.0 mW) and ir (0.125%) among them, and failed slack and electrical with s15's
+figures and `record` on the wire length (8.505 m against the 7.806 m recorded for the RTL before 275783b).
+
+A last ECO step, `flow/eco_finish.tcl` (commit 1f355fa), mends those leftovers on the extracted wires:
+capacitance-limited drivers one size up, a delay cell before each pin under 10 ps of hold, diodes beside
+gates left in antenna breach, and antenna repair as in the rounds for the breaches that its own routing
+makes. Run outside make on round 5's database (trial f2, `runs/route.rst`), it resized the ten drivers and
+put one delay cell, routed 342 nets and then 11 with new diodes, and read setup +0.005 ns, hold +0.035 ns,
+0 antenna nets and 0 whole-die markers after routing, but three other drivers over the limit on nets it
+had routed again. The Makefile therefore runs the step twice; its second application on f2's output (f3)
+read setup +0.005 ns and hold +0.034 ns, but left one antenna net (`u_aes.last_key[48]`, after three repair
+passes and a diode beside its gate), one driver over the limit (`place41401`, 0.33 pF) and one whole-die
+short of `tree_117_305749205` with VSS. Neither trial is installed as the build's `final.odb`, and neither
+has views or a sign-off run.
+
+CI passed all six steps in a clean clone of commit f5beb2a (run ci26, with an empty HOME, 06:10 to 06:49); the
+commits after it change the ECO stage's last step, records and documents only, none of which CI runs.
 
 The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
 listed here, and at commit 275783b for the two faults above:
@@ -204,18 +230,21 @@ commit 2c8dde2; the function figures are of the current RTL.
 
 Open:
 
-- The current RTL (commit 275783b) has a route database from an empty folder (run m8) but no closed one:
-  sign-off's timing checks read -0.841 ns of setup and -0.049 ns of hold on it (s14). The ECO rounds, the
-  views, revision B's layout ECO and the sign-off of both revisions are still to run. `make signoff` from
-  an empty folder does not fit in one session: m8 took 1 h 21 min to global route, 3 h 10 min to route,
-  one ECO round more than 3 h 45 min (e16), and a whole sign-off run takes about 2 h (s11).
-- ECO stage: its routing of the touched nets with every other wire held does not converge on m8 (e16:
-  8,684 nets, 249 nets with markers after three scratch rounds, stopped). On m4's route database make's three
-  rounds (e15) ended at -0.065 ns of setup and +0.033 ns of hold with 0 markers; e14 was closed by rounds run
-  by hand while the stage's settings changed (e5c, e6, e11 to e14). The long-net drivers over 0.8 ns are
-  now free to be resized, and the scratch global route sees the held wires without derating them. On m9
-  the first round (e18) reads -0.141 ns of setup and -0.094 ns of hold after routing, 10 markers left;
-  rounds 2 and 3, the views, revision B and sign-off have not run to an end.
+- The current RTL (commit 275783b) has no signed-off layout. On m9, make's five ECO rounds (e18) end at
+  setup +0.0046 ns, hold -0.0019 ns and ten capacitance misses in sign-off's timing checks (s15). The
+  last step that mends those (`flow/eco_finish.tcl`) was run outside make on round 5's database (f2, and a
+  second application on f2's output, f3) and not yet by make; f3 still leaves one antenna net, one capacitance miss and one short, so the step as written does not
+  converge either: each application's own routing makes a few new misses.
+  Revision B's layout ECO on the current layout was started and stopped (its input changed), so revision B
+  has no layout of the current RTL, and its sign-off has not run. `make signoff` from an empty folder does
+  not fit in one session: m9 took 1 h 17 min to global route, 2 h 38 min to route, the five rounds about
+  6 h, and a whole sign-off run about 2 h.
+- ECO stage: each round routes the nets it touches with every other wire held, and a share of them come
+  back far longer than their span (single nets 500 to 1,150 um longer on e18), which sets new misses for
+  the next round: rounds 1 to 5 read -0.141, -0.275, -0.036, -0.083 and +0.005 ns after routing. The
+  rounds' `repair_design` estimates wires from placement and so misses capacitance over the limit on
+  such detours; the last step resizes those drivers on extracted wires, but its own routing sent three
+  other nets over the limit in f2.
 - The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
   of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
   blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
