@@ -13,7 +13,8 @@ export CORE_PERIOD_NS := 7.5
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth units floorplan place cts global-route route views port-arcs signoff check-floorplan ci-place clean FORCE
+.PHONY: synth units floorplan place cts global-route route views port-arcs signoff check-floorplan ci-place clean FORCE \
+  checkpoint restore
 
 # CONTENT STAMPS
 # A stage depends on a checksum of its scripts and sources, rewritten only when their content changes, so a
@@ -160,17 +161,25 @@ $(BUILD)/eco5.odb: $(BUILD)/eco4.odb
 
 # The last misses that the rounds leave and cannot reach are mended on extracted wires (flow/eco_finish.tcl):
 # diodes beside gates in antenna breach, drivers over their capacitance limit one size up, delay cells before
-# hold misses. Without any, the database passes through unchanged. The step runs twice, since the nets that
-# it routes again can go over a limit in turn (trial f2 on e18: ten drivers mended, three others over).
-$(BUILD)/finish1.odb: $(BUILD)/eco5.odb $(STAMPS)/eco_finish.sum
+# hold misses, and the nets of whole-die markers routed again, in passes until none is left. Without any, the
+# database passes through unchanged.
+$(BUILD)/final.odb: $(BUILD)/eco5.odb $(STAMPS)/eco_finish.sum
 	@date +"%T $@"
-	ECO_IN=$(BUILD)/eco5.odb ECO_DIR=$(BUILD)/eco_finish1 ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_finish1.log \
+	ECO_IN=$(BUILD)/eco5.odb ECO_DIR=$(BUILD)/eco_finish ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_finish.log \
 	  flow/eco_finish.tcl
 
-$(BUILD)/final.odb: $(BUILD)/finish1.odb
-	@date +"%T $@"
-	ECO_IN=$(BUILD)/finish1.odb ECO_DIR=$(BUILD)/eco_finish2 ECO_OUT=$@ $(OPENROAD) -log $(BUILD)/eco_finish2.log \
-	  flow/eco_finish.tcl
+# CHECKPOINTS
+# A restored stage database stands for the stages before it, whose databases the archive leaves out.
+# checkpoints/ holds archives written by scripts/checkpoint.sh, which restores one only where the stage
+# scripts are those that made it. A build folder starts without them.
+.SECONDARY: $(addprefix $(BUILD)/,floorplan.odb macros.odb pins.odb scan.odb pdn.odb global.odb stitched.odb \
+  placed.odb cts.odb route.odb eco1.odb eco2.odb eco3.odb eco4.odb eco5.odb)
+
+checkpoint:
+	sh scripts/checkpoint.sh save $(STAGE) $(RUN)
+
+restore:
+	sh scripts/checkpoint.sh restore checkpoints/mstx_$(STAGE).tar.xz
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/mstx_fast.lib $(BUILD)/final.gds

@@ -16,8 +16,9 @@
 #
 # The cells' nets, the nets of every pushed cell and the kept nets over their pins are routed again with
 # every other wire held (route_held, as in the rounds). Breaches that this routing makes are repaired as in
-# the rounds, up to three times, and any left then get diodes beside their gates once more. A database with
-# nothing to mend is written unchanged.
+# the rounds, up to three times, and any left then get diodes beside their gates once more. The nets of the
+# whole-die check's markers are routed again in the next pass. A database with nothing to mend is written
+# unchanged.
 set work $::env(ECO_DIR)
 set ::eco_work $work
 file mkdir $work
@@ -114,8 +115,9 @@ proc hold_pins {margin file} {
 }
 
 # One pass: diodes beside breached gates, resized drivers and delay cells before hold pins, room made, the
-# touched nets routed again with every other wire held. Returns the number of nets routed.
-proc mend_pass {pass breached resizes holds} {
+# touched nets and the nets of the whole-die check's markers (MARKED) routed again with every other wire
+# held. Returns the number of nets routed.
+proc mend_pass {pass breached resizes holds marked} {
   set work $::eco_work
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -214,7 +216,8 @@ proc mend_pass {pass breached resizes holds} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]
+                       || [lsearch -exact $marked $name] >= 0}]
     if {!$changed} {
       foreach iterm [$net getITerms] {
         if {[dict exists $changed_names [[$iterm getInst] getName]]} { set changed 1; break }
@@ -253,19 +256,33 @@ proc mend_pass {pass breached resizes holds} {
   return [dict size $touched]
 }
 
+# MEND PASSES
+# Each pass routes nets again, and a net routed again can itself go over a limit (trial f2 on e18's round 5:
+# ten drivers mended, three others over 0.30 pF) or keep a marker that the scratch rounds did not clear (f3:
+# a clock net shorted to VSS). The checks are therefore read again on the extracted result of each pass, up
+# to ECO_FINISH_PASSES passes (4).
+set passes [expr {[info exists ::env(ECO_FINISH_PASSES)] ? $::env(ECO_FINISH_PASSES) : 4}]
+set marked {}
+set markers "not checked"
 read_extracted $work/eco_before
-check_antennas -report_file $work/eco_antenna_before.rpt
-set breached [breached_pins $work/eco_antenna_before.rpt]
-set resizes [capacitance_drivers $work/eco_capacitance_before.rpt]
-set holds [hold_pins $hold_margin $work/eco_hold_before.rpt]
-puts "eco: [llength $breached] gate pins in antenna breach, [llength $resizes] drivers over their capacitance limit, [llength $holds] pins under [expr {$hold_margin * 1000}] ps of hold"
-if {[llength $breached] + [llength $resizes] + [llength $holds] > 0} {
-  mend_pass 1 $breached $resizes $holds
+for {set pass 1} {1} {incr pass} {
+  check_antennas -report_file $work/eco_antenna_$pass.rpt
+  set breached [breached_pins $work/eco_antenna_$pass.rpt]
+  set resizes [capacitance_drivers $work/eco_capacitance_$pass.rpt]
+  set holds [hold_pins $hold_margin $work/eco_hold_$pass.rpt]
+  puts "eco: pass $pass: [llength $breached] gate pins in antenna breach, [llength $resizes] drivers over their capacitance limit, [llength $holds] pins under [expr {$hold_margin * 1000}] ps of hold, [llength $marked] nets with whole-die markers"
+  if {[llength $breached] + [llength $resizes] + [llength $holds] + [llength $marked] == 0} break
+  if {$pass > $passes} {
+    puts "eco: misses left after $passes passes"
+    break
+  }
+  mend_pass $pass $breached $resizes $holds $marked
+
   # Breaches that this routing makes are repaired first as in the rounds (repair_antennas, the diodes' nets
   # routed again), since a diode beside the gate pushes cells whose nets are then routed again too: on e18's
   # round 5 the first pass made 11 breaches, a second pass of diodes beside gates cleared them and made 9.
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    check_antennas -report_file $work/eco_antenna_repair_$pass.rpt
+  for {set repair 1} {$repair <= 3} {incr repair} {
+    check_antennas -report_file $work/eco_antenna_repair_${pass}_$repair.rpt
     if {[ant::antenna_violation_count] == 0} break
     remove_fillers
     set cells [instance_names]
@@ -273,24 +290,29 @@ if {[llength $breached] + [llength $resizes] + [llength $holds] > 0} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     set repaired [dict create]
     foreach name [diode_nets $cells] { dict set repaired $name 1 }
-    puts "eco: antenna repair $pass, [dict size $repaired] nets with new diodes routed again"
-    set routed [route_held $repaired $work/eco_antenna_held_$pass 8]
+    puts "eco: pass $pass, antenna repair $repair, [dict size $repaired] nets with new diodes routed again"
+    set routed [route_held $repaired $work/eco_antenna_held_${pass}_$repair 8]
     set moved [rerouted $before [census] $routed]
     if {[llength $moved] > 0} { error "eco: [llength $moved] kept nets with a changed wire (first: [lrange $moved 0 9])" }
   }
-  check_antennas -report_file $work/eco_antenna_2.rpt
-  if {[ant::antenna_violation_count] > 0} { mend_pass 2 [breached_pins $work/eco_antenna_2.rpt] {} {} }
-  check_antennas -report_file $work/eco_antenna.rpt
-  puts "eco: [ant::antenna_violation_count] antenna nets left"
-  drt::check_drc -output_file $work/eco_check_drc.rpt
-  set f [open $work/eco_check_drc.rpt]
+  check_antennas -report_file $work/eco_antenna_left_$pass.rpt
+  if {[ant::antenna_violation_count] > 0} {
+    mend_pass ${pass}_beside [breached_pins $work/eco_antenna_left_$pass.rpt] {} {} {}
+  }
+
+  drt::check_drc -output_file $work/eco_check_drc_$pass.rpt
+  set marked {}
+  foreach name [report_nets $work/eco_check_drc_$pass.rpt] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend marked $name }
+  }
+  set f [open $work/eco_check_drc_$pass.rpt]
   set markers [regexp -all {violation type:} [read $f]]
   close $f
-  puts "eco: $markers markers on the whole die"
-  read_extracted $work/eco_after
-  set left_caps [llength [capacitance_drivers $work/eco_capacitance_after.rpt]]
-  set left_holds [llength [hold_pins 0 $work/eco_hold_after.rpt]]
-  puts "eco: after routing setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, $left_caps drivers over their capacitance limit, $left_holds hold misses"
+  puts "eco: pass $pass, $markers markers on the whole die, on [llength $marked] signal nets"
+  read_extracted $work/eco_after_$pass
+  puts "eco: pass $pass, after routing setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 }
+puts "eco: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, [llength $resizes] drivers over their capacitance limit, [llength [hold_pins 0 $work/eco_hold_left.rpt]] hold misses, [llength $breached] gate pins in antenna breach, whole-die markers $markers"
 global_connect
 write_db $::env(ECO_OUT)
