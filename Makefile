@@ -125,9 +125,9 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAMPS)/route.sum
 
 ECO_SIZING := -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-# The closing repairs run on the routed database with extracted parasitics, in five rounds: routing the
-# touched nets again costs a round part of the slack that its repairs found (run e5c: +0.022 ns at the
-# repair, -0.183 ns once routed; a second round on its database, e6: -0.128 ns).
+# ECO ROUNDS
+# The closing repairs run on the routed database with extracted parasitics, in five rounds, since routing
+# the touched nets again costs each round part of the slack that its repairs found.
 $(BUILD)/eco1.odb: $(BUILD)/route.odb $(STAMPS)/eco.sum
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/route.odb ECO_MARKERS=$(BUILD)/route_drc.rpt ECO_DIR=$(BUILD)/eco1 ECO_OUT=$@ \
@@ -138,11 +138,9 @@ $(BUILD)/eco2.odb: $(BUILD)/eco1.odb
 	ECO_IN=$(BUILD)/eco1.odb ECO_MARKERS=$(BUILD)/eco1/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco2 ECO_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
 
-# The last three rounds resize only, and leave the cells on long nets at their size, so that the nets they
-# route again come back close to their extracted values (runs e9 to e11). On m9 the third round left
-# -0.036 ns of setup and one antenna net (run e18), and a fourth round of the same kind -0.083 ns at the same
-# endpoint, ct_valid, whose path runs through a fanout split buffer driving a 1.6 mm net at 0.58 ns of
-# slew, kept at its size. The fifth round frees long nets' drivers from 0.5 ns of output slew.
+# The last three rounds resize only and leave the cells on long nets at their size, so that the nets they
+# route again come back close to their extracted values. The fifth round frees long nets' drivers from
+# 0.5 ns of output slew, since a kept fanout split buffer can hold the worst path.
 $(BUILD)/eco3.odb: $(BUILD)/eco2.odb
 	@date +"%T $@"
 	ECO_IN=$(BUILD)/eco2.odb ECO_MARKERS=$(BUILD)/eco2/eco_check_drc.rpt ECO_DIR=$(BUILD)/eco3 ECO_OUT=$@ \

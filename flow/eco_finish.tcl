@@ -1,18 +1,16 @@
 # LAST MISSES
 # The last step of the closing repairs, on the last ECO round's database (ECO_IN), with its own files in
-# ECO_DIR, writing ECO_OUT. It mends, on the round's extracted wires, what the rounds leave and cannot reach:
+# ECO_DIR, writing ECO_OUT. It mends, on extracted wires, what the rounds leave and cannot reach:
 #
 # - Antenna breaches. The rounds' repair_antennas lets its own legalizer place each diode, and in a full
-#   region that can be tens of microns from the gate: in run e18 the net hx_iv[92], 215 um from its driver to
-#   the scan input of u_aes.round_key[43], broke the Metal3 ratio (275.6 against 200) in rounds 3 and 4 with
-#   eight diodes 40 to 55 um north of that pin. Each gate pin that check_antennas names gets one
-#   sg13g2_antennanp beside its cell, in its own row or up to two rows away, room made by pushing cells.
-# - Capacitance misses at slow. The rounds' repair_design estimates wires from placement and so does not see a
-#   net that a round's route sent far round: on round 5 of e18 sign-off (s15) read ten drivers over the
-#   0.30 pF limit, up to 0.334 pF, each an sg13g2_sdfrbpq_1 or a buf_1 that the round's repair had left. Each
-#   such driver takes the next size of its cell (sg13g2_sdfrbpq_2 and buf_2 allow 0.60 pF).
-# - Hold misses at fast under HOLD_MARGIN (0.01 ns). s15 read one, -0.0019 ns at the scan input of
-#   u_ghash.slot1[85]. Each such pin with 1 ns of setup room gets an sg13g2_dlygate4sd1_1 before it.
+#   region that can be 40 um or more from the gate, too far to cut the ratio. Each gate pin that
+#   check_antennas names gets one sg13g2_antennanp beside its cell, in its own row or up to two rows away,
+#   room made by pushing cells.
+# - Capacitance misses at slow. The rounds' repair_design estimates wires from placement and so does not see
+#   a net that a round's route sent far round. Each such driver takes the next size of its cell
+#   (sg13g2_sdfrbpq_2 and buf_2 allow 0.60 pF against 0.30 pF).
+# - Hold misses at fast under 0.01 ns. Each such pin with 1 ns of setup room gets an sg13g2_dlygate4sd1_1
+#   before it.
 #
 # The cells' nets, the nets of every pushed cell and the kept nets over their pins are routed again with
 # every other wire held (route_held, as in the rounds). Breaches that this routing makes are repaired as in
@@ -257,10 +255,8 @@ proc mend_pass {pass breached resizes holds marked} {
 }
 
 # MEND PASSES
-# Each pass routes nets again, and a net routed again can itself go over a limit (trial f2 on e18's round 5:
-# ten drivers mended, three others over 0.30 pF) or keep a marker that the scratch rounds did not clear (f3:
-# a clock net shorted to VSS). The checks are therefore read again on the extracted result of each pass, up
-# to ECO_FINISH_PASSES passes (4).
+# A net routed again can itself go over a limit or keep a marker that the scratch rounds did not clear, so
+# the checks are read again on the extracted result of each pass, up to ECO_FINISH_PASSES passes (4).
 set passes [expr {[info exists ::env(ECO_FINISH_PASSES)] ? $::env(ECO_FINISH_PASSES) : 4}]
 set marked {}
 set markers "not checked"
@@ -270,17 +266,19 @@ for {set pass 1} {1} {incr pass} {
   set breached [breached_pins $work/eco_antenna_$pass.rpt]
   set resizes [capacitance_drivers $work/eco_capacitance_$pass.rpt]
   set holds [hold_pins $hold_margin $work/eco_hold_$pass.rpt]
-  puts "eco: pass $pass: [llength $breached] gate pins in antenna breach, [llength $resizes] drivers over their capacitance limit, [llength $holds] pins under [expr {$hold_margin * 1000}] ps of hold, [llength $marked] nets with whole-die markers"
-  if {[llength $breached] + [llength $resizes] + [llength $holds] + [llength $marked] == 0} break
+  set larger [lmap driver $resizes { expr {[next_size [lindex $driver 1]] ne "" ? $driver : [continue]} }]
+  set roomy [lmap name $holds { expr {[get_property [report_pin $name] slack_max] >= 1.0 ? $name : [continue]} }]
+  puts "eco: pass $pass: [llength $breached] gate pins in antenna breach, [llength $resizes] drivers over their capacitance limit ([llength $larger] with a larger size), [llength $holds] pins under [expr {$hold_margin * 1000}] ps of hold ([llength $roomy] with 1 ns of setup room), [llength $marked] nets with whole-die markers"
+  if {[llength $breached] + [llength $larger] + [llength $roomy] + [llength $marked] == 0} break
   if {$pass > $passes} {
     puts "eco: misses left after $passes passes"
     break
   }
-  mend_pass $pass $breached $resizes $holds $marked
+  mend_pass $pass $breached $larger $roomy $marked
 
   # Breaches that this routing makes are repaired first as in the rounds (repair_antennas, the diodes' nets
-  # routed again), since a diode beside the gate pushes cells whose nets are then routed again too: on e18's
-  # round 5 the first pass made 11 breaches, a second pass of diodes beside gates cleared them and made 9.
+  # routed again), since a diode beside the gate pushes cells whose nets are then routed again and can
+  # breach in turn.
   for {set repair 1} {$repair <= 3} {incr repair} {
     check_antennas -report_file $work/eco_antenna_repair_${pass}_$repair.rpt
     if {[ant::antenna_violation_count] == 0} break
