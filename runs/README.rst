@@ -1104,12 +1104,24 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
        short, 1 driver over 0.30 pF
      - not read
      - not read
+   * - m10
+     - m9 again from an empty folder on a new build machine (RTL of commit 275783b, flow of commit 9030673),
+       ``make global-route`` at eight threads (15:33 to 16:54), route stage at twelve (16:54 to 19:58)
+     - detailed route and antenna round, ``route.odb`` written, archived as ``checkpoints/mstx_route.tar.xz``
+     - -0.604 at global route; -0.841 on the route database (ECO stage's extraction)
+     - -3.691 at global route
+     - -0.036 at global route; -0.049 on the route database
+     - 0 (10,602,964 um of wire, as m9)
+     - 48 router markers after pass 8, 55 after the antenna round's route (44 spacing, 11 shorts), 5 antenna
+       nets, as m9
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),
 ``clock_tree.rst`` (runs c1, c2, t1, the tree settings, the own trunk t0 to t8 and the gate copies k1 to k5),
 ``buffering.rst`` (runs b1 to b5), ``out_turns.rst`` (the output FIFO turns and their bench case),
-``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, runs m6, m8 and m9, rounds e16 and e17 on m8 and e18 on m9),
+``global_route.rst`` (runs g1 to g9, p8, m1, m2, m2k, m3, m4, m5, m8, the cause of m5's overflow and the macro-channel tracks), ``route.rst`` (runs r1, v2, x1, x2, r2, n1, r3, m1, m3, m3e, m3h, the ECO stage and its probes, h1 among them, and the ECO rounds e5 to e15 on m4, runs m6, m8, m9 and m10, rounds e16 and e17 on m8 and e18 on m9),
 ``signoff.rst`` (sign-off runs, whole and partial), ``revision_b.rst`` (revision B's patches, bench, ECO trial and runs
 rb1 to rb4).
 

@@ -55,7 +55,7 @@ save)
     echo "files $(files_for $stage)"
     echo "stamps $(stamps_for $stage)"
   } > $work/checkpoint.txt
-  tar -C $work -cf - . | xz -T4 -6 > $folder/mstx_$stage.tar.xz
+  tar -C $work -cf - . | xz -T3 -6 > $folder/mstx_$stage.tar.xz
   rm -rf $work
   ls -l $folder/mstx_$stage.tar.xz
   ;;

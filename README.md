@@ -20,103 +20,55 @@ was seen to fail.
 
 ## Status
 
-Nothing of the current RTL is signed off. The RTL changed at commit 275783b. Its layout was made from an
-empty build folder in run m8, whose folder was then lost, and again in run m9 (below).
+No layout of the current RTL (commit 275783b) is signed off, for either revision. The last signed-off
+layout is of the RTL of commit 2c8dde2: run m4's route database after its ECO rounds (e14), whose whole
+sign-off runs s11 and s13 ended in SIGNOFF PASS, and revision B's ECO on it (rb4, whole run s12, SIGNOFF
+OPEN on the express latency as then locked). That layout does not contain the two RTL mends below, and its
+databases were lost with an earlier build machine. The picture above is of it.
 
-- Front end admission: a first beat now needs room for 15 words in its FIFO region, so the class's header
-  buffer, which waits for beat 1, never waits for the port's MAC channel to be read. Before, one stream with
-  a full reservation held every other port's frames of its class for as long as its channel stayed unread.
-- PREEMPTSp counts only suspensions for an express frame of port p; an abort for another port's express
-  frame no longer counts.
-- The bench's express run gained the cases that show both faults (held channels on port 1 and port 0, port 1
-  at line rate, PREEMPTS over a phase). They fail on the RTL before 275783b and pass on it: bench 15 of 15,
-  coverage 99.76% of lines and 99.27% of branches, mutants 30 of 30 and 19 of 20 control (run of
-  `signoff run --only lock,design,bench,coverage,mutants` on commit 6dadca0). Revision B's bench passes 16 of
-  16 and now gives `FIGURE express_latency` from the cycle in which suspension is allowed, as the locked
-  limit counts it for revision B: 29 cycles (1,036 from the offer, printed as `express_latency_offered`).
-- The core reset's assertion is timed through the clear arcs of the synchronizer and the release flops to all
-  15,132 reset pins by an own check (`scripts/check_reset_bound.sh`) that `make signoff` runs on both
-  revisions, since the SDC's maximum delay ends at the synchronizer. On m8's route database with sign-off's
-  extracted parasitics (run s14) it reads 3.800 ns at slow in `func` and 3.224 ns in `shift`, and 1.456 ns
-  to the fabric side's synchronizer, so the minimum reset lengths stand.
+The current RTL differs from it in two mends, which the bench's express run shows (cases that fail on the
+RTL before 275783b and pass on it: bench 15 of 15, coverage 99.76% of lines and 99.27% of branches,
+mutants 30 of 30 and 19 of 20 control, `signoff run --only lock,design,bench,coverage,mutants` on commit
+6dadca0):
 
-Run m8 (`make global-route` from an empty folder in a clean clone, eight threads) took 1 h 21 min to its
-global route database: both global routes converged with 0 overflow, 10.60 m of wire, setup -0.604 ns
-(TNS -3.688 ns) and hold -0.036 ns on the router's lengths, every macro channel within 85.2% of its tracks
-(`runs/global_route.rst`). Its route stage (twelve threads, 3 h 10 min) wrote the first route database from an
-empty folder: 49 router markers after pass 8 (m4 64, m6 133), 55 after the antenna round's route and 5 antenna
-nets left, for the ECO rounds to clear (`runs/route.rst`).
+- Front end admission: a first beat needs room for 15 words in its FIFO region, so the class's header
+  buffer, which waits for beat 1, never waits for the port's MAC channel to be read.
+- PREEMPTSp counts only suspensions for an express frame of port p.
 
-Sign-off's timing checks on that route database (run s14, `signoff run --only
-slack,clocks,electrical,corners,parasitics`, `runs/signoff.rst`): setup -0.841 ns at slow (91 endpoints),
-hold -0.049 ns at fast (13 endpoints), 6 slew and 25 capacitance misses against Liberty's limits; clocks,
-corners and parasitics pass. The two worst paths each run through an `sg13g2_buf_1` from placement's repair
-that drives about 0.3 pF at a slew of 1.8 to 2.1 ns.
+Revision B's bench passes 16 of 16 and gives `FIGURE express_latency` of 29 cycles from the cycle in which
+suspension is allowed, as the locked limit counts it for revision B (1,036 from the offer, printed as
+`express_latency_offered`).
 
-make's first ECO round on it (run e16, 3 h 45 min) did not converge and was stopped: its repairs touched
-8,684 nets (pushing 1,625 cells aside to make room for 254 grown ones), and after three scratch routing
-rounds 2,106 markers were left, 1,988 of them in two 100 um tiles at the east end of `u_sa_lo`. The
-scratch session holds every other wire, and its global route did not see them (below). Its setup repair stopped at
--0.488 ns, since the round keeps cells on nets spanning more than 300 um at their size, the worst path's
-`sg13g2_buf_1` among them. The ECO stage now frees such a driver when its slew is over the flow's 0.8 ns (129 on m8): in run e17, make's rounds with
-that stage, setup repair reached -0.055 ns before routing (e16 -0.488 ns). e16's scratch routing failed
-because OpenROAD's global router takes special wires as obstructions only on supply nets, so the scratch
-session's global route saw none of the held wiring (Metal2 usage 17%). The scratch session now marks the
-held nets as ground for its global route, which takes Metal2's tracks from 811,132 to 226,873 on e16's last
-scratch input. e17 runs with both changes. Its first round routed its 8,707 touched nets in two scratch
-rounds to 0 markers, with every other wire unchanged (e16: 249 nets with markers after three). It also left
-no antenna net. Its slack after routing is far worse: setup -1.647 ns and hold -0.182 ns (the route database
-read -0.841 ns). The likely reason is that the touched nets now detour round the held wiring; their paths
-were not read, and its build folder was lost before rounds 2 and 3 were read (`runs/route.rst`).
+The core reset's assertion is timed through the clear arcs of the synchronizer and the release flops to all
+15,132 reset pins by an own check (`scripts/check_reset_bound.sh`) that `make signoff` runs on both
+revisions, since the SDC's maximum delay ends at the synchronizer. Its only figures are of run m8's route
+database with sign-off's extracted parasitics (run s14): 3.800 ns at slow in `func`, 3.224 ns in `shift`
+and 1.456 ns to the fabric side's synchronizer. It has not run on a final database of either revision.
 
-The sign-off results in the table below are of the RTL before commit 275783b (RTL of commit 2c8dde2), on
-run m4's route database after the hand-run ECO rounds (e14): the whole run s11 (`signoff run
-signoff/mstx.toml --record`, all 29 checks, DRC included) ended in SIGNOFF PASS, with setup +0.018 ns at
-slow, hold +0.021 ns at fast and static drop 0.105% on VDD and 0.103% on VSS (`runs/signoff.csv`,
-`runs/signoff.rst`), and the release run s13 passed too. Revision B's layout ECO on e14 (rb4) passed 29
-checks in its whole run s12 and ended SIGNOFF OPEN on the locked express latency counted from the offer,
-which the locked limit now counts from the allowed suspension for revision B. Those databases were lost
-with the build machine and are not of the current RTL. The picture above is e14.
+Layout of the current RTL:
 
-Run m9 built the same RTL and flow again from an empty folder (global route 18:22 to 19:39, route stage
-19:39 to 22:17 at twelve threads): setup -0.604 ns at global route, 0 overflow, 10.60 m; 55 markers and 5
-antenna nets on the route database, which the ECO stage's extraction reads at -0.841 ns and -0.049 ns, as
-s14 read m8's (`runs/route.rst`, picture `runs/route/m9_route.png`). The scratch session's global route no
-longer derates the layers, since every other wire is held and counted there (commit fe7d5b2). make's ECO
-rounds on m9 (run e18, twelve threads; after routing, the stage's extraction):
+- Run m9 built the route database from an empty folder, and make's five ECO rounds on it (run e18) ended
+  at setup +0.0046 ns and hold -0.0019 ns with ten drivers over the 0.30 pF limit in sign-off's timing
+  checks (s15). The whole sign-off run on that database (s16, without `make signoff`, so without the own
+  checks) passed 26 of 29 checks, DRC, LVS and antenna among them, and failed slack, electrical and
+  `record` (wire length). The last ECO step, run twice outside make on it (f2, f3), left one antenna net,
+  one capacitance miss and one short. These databases were lost when the build machine was replaced.
+- The last ECO step (`flow/eco_finish.tcl`) now reads its checks again on the extracted result of each
+  pass and routes the nets of whole-die markers again, up to four passes, as one make step. It has not run
+  since that change.
+- Run m10 built the same RTL and flow again from an empty folder, at m9's thread counts: its global route
+  database reads as m9's (setup -0.604 ns, 0 overflow, 10,602,964 um of wire), and its route database too
+  (55 markers, 5 antenna nets, setup -0.841 ns and hold -0.049 ns in the ECO stage's extraction), so the
+  flow repeats at a fixed thread count (`runs/route.rst`). make's first ECO round on it runs at twelve threads.
+- `checkpoints/` holds archives of stage databases, written by `make checkpoint STAGE=... RUN=...`, so
+  that a stage's result outlives the build machine. `make restore STAGE=...` puts one into an empty build
+  folder only where the checkout's stage scripts are those that made it; make then takes the restored
+  database for the stages before it. A build folder starts without them, so CI and a clean `make signoff`
+  build every stage. `checkpoints/mstx_route.tar.xz` is m10's route database.
 
-| round | setup | hold | nets routed | left |
-|---|---|---|---|---|
-| 1 | -0.141 | -0.094 | 8,723 | 10 markers on 8 nets |
-| 2 | -0.275 | -0.021 | 3,045 | 2 markers |
-| 3 (sizing only) | -0.036 | +0.009 | 2,993 | 1 antenna net |
-| 4 (sizing only, added this session) | -0.083 | +0.022 | 1,073 | 1 antenna net |
-| 5 (sizing only, long-net drivers free from 0.5 ns of slew) | +0.005 | -0.002 | 404 | none |
-
-Each round routes the nets it touches with every other wire held, and some of them come back far longer
-than their span (up to 1,147 um longer in round 3, read with `scripts/probe_eco_routed.tcl`); round 4's
-worst path, `ct_valid`, ran through a fanout split buffer on such a net that the rounds kept at its size.
-Sign-off's timing checks on round 5's database (run s15, `runs/signoff.rst`) read setup +0.0046 ns, hold
--0.0019 ns at one scan input and ten drivers over the 0.30 pF limit (up to 0.334 pF), which the rounds'
-`repair_design` does not see, since it estimates wires from placement. The whole sign-off run on the
-same database (s16, from m9's clone, where `lock` was N/A) passed 26 checks, DRC with the kit's decks, LVS,
-routing, antenna, power (87.0 mW) and ir (0.125%) among them, and failed slack and electrical with s15's
-figures and `record` on the wire length (8.505 m against the 7.806 m recorded for the RTL before 275783b).
-
-A last ECO step, `flow/eco_finish.tcl` (commit 1f355fa), mends those leftovers on the extracted wires:
-capacitance-limited drivers one size up, a delay cell before each pin under 10 ps of hold, diodes beside
-gates left in antenna breach, and antenna repair as in the rounds for the breaches that its own routing
-makes. Run outside make on round 5's database (trial f2, `runs/route.rst`), it resized the ten drivers and
-put one delay cell, routed 342 nets and then 11 with new diodes, and read setup +0.005 ns, hold +0.035 ns,
-0 antenna nets and 0 whole-die markers after routing, but three other drivers over the limit on nets it
-had routed again. The Makefile therefore runs the step twice; its second application on f2's output (f3)
-read setup +0.005 ns and hold +0.034 ns, but left one antenna net (`u_aes.last_key[48]`, after three repair
-passes and a diode beside its gate), one driver over the limit (`place41401`, 0.33 pF) and one whole-die
-short of `tree_117_305749205` with VSS. Neither trial is installed as the build's `final.odb`, and neither
-has views or a sign-off run.
-
-CI passed all six steps in a clean clone of commit f5beb2a (run ci26, with an empty HOME, 06:10 to 06:49); the
-commits after it change the ECO stage's last step, records and documents only, none of which CI runs.
+CI passed all six steps in a clean clone of commit a0b9150 (run ci27, with an empty HOME, 15:37 to 16:13);
+the commits after it change the ECO stage's last step, the Makefile's comments, the checkpoint script's
+thread count, records and documents, none of which CI runs.
 
 The RTL was frozen at commit 0448541 and changed after that at commit 2c8dde2, for timing, with the reasons
 listed here, and at commit 275783b for the two faults above:
@@ -230,33 +182,22 @@ commit 2c8dde2; the function figures are of the current RTL.
 
 Open:
 
-- The current RTL (commit 275783b) has no signed-off layout. On m9, make's five ECO rounds (e18) end at
-  setup +0.0046 ns, hold -0.0019 ns and ten capacitance misses in sign-off's timing checks (s15). The
-  last step that mends those (`flow/eco_finish.tcl`) was run outside make on round 5's database (f2, and a
-  second application on f2's output, f3) and not yet by make; f3 still leaves one antenna net, one capacitance miss and one short, so the step as written does not
-  converge either: each application's own routing makes a few new misses.
-  Revision B's layout ECO on the current layout was started and stopped (its input changed), so revision B
-  has no layout of the current RTL, and its sign-off has not run. `make signoff` from an empty folder does
-  not fit in one session: m9 took 1 h 17 min to global route, 2 h 38 min to route, the five rounds about
-  6 h, and a whole sign-off run about 2 h.
-- ECO stage: each round routes the nets it touches with every other wire held, and a share of them come
-  back far longer than their span (single nets 500 to 1,150 um longer on e18), which sets new misses for
-  the next round: rounds 1 to 5 read -0.141, -0.275, -0.036, -0.083 and +0.005 ns after routing. The
-  rounds' `repair_design` estimates wires from placement and so misses capacitance over the limit on
-  such detours; the last step resizes those drivers on extracted wires, but its own routing sent three
-  other nets over the limit in f2.
-- The route stage leaves markers for the ECO stage: 64 after pass 8 on m4, 133 on m6 (most at the west end
-  of `u_sa_lo`, where the corridors beside the SA macro carry the north to south traffic). Partial
-  blockages over the corridors (trial p8) stopped the tree stage's legalizer and are not in the flow
-  (`runs/global_route.rst`).
+- Layout of the current RTL: no final database of either revision, so no views, no `make signoff` and no
+  figure of the reset-bound check on a final database. From an empty folder the layout takes about 4 h to
+  the route database (m9), about 5 h 30 min for the five ECO rounds (e18) and a whole sign-off run about
+  2 h, more than one working session, hence the checkpoints.
+- ECO rounds: each routes the nets it touches with every other wire held, and some come back far longer
+  than their span (single nets 500 to 1,150 um longer on e18), which sets new misses for the next round.
+  The rounds' `repair_design` estimates wires from placement and misses capacitance over the limit on such
+  detours, which the last step mends on extracted wires.
+- The route stage leaves markers for the ECO stage (55 on m9, most Metal2 spacing beside `u_sa_lo`).
 - Clock tree: the targets (mean 2.0 ns, spread 0.35 ns at slow) are not met after three attempts (the
-  builder's settings, an own H-tree trunk, gate copies by region); e14 read 2.553 ns and 0.822 ns, and m8's
-  route database 2.460 ns and 0.942 ns with s14's parasitics. The free
-  registers' own tree and the clock port's wire to the root set the mean.
-- Floorplan check: on e14 the context channel's cell density was 65.7% against 60%, and three lane registers
-  stood past the SA macro ends (fixed in the flow after m4 was placed). On m8 it passes at global route
-  (58.9%, no lane register outside) and on the route database (59.0%), but the ECO rounds added 1.6 points
-  on m4, so it may fail again.
+  builder's settings, an own H-tree trunk, gate copies by region); m8's route database read 2.460 ns and
+  0.942 ns with s14's parasitics (`signoff/pending`). The free registers' own tree and the clock port's wire
+  to the root set the mean.
+- Floorplan check: on e14 the context channel's cell density was 65.7% against 60% (`signoff/pending`). On
+  m8 it passed at global route (58.9%) and on the route database (59.0%); the ECO rounds added 1.6 points on
+  m4, so it may fail again.
 - Revision B: R4-2 (a first op in rounds counts as started, so an express frame waits behind the port's
   previous preemptable frame: 2,186 to 2,194 cycles from the offer in the bench case) follows the rule as
   specified and is not changed (`signoff/pending`).
@@ -277,6 +218,23 @@ Open:
 - The design is about three times the planned size. The specification's size rule corrects the plan
   rather than cutting function. GHASH_DIGIT is 16, because 12 starved port 0's express channel.
 
+## Probes and earlier patches
+
+These scripts are outside make and CI. Each runs at the commit given, its last change, with the flow of
+that commit; the run records name the databases they were run on.
+
+| script | does | commit |
+|---|---|---|
+| `scripts/probe_eco_routed.tcl`, `scripts/probe_eco_routed.py` | an ECO round's routed lengths and worst paths, against its input | 1e1dcb9, ea62a46 |
+| `scripts/probe_scratch_grt.tcl` | the scratch session's global route on a round's saved input, with other layer adjustments | fe7d5b2 |
+| `scripts/probe_long_net_drivers.tcl` | which long-net drivers the rounds keep at their size, and the slack it costs | 8734d06 |
+| `scripts/probe_eco_held.tcl` | one repair routed with every other wire held | ad64f75 |
+| `scripts/probe_eco_route.tcl` | kept nets' wires through an ECO route | d4cced0 |
+| `scripts/probe_eco_order.tcl` | wire order through extraction | 35d1161 |
+| `scripts/probe_eco_guard.tcl` | the ECO stage's wire guard on two bad inputs | a407d74 |
+| `scripts/rename_clone_nets.tcl` | renames gate copies' nets named like an instance, in databases built before the tree stage named them apart | 64c2062 |
+| `scripts/route_markers.py` | sums up a detailed router marker report | a0b42e1 |
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Yosys, OpenROAD, Verilator, Icarus
@@ -291,6 +249,7 @@ Verilog, KLayout, Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`; `make model
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make views` | the flow stages, each saving its database in `build/mstx/`; `route` ends with the ECO stage (`final.odb`), `views` writes LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC to `build/mstx/views/` and the GDS to `build/mstx/final.gds` |
 | `make revb-sources`, `make revb-synth`, `make revb-eco`, `make revb-views` | revision B: the patched copy of the sources, its synthesis, the layout ECO on revision A's `final.odb` and its views, in `build/mstx_revb/` |
 | `make signoff` | rebuilds what changed in both revisions up to their views, then runs `signoff run` on `signoff/mstx.toml` and `signoff/mstx_revb.toml` side by side and the project's own checks on each (scan flush, four-state simulation, floorplan, clock gates and leaves, clock insertion and spread, core reset assertion bound, channel tracks, TopMetal2, LEF pins); outside CI |
+| `make checkpoint STAGE=eco1 RUN=m10`, `make restore STAGE=eco1` | writes a stage's database (route, eco1 to eco5, final) with what later stages read to `checkpoints/mstx_STAGE.tar.xz`, or restores it into the build folder where the stage scripts match |
 | `make units` | cell count of each unit |
 | `make model` | the Murphi models of the preemption protocol and of the scheduler pipeline |
 | `python3 tests/cases/gen_vectors.py` | regenerates the bench vectors from the reference model |
