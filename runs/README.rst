@@ -1116,6 +1116,17 @@ and k1 to k5 the RTL of commit 0448541, m2, m2k and m3 that of commit 2c8dde2 (o
        nets, as m9
      - not read
      - not read
+   * - e19 (ECO)
+     - make's rounds on m10's route database (flow of commit 9030673), twelve threads
+     - round 1 ``eco1.odb`` 22:20, archived as ``checkpoints/mstx_eco1.tar.xz``; round 2 stopped with the
+       session
+     - -0.841 before; -0.141 after routing (ECO stage's extraction), as e18
+     - not read
+     - -0.049 before; -0.094 after routing, as e18
+     - 0
+     - 8,723 nets routed again; 10 whole-die markers on 8 nets; 0 antenna nets
+     - not read
+     - not read
 
 Records: ``express.rst`` (the express bound, from 47 to 29 cycles), ``synthesis.rst`` (cell counts by digit and unit, the size against the plan) and
 ``placement.rst`` (outline, placement timing, scan, floorplan check), ``floorplan.rst`` (runs fp0 to fp7, the context channel trials p6 and p7),

@@ -55,16 +55,22 @@ Layout of the current RTL:
   one capacitance miss and one short. These databases were lost when the build machine was replaced.
 - The last ECO step (`flow/eco_finish.tcl`) now reads its checks again on the extracted result of each
   pass and routes the nets of whole-die markers again, up to four passes, as one make step. It has not run
-  since that change.
+  on an ECO round's output since that change. A trial on m10's route database (f4, three threads, only to
+  run the code on a real database) went through its first pass's repairs, routing and first antenna repair
+  and was stopped there.
 - Run m10 built the same RTL and flow again from an empty folder, at m9's thread counts: its global route
   database reads as m9's (setup -0.604 ns, 0 overflow, 10,602,964 um of wire), and its route database too
   (55 markers, 5 antenna nets, setup -0.841 ns and hold -0.049 ns in the ECO stage's extraction), so the
-  flow repeats at a fixed thread count (`runs/route.rst`). make's first ECO round on it runs at twelve threads.
+  flow repeats at a fixed thread count (`runs/route.rst`). make's first ECO round on it (19:58 to 22:20,
+  twelve threads) read as e18's first round: setup -0.141 ns and hold -0.094 ns after routing, 8,723 nets
+  routed again, 10 whole-die markers on 8 nets. Rounds 2 to 5, the last step, views and sign-off have not
+  run on m10.
 - `checkpoints/` holds archives of stage databases, written by `make checkpoint STAGE=... RUN=...`, so
   that a stage's result outlives the build machine. `make restore STAGE=...` puts one into an empty build
   folder only where the checkout's stage scripts are those that made it; make then takes the restored
   database for the stages before it. A build folder starts without them, so CI and a clean `make signoff`
-  build every stage. `checkpoints/mstx_route.tar.xz` is m10's route database.
+  build every stage. `checkpoints/mstx_route.tar.xz` is m10's route database and
+  `checkpoints/mstx_eco1.tar.xz` its first ECO round's database.
 
 CI passed all six steps in a clean clone of commit a0b9150 (run ci27, with an empty HOME, 15:37 to 16:13);
 the commits after it change the ECO stage's last step, the Makefile's comments, the checkpoint script's
